@@ -1,0 +1,17 @@
+// Two-stage synchronizer
+
+module sync_bit (
+  input  logic clk,
+  input  logic data_in,
+  output logic data_out
+);
+
+  // keep both stages free of reset so that nothing but the foreign bit reaches the first one
+  logic first_stage;
+
+  always_ff @(posedge clk) begin
+    first_stage <= data_in;
+    data_out <= first_stage;
+  end
+
+endmodule

@@ -285,7 +285,9 @@ Code Cause               Source  Raised when
 7    REPEATED_CHILD      slice   B0 only: a chunk's child bit is already set
 ===  ==================  ======  ===============================================
 
-Each dropped or short chunk raises one error. The source code is the slice
+Each dropped or short chunk raises one error, with one exception. A chunk
+that the slice dropped at its beat 0 and that ingress then ends as short
+raises both errors, because ingress cannot know of the slice's drop. The source code is the slice
 number (0 to 5) or 8 plus the channel number. ``ERR_STATUS`` keeps a sticky bit
 for each source, and ``ERR_FIRST`` the cause and source of the first error
 since it was last cleared. If several errors occur in one ``clk`` cycle, each

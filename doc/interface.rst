@@ -149,9 +149,11 @@ The engine holds 384 slots, 64 in each of six slices. A chunk with sequence
 index ``i = (b + (s mod w)) mod 384``, in slice ``i mod 6`` and slot
 ``i div 6`` of that slice. Consecutive sequences therefore go to consecutive
 slices. Software gives every active group a range of ``w`` indexes from its
-base, with no two ranges overlapping, and keeps at most ``w`` sequences of a
-group in flight. Two groups then never meet on a slot, whatever the speed of
-each. The tag still holds the full sequence, so a chunk of sequence ``s + w``
+base, with no two ranges overlapping. Within a group, sequence ``s`` is sent
+only after the results of every sequence up to ``s - w`` have been received.
+A count of ``w`` sequences in flight is not enough, because it allows ``s``
+and ``s + w`` together, and they share a slot. Two groups then never meet on a
+slot, whatever the speed of each. The tag still holds the full sequence, so a chunk of sequence ``s + w``
 that arrives while sequence ``s`` fills the slot is a conflict, not a combine.
 
 Ingress reads the entry once per chunk, at beat 0, and uses that reading for
@@ -195,19 +197,30 @@ filling with another tag            drop             ``SLOT_CONFLICT``, slot
 
 In revision A0 a chunk whose child bit is already set in a filling slot is
 combined again and the mask does not change. A chunk of the same tag that
-finds its slot done opens it again. Revision B0 drops a chunk whose child bit
-is already set in a filling slot, or in a done slot of the same tag, and
-raises ``REPEATED_CHILD``. B0 also sets ``ERR_STATUS.NO_FREE_SLOT`` for every
-``SLOT_CONFLICT``.
+finds its slot done opens it again. A replay after completion therefore leaves
+the slot filling, and the next sequence of that slot is dropped with
+``SLOT_CONFLICT`` until software releases the slot.
+
+Revision B0 drops a chunk whose child bit is already set in a slot that holds
+the chunk's tag, filling or done, and raises ``REPEATED_CHILD``. The rule holds
+only while the slot keeps that tag, which is until another sequence completes
+there or the slot is released. A later replay opens the slot again as in A0.
+B0 also sets ``ERR_STATUS.NO_FREE_SLOT`` for every ``SLOT_CONFLICT``. In B0 the
+causes at a slot are taken in this order: a slot filling with another tag
+gives ``SLOT_CONFLICT``, then the same tag with the child's bit set gives
+``REPEATED_CHILD``, then a filling slot with another op or type gives
+``OP_MISMATCH``.
 
 A collective ID and sequence can be used again for a new reduction only after
 its slot was released or taken by another tag. This holds for both revisions.
 A0 would accept earlier reuse, but B0 drops it.
 
 A chunk that ingress ends as short releases its slot if it allocated or joined
-it: the slot becomes free and any partial result in it is lost. The children
-of that sequence must send their chunks again. A short chunk that was dropped
-leaves the slot as it was.
+it: the slot becomes free and any partial result in it is lost. A short chunk
+that was dropped leaves the slot as it was. To recover, software waits until
+every chunk of the sequence that was sent before the error has reached the
+engine, releases the slot, and only then has every child send its chunk again.
+A chunk still in flight would otherwise be combined twice in A0.
 
 Software releases a slot with ``SLOT_RELEASE``. The slot becomes free from any
 state. The release reaches the slice between two chunks on its link, so a

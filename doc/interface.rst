@@ -49,7 +49,9 @@ A core reset (``rst_n`` alone) does the following:
 
 An APB reset (``presetn`` alone) does the following:
 
-- Every APB register returns to its reset value and ``irq`` goes low.
+- Every APB register returns to its reset value and ``irq`` goes low. An APB
+  transfer in flight when ``presetn`` is asserted is abandoned, and the master
+  must start it again.
 - ``apb_pready`` is low while the APB logic is in reset. An access that starts
   then is completed normally once the logic leaves reset, which is at most
   three ``pclk`` cycles after ``presetn`` is released.
@@ -305,15 +307,20 @@ number (0 to 5) or 8 plus the channel number. ``ERR_STATUS`` keeps a sticky bit
 for each source, and ``ERR_FIRST`` the cause and source of the first error
 since it was last cleared. If several errors occur in one ``clk`` cycle, each
 sets its sticky bit and ``ERR_FIRST`` takes the one with the lowest source
-code. Errors reach the APB registers a few ``pclk`` cycles after they occur.
-``irq`` is high while ``IRQ_ENABLE.ERR`` is 1 and any bit of
-``ERR_STATUS[11:0]`` is set.
+code. ``irq`` is high while ``IRQ_ENABLE.ERR`` is 1 and any bit of
+``ERR_STATUS[11:0]`` is set. An error that reaches ``ERR_STATUS`` in the same
+``pclk`` cycle as a write that clears its bit leaves the bit set, and an error
+that arrives with a write that clears ``ERR_FIRST`` becomes the new first
+error. Errors reach the registers at most 12 ``pclk`` cycles after they occur.
 
 Registers
 ---------
 
 APB accesses are 32 bits wide at word addresses. Reads of addresses not listed
-return 0 and writes to them are ignored, both without an error.
+return 0 and writes to them are ignored, both without an error. An address
+whose bits 1:0 are not 0 is taken as not listed. Reads of the write-only
+registers ``GROUP_CTRL`` and ``SLOT_RELEASE`` during a core reset also end with
+``apb_pslverr``.
 
 =====  ============  ======  ============================================
 Addr   Name          Access  Fields

@@ -426,6 +426,8 @@ class Engine:
 
     def read(self, addr):
         """APB read: (prdata, pslverr)."""
+        if addr & 3:
+            return 0, 0
         addr &= 0xFFC
         if addr == ADDR_ID:
             return ID_VALUE, 0
@@ -447,6 +449,8 @@ class Engine:
 
     def write(self, addr, data):
         """APB write: (0, pslverr)."""
+        if addr & 3:
+            return 0, 0
         addr &= 0xFFC
         data &= 0xFFFFFFFF
         if addr == ADDR_ERR_STATUS:

@@ -380,7 +380,9 @@ input link from the top and sends its output link through the feedthrough of
 its east neighbour. An east slice takes its input link through the feedthrough
 of its west neighbour and sends its output link to the top.
 
-Every input of the slice but ``clk`` goes straight to a register and every
+The slice registers ``rst_n`` once, like its other inputs, so it leaves reset
+one cycle after ``rst_n`` rises. Every input of the slice but ``clk`` goes
+straight to a register and every
 output comes straight from one, so each hop between the top and a slice, or
 between two slices, is one register to register path.
 
@@ -430,8 +432,9 @@ Bits     Field       Meaning
 =======  ==========  ===================================================
 
 The input link carries the data beats of each chunk in order. An abort word
-ends the chunk in progress as short, and a release word frees the slot that it
-names. Both take the place of a beat, between or within chunks as described
+ends the chunk in progress as short and frees the slot named in its own
+``slot`` field, as the section Slots describes. An abort with no chunk in
+progress has no effect. A release word frees the slot that it names. Both take the place of a beat, between or within chunks as described
 above, and carry the slot in their ``slot`` field. The top may send a word only
 while it holds a credit. It holds eight after reset, spends one for every
 word, and gets one back for each cycle in which ``in_credit`` is high.
@@ -448,7 +451,9 @@ never grants a request before the cycle after it sees it. The slice then
 drives the four result beats on ``out_valid`` and ``out_data`` in four
 consecutive cycles, starting two cycles after ``mc_grant`` is high. Result
 beats carry the tag, op, type and child of the chunk that completed the slot,
-with ``beat`` set and ``kind`` 0. The slice holds at most two requested
+with ``beat`` set, ``kind`` 0 and ``expected`` 0. The top grants a slice at
+most once every four cycles, and only while a requested result waits. The
+slice holds at most two requested
 results that are not yet granted, and stops taking input words while its
 result FIFO could not hold the results of the chunks in its pipeline.
 

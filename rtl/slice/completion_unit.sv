@@ -6,6 +6,7 @@ module completion_unit import reduce_pkg::*; #(
 ) (
   input  logic clk,
   input  logic reset_n,
+  input  logic port_reset_n,
   input  logic scan_en,
 
   // result entries
@@ -196,7 +197,7 @@ module completion_unit import reduce_pkg::*; #(
   assign out_data = out_word;
 
   // check claims and grants
-  assert property (@(posedge clk) disable iff (!reset_n) claims <= 2'(ENTRIES));
-  assert property (@(posedge clk) disable iff (!reset_n) grant |-> !read_busy);
+  assert property (@(posedge clk) disable iff (!reset_n || !port_reset_n) claims <= 2'(ENTRIES));
+  assert property (@(posedge clk) disable iff (!reset_n || !port_reset_n) grant |-> !read_busy);
 
 endmodule

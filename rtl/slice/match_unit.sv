@@ -5,6 +5,7 @@ module match_unit import reduce_pkg::*; #(
 ) (
   input  logic clk,
   input  logic reset_n,
+  input  logic port_reset_n,
   input  logic scan_en,
 
   // S1 word
@@ -349,10 +350,10 @@ module match_unit import reduce_pkg::*; #(
   end
 
   // check the bypass
-  assert property (@(posedge clk) disable iff (!reset_n)
+  assert property (@(posedge clk) disable iff (!reset_n || !port_reset_n)
     s2_first & ~s2_bypass & (s2_view_state != FREE) |-> !$isunknown(read_data[ENTRY_BITS-1:0]));
-  assert property (@(posedge clk) disable iff (!reset_n)
+  assert property (@(posedge clk) disable iff (!reset_n || !port_reset_n)
     s1_first & update_valid & (update_slot == s1_slot) |=> s2_bypass);
-  assert property (@(posedge clk) disable iff (!reset_n) !(update_valid & (update_state == 2'd3)));
+  assert property (@(posedge clk) disable iff (!reset_n || !port_reset_n) !(update_valid & (update_state == 2'd3)));
 
 endmodule

@@ -100,6 +100,7 @@ module reduce_slice import reduce_pkg::*; (
   slice_input_buffer u_input_buffer (
     .clk(clk),
     .reset_n(reset_n),
+    .port_reset_n(rst_n),
     .scan_en(scan_en),
     .in_valid(in_valid),
     .in_data(in_data),
@@ -124,6 +125,7 @@ module reduce_slice import reduce_pkg::*; (
   match_unit u_match (
     .clk(clk),
     .reset_n(reset_n),
+    .port_reset_n(rst_n),
     .scan_en(scan_en),
     .s1_valid(s1_valid),
     .s1_kind(s1_kind),
@@ -228,6 +230,7 @@ module reduce_slice import reduce_pkg::*; (
   completion_unit u_completion (
     .clk(clk),
     .reset_n(reset_n),
+    .port_reset_n(rst_n),
     .scan_en(scan_en),
     .claim(claim),
     .claim_release(claim_release),

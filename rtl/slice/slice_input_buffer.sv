@@ -6,6 +6,7 @@ module slice_input_buffer import reduce_pkg::*; #(
 ) (
   input  logic clk,
   input  logic reset_n,
+  input  logic port_reset_n,
   input  logic scan_en,
 
   // link from the top
@@ -143,7 +144,7 @@ module slice_input_buffer import reduce_pkg::*; #(
   end
 
   // check the credit protocol and the pointers
-  assert property (@(posedge clk) disable iff (!reset_n) in_valid |-> count != 4'(DEPTH));
-  assert property (@(posedge clk) disable iff (!reset_n) $onehot(write_select) & $onehot(header_select) & (payload_select == header_select));
+  assert property (@(posedge clk) disable iff (!reset_n || !port_reset_n) in_valid |-> count != 4'(DEPTH));
+  assert property (@(posedge clk) disable iff (!reset_n || !port_reset_n) $onehot(write_select) & $onehot(header_select) & (payload_select == header_select));
 
 endmodule

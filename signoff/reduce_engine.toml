@@ -30,6 +30,14 @@ sdc = ["constraints/reduce_engine.func.sdc"]
 name = "shift"
 sdc = ["constraints/reduce_engine.shift.sdc"]
 
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.375]
+output_ns = [0.0, 0.330]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -23,6 +23,22 @@ sdc = ["constraints/reduce_slice.func.sdc"]
 name = "shift"
 sdc = ["constraints/reduce_slice.shift.sdc"]
 
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.3]
+output_ns = [0.0, 0.3]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
@@ -33,3 +49,8 @@ reason = "scan flops are swapped after the floorplan and chained after global pl
 what = "constant_output"
 names = ["err_repeated_child"]
 reason = "reserved for revision B0, which drives it from spare cells"
+
+[[allow]]
+what = "constant_output"
+names = ["out_data[296]", "out_data[297]", "out_data[298]", "out_data[299]", "out_data[300]", "out_data[301]", "out_data[302]", "out_data[303]", "out_data[304]", "out_data[305]", "out_data[306]", "out_data[307]", "out_data[308]", "out_data[309]", "out_data[310]", "out_data[311]", "out_data[320]", "out_data[321]"]
+reason = "result words always carry kind 0 and an expected mask of 0 in the link word format"

@@ -1,0 +1,100 @@
+# All-reduce engine
+
+LEVEL_MAKE = $(MAKE) --no-print-directory -f flow/level.mk
+
+.PHONY: all ci $(addprefix ci-,$(CI_STEPS)) synth-slice place-slice report-slice views-slice check-slice early-slice \
+  synth-engine place-engine report-engine check-engine early-engine clean
+
+all: check-slice check-engine
+
+# Reduction slice
+synth-slice:
+	$(LEVEL_MAKE) LEVEL=reduce_slice synth
+
+place-slice:
+	$(LEVEL_MAKE) LEVEL=reduce_slice place
+
+report-slice:
+	$(LEVEL_MAKE) LEVEL=reduce_slice report
+
+views-slice:
+	$(LEVEL_MAKE) LEVEL=reduce_slice views
+
+check-slice:
+	$(LEVEL_MAKE) LEVEL=reduce_slice check
+
+early-slice: report-slice
+	signoff run signoff/reduce_slice.toml --early build/reduce_slice/placed.def --out build/signoff/reduce_slice.early
+
+# Engine top level, on the slice's placed abstract and timing views
+synth-engine: views-slice
+	$(LEVEL_MAKE) LEVEL=reduce_engine synth
+
+place-engine: views-slice
+	$(LEVEL_MAKE) LEVEL=reduce_engine place
+
+report-engine: views-slice
+	$(LEVEL_MAKE) LEVEL=reduce_engine report
+
+check-engine: views-slice
+	$(LEVEL_MAKE) LEVEL=reduce_engine check
+
+early-engine: report-engine
+	signoff run signoff/reduce_engine.toml --early build/reduce_engine/placed.def --out build/signoff/reduce_engine.early
+
+# Continuous integration: each step runs whatever the others gave, and the
+# last line counts the steps that passed and failed
+CI_STEPS = model-tests lane-bench function-slice function-engine \
+  check-slice early-slice scan-slice equiv-slice \
+  check-engine early-engine scan-engine equiv-engine placed-slack
+CI_LOGS = build/ci
+
+ci:
+	@mkdir -p $(CI_LOGS); passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "ci: $$step"; \
+	  if $(MAKE) --no-print-directory ci-$$step > $(CI_LOGS)/$$step.log 2>&1; then \
+	    passed=$$((passed + 1)); echo "ci: $$step passed"; tail -n 3 $(CI_LOGS)/$$step.log; \
+	  else \
+	    failed=$$((failed + 1)); echo "ci: $$step FAILED"; tail -n 40 $(CI_LOGS)/$$step.log; \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
+
+ci-model-tests:
+	python3 -m pytest -q tests/model
+
+ci-lane-bench:
+	verilator --binary --timing -j 4 --timescale 1ns/1ps --top-module combine_lane_tb -f tests/lanes/combine_lane.f \
+	  --Mdir build/lanes/ci -o lane_tb
+	build/lanes/ci/lane_tb | tee build/lanes/ci/run.log
+	tail -n 1 build/lanes/ci/run.log | grep -qx "BENCH PASS"
+
+ci-function-slice:
+	signoff run signoff/reduce_slice.toml --only lock,design,bench,mutants -j 4 --out build/signoff/ci_slice_function
+
+ci-function-engine:
+	signoff run signoff/reduce_engine.toml --only lock,design,bench,mutants -j 4 --out build/signoff/ci_engine_function
+
+ci-check-slice: check-slice
+ci-check-engine: check-engine
+ci-scan-slice: scan-slice
+ci-scan-engine: scan-engine
+ci-equiv-slice: equiv-slice
+ci-equiv-engine: equiv-engine
+
+ci-early-slice: report-slice
+	signoff run signoff/reduce_slice.toml --early build/reduce_slice/placed.def --out build/signoff/ci_slice_early
+
+ci-early-engine: report-engine
+	signoff run signoff/reduce_engine.toml --early build/reduce_engine/placed.def --out build/signoff/ci_engine_early
+
+ci-placed-slack: report-slice report-engine
+	python3 scripts/check_placed_slack.py --pending signoff/pending \
+	  build/reduce_slice/logs/report.log build/reduce_engine/logs/report.log
+
+clean:
+	rm -rf build/reduce_slice build/reduce_engine
+
+# Scan shift simulation and equivalence of the placed netlists
+include tools/scan.mk tools/eqcheck.mk

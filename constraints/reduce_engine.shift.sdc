@@ -1,0 +1,74 @@
+# All-reduce engine, scan shift mode
+
+# Clocks
+create_clock -name clk -period 10000 [get_ports clk]
+create_clock -name pclk -period 10000 [get_ports pclk]
+set_clock_uncertainty -setup 25 [get_clocks {clk pclk}]
+set_clock_uncertainty -hold 8 [get_clocks {clk pclk}]
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Derate the macros by 10% because their Liberty is a typical view only.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile*]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile*]
+
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set apb [at_mean_arrival pclk]
+
+# Chains 0 to 27 shift on clk, chain 28 on pclk
+set core_scan_in {}
+set core_scan_out {}
+for {set chain 0} {$chain < 28} {incr chain} {
+  lappend core_scan_in "scan_in\[$chain\]"
+  lappend core_scan_out "scan_out\[$chain\]"
+}
+
+# Core ports
+set core_inputs [get_ports [concat {ingress*_valid ingress*_header[*] ingress*_payload[*] egress*_ready rst_n} $core_scan_in]]
+set_input_delay {*}$core -max 5000 $core_inputs
+set_input_delay {*}$core -min 0 $core_inputs
+set core_outputs [get_ports [concat {ingress*_ready egress*_valid egress*_header[*] egress*_payload[*]} $core_scan_out]]
+set_output_delay {*}$core -max 5000 $core_outputs
+set_output_delay {*}$core -min 0 $core_outputs
+
+# APB ports
+set apb_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*] presetn scan_in[28]}]
+set_input_delay {*}$apb -max 5000 $apb_inputs
+set_input_delay {*}$apb -min 0 $apb_inputs
+set apb_outputs [get_ports {apb_prdata[*] apb_pready apb_pslverr irq scan_out[28]}]
+set_output_delay {*}$apb -max 5000 $apb_outputs
+set_output_delay {*}$apb -min 0 $apb_outputs
+
+# Time scan_en against both clocks, since it reaches the chains of both.
+set_input_delay {*}$core -max 5000 [get_ports scan_en]
+set_input_delay {*}$core -min 0 [get_ports scan_en]
+set_input_delay {*}$apb -max 5000 -add_delay [get_ports scan_en]
+set_input_delay {*}$apb -min 0 -add_delay [get_ports scan_en]
+
+# Bound the handshakes between clk and pclk to one core period as in the
+# functional mode; their hold is left to the synchronizers.
+set_max_delay 833 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+set_max_delay 833 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
+
+# Hold the constant fields of west slices' results at 0 where they enter the
+# east slices' feedthrough, because result words always carry kind 0 and an
+# expected mask of 0, so these pins are driven by tie cells and launch nothing.
+set result_constant_pins {}
+foreach east {u_slice1 u_slice3 u_slice5} {
+  for {set bit 296} {$bit < 312} {incr bit} {
+    lappend result_constant_pins "$east/ft_in_data\[$bit\]"
+  }
+  lappend result_constant_pins "$east/ft_in_data\[320\]" "$east/ft_in_data\[321\]"
+}
+set_case_analysis 0 [get_pins $result_constant_pins]

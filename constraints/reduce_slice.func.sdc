@@ -1,0 +1,66 @@
+# Reduction slice, functional mode
+
+# Clock
+create_clock -name clk -period 833 [get_ports clk]
+set_clock_uncertainty -setup 25 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# Hold scan off in functional mode; the shift mode times scan_en as a port.
+set_case_analysis 0 [get_ports scan_en]
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Derate the macros by 10% because their Liberty is a typical view only.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile*]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile*]
+
+# Port budgets
+#
+# Every slice input goes straight to a register and every output comes
+# straight from one, and each hop to the top or to the neighbour slice crosses
+# a 12 um channel. The far end of a hop spends the launching register's
+# clock-to-output at SS with derate (about 60 ps), up to about 150 um of
+# buffered wire to its edge (about 120 ps), the channel (under 10 ps), and the
+# capturing register's setup (about 30 ps), which with margin gives 300 ps.
+# That leaves 833 - 25 - 300 = 508 ps inside the slice for its own part of the
+# hop, in both directions.
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set port_budget 300
+
+# Input link and feedthrough
+set link_inputs [get_ports {in_valid in_data[*] ft_in_valid ft_in_data[*] ft_credit_in}]
+set_input_delay {*}$core -max $port_budget $link_inputs
+set_input_delay {*}$core -min 0 $link_inputs
+
+set link_outputs [get_ports {in_credit ft_out_valid ft_out_data[*] ft_credit_out}]
+set_output_delay {*}$core -max $port_budget $link_outputs
+set_output_delay {*}$core -min 0 $link_outputs
+
+# Results, multicast and errors
+set result_inputs [get_ports {mc_grant}]
+set_input_delay {*}$core -max $port_budget $result_inputs
+set_input_delay {*}$core -min 0 $result_inputs
+
+set result_outputs [get_ports {out_valid out_data[*] mc_request mc_group[*] err_op_mismatch err_slot_conflict err_repeated_child}]
+set_output_delay {*}$core -max $port_budget $result_outputs
+set_output_delay {*}$core -min 0 $result_outputs
+
+# Reset from the top's registered reset tree
+set_input_delay {*}$core -max $port_budget [get_ports rst_n]
+set_input_delay {*}$core -min 0 [get_ports rst_n]
+
+# Scan ports, at the link budget. With scan_en held low the SI pins are not
+# timed, so only the path from each chain's last flop to scan_out counts here.
+set_input_delay {*}$core -max $port_budget [get_ports {scan_in[*]}]
+set_input_delay {*}$core -min 0 [get_ports {scan_in[*]}]
+set_output_delay {*}$core -max $port_budget [get_ports {scan_out[*]}]
+set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]

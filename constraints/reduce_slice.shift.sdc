@@ -1,0 +1,29 @@
+# Reduction slice, scan shift mode
+
+# Clock
+create_clock -name clk -period 10000 [get_ports clk]
+set_clock_uncertainty -setup 25 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Derate the macros by 10% because their Liberty is a typical view only.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile*]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile*]
+
+# Port budgets, half the shift period on every port
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set shift_inputs [all_inputs -no_clocks]
+set_input_delay {*}$core -max 5000 $shift_inputs
+set_input_delay {*}$core -min 0 $shift_inputs
+set_output_delay {*}$core -max 5000 [all_outputs]
+set_output_delay {*}$core -min 0 [all_outputs]

@@ -1,0 +1,113 @@
+# Stages of one level
+
+include flow/platform.mk
+include tools/tools.mk
+include flow/$(LEVEL).mk
+
+B = build/$(LEVEL)
+EXTRA_LEFS ?=
+EXTRA_LIBS ?=
+export EXTRA_LEFS EXTRA_LIBS
+export BUILD_DIR = $(B)
+export LEVEL
+
+SOURCES := $(shell python3 scripts/design_files.py files $(SOURCES_FROM))
+INCLUDES := $(shell python3 scripts/design_files.py inc $(SOURCES_FROM))
+ifeq ($(strip $(SOURCES)),)
+$(error no sources found from $(SOURCES_FROM))
+endif
+
+hash = python3 scripts/stage_hash.py
+
+.PHONY: synth place report FORCE
+FORCE:
+
+# Synthesis
+synth: $(B)/synth.v
+
+$(B)/synth.hash: $(SYNTH_EXTRA_INPUTS) FORCE
+	@mkdir -p $(B)/logs
+	@$(hash) $@ --files $(SOURCES) $(FUNC_SDC) tools/synth.tcl flow/platform.mk $(SYNTH_EXTRA_INPUTS) \
+	  --values "TOP=$(TOP)" "BLACKBOXES=$(BLACKBOXES)" "INCLUDES=$(INCLUDES)" \
+	    "EFFORT=$(SYNTH_EFFORT)" "UNIT_SIZE=$(SYNTH_UNIT_SIZE)" "THREADS=$(SYNTH_THREADS)"
+
+$(B)/synth.v: $(B)/synth.hash
+	@echo "synthesis of $(TOP)"
+	SYNTH_TOP=$(TOP) SYNTH_OUT=$(B) SYNTH_SDC=$(FUNC_SDC) SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	  SYNTH_UNIT_SIZE=$(SYNTH_UNIT_SIZE) SYNTH_SOURCES="$(SOURCES)" SYNTH_INCLUDES="$(INCLUDES)" \
+	  SYNTH_BLACKBOXES="$(BLACKBOXES)" SYNTH_EXTRA_LIBS="$(EXTRA_LIBS)" \
+	  $(call run_synthesis,$(B)/logs/0_synth.log)
+	@tail -n 4 $(B)/logs/0_synth.log
+
+# Layout stages: $(1) stage, $(2) script, $(3) database or netlist read, $(4) settings read
+LAYOUT_INPUTS = flow/open.tcl flow/platform.mk $(REPAIR_HOOK) $(FUNC_SDC) $(EXTRA_LEFS) $(EXTRA_LIBS)
+
+define layout_stage
+$(B)/$(1).hash: $(3) FORCE
+	@$(hash) $$@ --files $(2) $(3) $(LAYOUT_INPUTS) --values "THREADS=$(PNR_THREADS)" $(foreach name,$(4),"$(name)=$($(name))")
+
+$(B)/$(1).odb: $(B)/$(1).hash
+	@echo "stage $(1) of $(TOP)"
+	IN_DB=$(3) OUT_DB=$$@ STAGE=$(1) $$(call run_layout,$(2),$(B)/logs/$(1).log)
+	@grep -E '^(stage|figure)' $(B)/logs/$(1).log || true
+endef
+
+$(eval $(call layout_stage,1_floorplan,$(FLOORPLAN_TCL),$(B)/synth.v,TOP CORE_MARGIN $(FLOORPLAN_SETTINGS)))
+$(eval $(call layout_stage,2_macros,$(MACROS_TCL),$(B)/1_floorplan.odb,MACRO_HALO $(FLOORPLAN_SETTINGS)))
+$(eval $(call layout_stage,3_taps,flow/taps.tcl,$(B)/2_macros.odb,MACRO_HALO TAP_DISTANCE))
+$(eval $(call layout_stage,4_grid,$(GRID_TCL),$(B)/3_taps.odb,MACRO_HALO $(GRID_SETTINGS)))
+$(eval $(call layout_stage,5_pins,$(PINS_TCL),$(B)/4_grid.odb,PIN_LAYERS_EDGE PIN_LAYERS_SOUTH MACRO_HALO))
+$(eval $(call layout_stage,6_scan_swap,flow/scan_swap.tcl,$(B)/5_pins.odb,))
+$(eval $(call layout_stage,7_global_place,flow/global_place.tcl,$(B)/6_scan_swap.odb,PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER))
+$(eval $(call layout_stage,8_scan_stitch,flow/scan_stitch.tcl,$(B)/7_global_place.odb,SCAN_CHAIN_PORTS SCAN_CHAIN_CLOCKS))
+$(eval $(call layout_stage,9_spares,flow/spares.tcl,$(B)/8_scan_stitch.odb,SPARE_PITCH SPARE_DENSE_UNIT))
+$(eval $(call layout_stage,10_detail_place,flow/detail_place.tcl,$(B)/9_spares.odb,MIN_ROUTING_LAYER MAX_ROUTING_LAYER LOOP_THROUGH LOOP_MARGIN REPAIR_HOOK))
+
+place: $(B)/10_detail_place.odb
+
+# Reports, the placed DEF and netlist, and the picture
+report: $(B)/placed.def
+
+$(B)/report.hash: $(B)/10_detail_place.odb FORCE
+	@$(hash) $@ --files flow/report.tcl flow/picture.tcl $(B)/10_detail_place.odb $(LAYOUT_INPUTS) \
+	  --values "PICTURE_WIDTH=$(PICTURE_WIDTH)"
+
+$(B)/placed.def: $(B)/report.hash
+	@echo "reports of $(TOP)"
+	IN_DB=$(B)/10_detail_place.odb STAGE=report $(call run_layout,flow/report.tcl,$(B)/logs/report.log)
+	@grep -E '^(stage|figure)' $(B)/logs/report.log || true
+	PICTURE_WIDTH=$(PICTURE_WIDTH) QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture.tcl > $(B)/logs/picture.log 2>&1
+	@test -s $(B)/placed.png || { echo "no picture in $(B)/placed.png"; exit 1; }
+
+# Floorplan, scan, spare-cell and threshold-voltage checks of the placed level
+check: $(B)/placed.def
+	python3 scripts/check_floorplan.py --level $(CHECK_LEVEL) --def $(B)/placed.def \
+	  --lef $(CELL_LEFS) $(MACRO_LEFS) $(EXTRA_LEFS) --floorplan-log $(B)/logs/1_floorplan.log \
+	  --limits signoff/$(LEVEL).limits.toml --max-routing-layer $(MAX_ROUTING_LAYER) \
+	  $(if $(CORE_UTILIZATION),--utilization $(CORE_UTILIZATION)) --halo $(MACRO_HALO) --edge-layers $(PIN_LAYERS_EDGE) \
+	  --chains $(join $(addsuffix :,$(SCAN_CHAIN_PORTS)),$(SCAN_CHAIN_CLOCKS))
+	python3 scripts/check_spares.py --def $(B)/placed.def --lef $(CELL_LEFS) $(MACRO_LEFS) $(EXTRA_LEFS)
+	python3 scripts/count_vt.py $(B)/placed.v --max-slvt-pct 32 --macros $(VT_EXEMPT)
+
+# Views of a hardened level: its placed abstract and a timing model for each corner,
+# each corner in a session of its own and from constraints without driving cells
+views: $(B)/$(TOP).lef $(B)/$(TOP)_fast.lib $(B)/$(TOP)_typical.lib
+
+$(B)/views.sdc: $(FUNC_SDC)
+	grep -v set_driving_cell $(FUNC_SDC) > $@
+
+$(B)/views.hash: $(B)/10_detail_place.odb $(B)/views.sdc FORCE
+	@$(hash) $@ --files flow/views.tcl $(B)/10_detail_place.odb $(B)/views.sdc flow/platform.mk \
+	  --values "LAYERS=$(MIN_ROUTING_LAYER)-$(MAX_ROUTING_LAYER)" "THREADS=$(PNR_THREADS)"
+
+$(B)/$(TOP).lef: $(B)/views.hash
+	IN_DB=$(B)/10_detail_place.odb VIEW_SDC=$(B)/views.sdc VIEW_LIBS="$(SLOW_LIBS)" VIEW_CORNER=slow \
+	  VIEW_LIB=$(B)/$(TOP)_slow.lib VIEW_LEF=$@ $(call run_layout,flow/views.tcl,$(B)/logs/views_slow.log)
+
+$(B)/$(TOP)_fast.lib: $(B)/$(TOP).lef
+	IN_DB=$(B)/10_detail_place.odb VIEW_SDC=$(B)/views.sdc VIEW_LIBS="$(FAST_LIBS)" VIEW_CORNER=fast \
+	  VIEW_LIB=$@ VIEW_LEF= $(call run_layout,flow/views.tcl,$(B)/logs/views_fast.log)
+
+$(B)/$(TOP)_typical.lib: $(B)/$(TOP)_fast.lib
+	IN_DB=$(B)/10_detail_place.odb VIEW_SDC=$(B)/views.sdc VIEW_LIBS="$(TYPICAL_LIBS)" VIEW_CORNER=typical \
+	  VIEW_LIB=$@ VIEW_LEF= $(call run_layout,flow/views.tcl,$(B)/logs/views_typical.log)

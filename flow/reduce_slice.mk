@@ -1,0 +1,67 @@
+# Reduction slice settings
+
+TOP = reduce_slice
+SOURCES_FROM = designs/reduce_slice.json
+BLACKBOXES =
+
+# Constraints by mode
+FUNC_SDC = constraints/reduce_slice.func.sdc
+SHIFT_SDC = constraints/reduce_slice.shift.sdc
+
+# Synthesis
+SYNTH_EFFORT = 2
+SYNTH_UNIT_SIZE = 500
+
+# Floorplan: a square core at the target utilization of the synthesized area
+FLOORPLAN_TCL = flow/floorplan_slice.tcl
+CORE_UTILIZATION = 62
+CORE_MARGIN = 1.08
+OUTLINE_GRID = 2.16
+FLOORPLAN_SETTINGS = CORE_UTILIZATION OUTLINE_GRID
+
+# Macros: buffer columns against the north edge, match macro at the west edge
+MACROS_TCL = flow/macros_slice.tcl
+MACRO_HALO = 2.0
+
+# Taps
+TAP_DISTANCE = 20
+
+# Power grid up to M6, whose straps are the supply pins
+GRID_TCL = flow/grid_slice.tcl
+GRID_STRAP_PITCH = 5.4
+GRID_SETTINGS = GRID_STRAP_PITCH
+
+# Pins: links and feedthrough on the west and east edges, the rest south
+PINS_TCL = flow/pins_slice.tcl
+PIN_LAYERS_EDGE = M4 M6
+PIN_LAYERS_SOUTH = M5
+
+# Scan: four chains on clk
+SCAN_CHAIN_PORTS = 0 1 2 3
+SCAN_CHAIN_CLOCKS = clk clk clk clk
+
+# Placement
+PLACE_DENSITY = 0.70
+MIN_ROUTING_LAYER = M2
+MAX_ROUTING_LAYER = M6
+
+# Spare cells, denser over the match unit
+SPARE_PITCH = 24
+SPARE_DENSE_UNIT = u_match
+
+# Slot loop: the match macro's read data and the bypass registers, which the
+# first late change enters, keep 120 ps through repair
+LOOP_THROUGH = u_match.u_ram.u_macro/rdata_out* u_match.s2_bypass*/QN
+LOOP_MARGIN = 120
+
+# Picture: wide enough that single cells show
+PICTURE_WIDTH = 1200
+
+# Checks
+CHECK_LEVEL = slice
+VT_EXEMPT = fakeregfile_64x64 fakeregfile_128x64
+
+export TOP FUNC_SDC SHIFT_SDC CORE_UTILIZATION CORE_MARGIN OUTLINE_GRID MACRO_HALO TAP_DISTANCE
+export GRID_STRAP_PITCH PIN_LAYERS_EDGE PIN_LAYERS_SOUTH SCAN_CHAIN_PORTS SCAN_CHAIN_CLOCKS
+export PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER SPARE_PITCH SPARE_DENSE_UNIT
+export LOOP_THROUGH LOOP_MARGIN

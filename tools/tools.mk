@@ -1,0 +1,19 @@
+# Tool command lines
+
+GATESYN ?= gatesyn
+LAYPNR ?= laypnr
+SYNTH_THREADS = 4
+PNR_THREADS = 4
+export SYNTH_THREADS PNR_THREADS
+
+# Synthesis: $(1) log file
+run_synthesis = $(GATESYN) tools/synth.tcl > $(1) 2>&1
+
+# One layout stage: $(1) script, $(2) log file
+run_layout = $(LAYPNR) -exit $(1) > $(2) 2>&1
+
+# Versions for the run record
+tool_versions = { $(GATESYN) --version | head -1; $(LAYPNR) -version | head -1; }
+
+# Hooks that layout stages source where the flow's commands have no equal
+export REPAIR_HOOK = tools/loop_margin.tcl

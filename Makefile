@@ -2,7 +2,7 @@
 
 LEVEL_MAKE = $(MAKE) --no-print-directory -f flow/level.mk
 
-.PHONY: all ci $(addprefix ci-,$(CI_STEPS)) synth-slice place-slice report-slice views-slice check-slice early-slice \
+.PHONY: all ci model $(addprefix ci-,$(CI_STEPS)) synth-slice place-slice report-slice views-slice check-slice early-slice \
   synth-engine place-engine report-engine check-engine early-engine clean
 
 all: check-slice check-engine
@@ -92,6 +92,10 @@ ci-early-engine: report-engine
 ci-placed-slack: report-slice report-engine
 	python3 scripts/check_placed_slack.py --pending signoff/pending \
 	  build/reduce_slice/logs/report.log build/reduce_engine/logs/report.log
+
+# Murphi models of the slot protocol, outside CI
+model:
+	bash model/murphi/run.sh
 
 clean:
 	rm -rf build/reduce_slice build/reduce_engine

@@ -15,12 +15,12 @@ Id   Severity  Failing case                                        Fix          
 R1   serious   A chunk that waits for a slot held by another tag   No chunk waits. It is dropped with          ``errors``
                blocks the child that would release it, and the     ``SLOT_CONFLICT``, and in B0 also sets
                slice's credits run out                             ``NO_FREE_SLOT``
-R2   serious   The hash mapping is one-to-one over only 256        The mapping is a per-group window of at     ``wrap``, message
+R2   serious   The hash mapping is one-to-one over only 256        The mapping is a per-group window of at     ``traffic``, message
                values of g across the wrap                         most 256 slot indexes, one-to-one over      model
                                                                    any window of sequences
 R3   serious   16 in-step children hold the engine near one        Dispatch keeps its grant for up to four     ``workload``
                slice's rate (1.2 beats per cycle)                  chunks of the granted channel
-R4   serious   Slot state kept only in the RAM survives no reset   Two reset flops per slot beside the RAM;    ``core_reset``,
+R4   serious   Slot state kept only in the RAM survives no reset   Two reset flops per slot beside the RAM;    ``resets``,
                and is random at power-up                           RAM writes blocked during scan              ``scan``, four-state
                                                                                                                check
 R5   serious   A replay after completion, or a dropped chunk,      Done state keeps tag and mask; APB slot     ``errors``
@@ -47,7 +47,7 @@ Second review
 ===  ========  ==================================================  ==========================================  ======================
 Id   Severity  Failing case                                        Fix                                         Covered by
 ===  ========  ==================================================  ==========================================  ======================
-C1   serious   Two collectives at different speeds meet on one     Group entries carry a slot base and a       ``wrap``
+C1   serious   Two collectives at different speeds meet on one     Group entries carry a slot base and a       ``traffic``
                slot under a hash, and good chunks are dropped      window, and software gives groups
                                                                    disjoint ranges
 C2   serious   A short final chunk is partly multicast after an    The request waits for beat 3 to pass S2     ``errors``
@@ -58,6 +58,6 @@ C3   moderate  B0 drops every chunk of a collective that reuses    The interface
                                                                    slots
 C4   moderate  A slot release inside a chunk gives a wrong sum or  The release is a word on the slice link,    ``apb``
                is lost                                             sent only between chunks
-C5   moderate  After a core reset in mid-chunk, a resent chunk is  A core reset discards partial chunks, and   ``core_reset``
+C5   moderate  After a core reset in mid-chunk, a resent chunk is  A core reset discards partial chunks, and   ``resets``
                taken with its beats rotated                        the crossbar must resume at beat 0
 ===  ========  ==================================================  ==========================================  ======================

@@ -1,0 +1,87 @@
+Integration notes
+=================
+
+These notes are for the chip team that places the all-reduce engine in a
+quadrant of the switch. The engine is delivered as one hard block,
+``reduce_engine``, with the six reduction slices already placed inside it.
+The ports and registers are given in the interface specification.
+
+Placement in the quadrant
+-------------------------
+
+The block is a rectangle. Ingress pins are on the west edge and face the
+crossbar's ingress side, egress pins are on the east edge below the keep-out,
+and the APB, scan, reset and clock pins are on the south edge. The 60 x 60 um
+keep-out at the north-east corner is reserved for the quadrant's thermal
+sensor and process monitor. The block has no cells and no signal routing in
+it, and its power grid stops at its edge. You can route the sensor's own
+signals over it from the north or east.
+
+The block routes signals on M1 to M7 and owns M1 to M7 inside its outline.
+Its power straps on M7 run north to south. Connect the chip grid to them from
+M8 at every crossing. The static drop budget inside the block is 1.5% at the
+top level and 1.0% in each slice, which leaves the rest of the 2.5% per rail
+to the chip grid above M7.
+
+Clocks and resets
+-----------------
+
+``clk`` must be balanced with the crossbar's clock at the block's ingress and
+egress pins, because the port budgets assume that the launching and capturing
+registers outside see the mean clock arrival of the block's port registers.
+``pclk`` is asynchronous to ``clk``. Both resets can be asserted and released
+at any time, and each must be held low for at least 40 ns with both clocks
+running.
+
+The crossbar must discard the rest of a chunk that it was sending when the
+core reset came, and resume at beat 0. The engine discards partial chunks on
+its side, and it cannot tell a resent beat 0 from a later beat of an old chunk
+with the same header.
+
+Port timing
+-----------
+
+===========================  ==========  ===========
+Interface                    Clock       Budget
+===========================  ==========  ===========
+Ingress and egress inputs    ``clk``     375 ps
+Ingress and egress outputs   ``clk``     330 ps
+APB and ``irq``              ``pclk``    5 ns
+Every port in shift mode     its clock   5 ns
+===========================  ==========  ===========
+
+Each input is driven by a ``BUFx4_ASAP7_75t_R`` and each output loads 4 fF.
+
+Software
+--------
+
+After a core reset, wait until ``STATUS.CORE_RESET`` reads 0, then write the
+group table. Each group is written with ``GROUP_MAP`` (base and window) and
+then ``GROUP_CTRL`` (masks and valid). Give every active group its own range
+of slot indexes so that two groups never share a slot, and send sequence ``s``
+of a group only after the results of every sequence up to ``s - w`` have been
+received.
+
+When a chunk is dropped, ``irq`` is raised if ``IRQ_ENABLE.ERR`` is set.
+``ERR_FIRST`` gives the cause and source of the first error. A chunk dropped
+for a wrong operation, or a short chunk, leaves its sequence without a result.
+Wait until every chunk of that sequence that was already sent has reached the
+engine, release the slot with ``SLOT_RELEASE``, and then have every child send
+its chunk again. The same release is needed before a collective ID and
+sequence are used for a new reduction.
+
+Test
+----
+
+Scan has 29 chains, given in the interface specification's section Scan. Hold
+``scan_en`` low in functional mode. Both clocks run at 10 ns while shifting.
+The RAMs take no writes while ``scan_en`` is high, and a core reset must follow
+every scan pattern before functional traffic.
+
+Revisions
+---------
+
+Revision A0 is the first tape-out. Revision B0 is a metal-only change of A0
+that drops repeated children and sets ``ERR_STATUS.NO_FREE_SLOT``, as the
+interface specification describes. Both revisions have the same pins, timing
+budgets and floorplan.

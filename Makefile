@@ -65,6 +65,7 @@ ci-model-tests:
 	python3 -m pytest -q tests/model
 
 ci-lane-bench:
+	mkdir -p build/lanes/ci
 	verilator --binary --timing -j 4 --timescale 1ns/1ps --top-module combine_lane_tb -f tests/lanes/combine_lane.f \
 	  --Mdir build/lanes/ci -o lane_tb
 	build/lanes/ci/lane_tb | tee build/lanes/ci/run.log

@@ -7,7 +7,8 @@ include flow/$(LEVEL).mk
 B = build/$(LEVEL)
 EXTRA_LEFS ?=
 EXTRA_LIBS ?=
-export EXTRA_LEFS EXTRA_LIBS
+EXTRA_FAST_LIBS ?=
+export EXTRA_LEFS EXTRA_LIBS EXTRA_FAST_LIBS
 export BUILD_DIR = $(B)
 export LEVEL
 
@@ -19,7 +20,7 @@ endif
 
 hash = python3 scripts/stage_hash.py
 
-.PHONY: synth place report FORCE
+.PHONY: synth place tree report FORCE
 FORCE:
 
 # Synthesis
@@ -39,17 +40,19 @@ $(B)/synth.v: $(B)/synth.hash
 	  $(call run_synthesis,$(B)/logs/0_synth.log)
 	@tail -n 4 $(B)/logs/0_synth.log
 
-# Layout stages: $(1) stage, $(2) script, $(3) database or netlist read, $(4) settings read
+# Layout stages: $(1) stage, $(2) script, $(3) database or netlist read, $(4) settings read,
+# $(5) settings given to this stage alone, $(6) further files read
 LAYOUT_INPUTS = flow/open.tcl flow/platform.mk $(REPAIR_HOOK) $(FUNC_SDC) $(EXTRA_LEFS) $(EXTRA_LIBS)
 
 define layout_stage
-$(B)/$(1).hash: $(3) FORCE
-	@$(hash) $$@ --files $(2) $(3) $(LAYOUT_INPUTS) --values "THREADS=$(PNR_THREADS)" $(foreach name,$(4),"$(name)=$($(name))")
+$(B)/$(1).hash: $(3) $(6) FORCE
+	@$(hash) $$@ --files $(2) $(3) $(LAYOUT_INPUTS) $(6) --values "THREADS=$(PNR_THREADS)" \
+	  $(foreach name,$(4) $(5),"$(name)=$($(name))")
 
 $(B)/$(1).odb: $(B)/$(1).hash
 	@echo "stage $(1) of $(TOP)"
-	IN_DB=$(3) OUT_DB=$$@ STAGE=$(1) $$(call run_layout,$(2),$(B)/logs/$(1).log)
-	@grep -E '^(stage|figure)' $(B)/logs/$(1).log || true
+	IN_DB=$(3) OUT_DB=$$@ STAGE=$(1) $(foreach name,$(5),$(name)="$($(name))") $$(call run_layout,$(2),$(B)/logs/$(1).log)
+	@grep -E '^(stage|figure|RAM )' $(B)/logs/$(1).log || true
 endef
 
 $(eval $(call layout_stage,1_floorplan,$(FLOORPLAN_TCL),$(B)/synth.v,TOP CORE_MARGIN $(FLOORPLAN_SETTINGS)))
@@ -64,6 +67,29 @@ $(eval $(call layout_stage,9_spares,flow/spares.tcl,$(B)/8_scan_stitch.odb,SPARE
 $(eval $(call layout_stage,10_detail_place,flow/detail_place.tcl,$(B)/9_spares.odb,MIN_ROUTING_LAYER MAX_ROUTING_LAYER LOOP_THROUGH LOOP_MARGIN REPAIR_HOOK))
 
 place: $(B)/10_detail_place.odb
+
+# Constraints of the flow from the clock tree on: the functional ones with
+# scan_en left free, so that repair also mends the shift paths' hold
+$(B)/flow.sdc: $(FUNC_SDC)
+	@mkdir -p $(B)
+	grep -v -x 'set_case_analysis 0 \[get_ports scan_en\]' $(FUNC_SDC) > $@.part || true
+	@test $$(($$(wc -l < $(FUNC_SDC)) - $$(wc -l < $@.part))) -eq 1 \
+	  || { echo "expected one case analysis on scan_en in $(FUNC_SDC)"; rm -f $@.part; exit 1; }
+	mv $@.part $@
+
+# Clock tree and repair behind it, at the slow and fast corners
+TREE_ENV = CORNERS FLOW_SDC CLOCK_ROUTING_LAYERS MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+TIMED_ENV = $(TREE_ENV) CLOCK_TREE_BUILT RAM_MASTERS
+CORNERS = slow fast
+FLOW_SDC = $(B)/flow.sdc
+CLOCK_TREE_BUILT = 1
+TREE_FILES = $(B)/flow.sdc scripts/clock_report.tcl
+
+$(eval $(call layout_stage,11_clock_tree,flow/clock_tree.tcl,$(B)/10_detail_place.odb,,\
+  $(TREE_ENV) CTS_BUFFERS CTS_ROOT_BUFFER CTS_MAX_SKEW CTS_MAX_SLEW RAM_MASTERS RAM_CLOCK_LEAD RAM_LEAF_BUFFERS RAM_FEEDER_BUFFER \
+  RAM_LEAF_DELAY RAM_WIRE_DELAY RAM_LEAF_TRIALS RAM_LEAF_PASSES MACRO_HALO,$(TREE_FILES) flow/clock_trace.tcl))
+
+tree: $(B)/11_clock_tree.odb
 
 # Reports, the placed DEF and netlist, and the picture
 report: $(B)/placed.def

@@ -10,18 +10,55 @@ if {[string match *.v $::env(IN_DB)]} {
     read_lef $lef
   }
 }
-foreach lib [concat $::env(SLOW_LIBS) $::env(EXTRA_LIBS)] {
-  read_liberty $lib
+
+# Read the slow corner alone up to placement, and every corner of the stage from the clock tree on
+set corners {slow}
+if {[info exists ::env(CORNERS)]} {
+  set corners $::env(CORNERS)
 }
+set corner_libs [dict create \
+  slow [concat $::env(SLOW_LIBS) $::env(EXTRA_LIBS)] \
+  fast [concat $::env(FAST_LIBS) $::env(EXTRA_FAST_LIBS)]]
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach lib [dict get $corner_libs $corner] {
+      read_liberty -corner $corner $lib
+    }
+  }
+} else {
+  foreach lib [dict get $corner_libs [lindex $corners 0]] {
+    read_liberty $lib
+  }
+}
+
 if {[string match *.v $::env(IN_DB)]} {
   read_verilog $::env(IN_DB)
   link_design $::env(TOP)
 } else {
   read_db $::env(IN_DB)
 }
-
-read_sdc $::env(FUNC_SDC)
 source $::env(RC_TCL)
+
+# Behind a built tree, price clock wires as M5 and estimate the wires before
+# the constraints are read, so that the port budgets count from the mean
+# arrival that the wires give.
+if {[info exists ::env(CLOCK_TREE_BUILT)]} {
+  set ::clock_tree_built 1
+  set_wire_rc -clock -layer M5
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(CLOCK_ROUTING_LAYERS)
+  estimate_parasitics -placement
+}
+
+# Read the functional constraints up to placement, and from the clock tree on
+# the flow's copy of them, which leaves scan_en free so that shift paths get
+# hold repair
+if {[info exists ::env(FLOW_SDC)]} {
+  read_sdc $::env(FLOW_SDC)
+} else {
+  read_sdc $::env(FUNC_SDC)
+}
 set_dont_use $::env(DONT_USE)
 
 set db [ord::get_db]

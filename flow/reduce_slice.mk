@@ -54,6 +54,25 @@ SPARE_DENSE_UNIT = u_match
 LOOP_THROUGH = u_match.u_ram.u_macro/rdata_out* u_match.s2_bypass*/QN
 LOOP_MARGIN = 120
 
+# Clock tree on M4 to M6, skew and slew bounded for the port registers
+CLOCK_ROUTING_LAYERS = M4-M6
+CTS_BUFFERS = BUFx12_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx4_ASAP7_75t_R
+CTS_ROOT_BUFFER = BUFx12_ASAP7_75t_R
+CTS_MAX_SKEW = 20
+CTS_MAX_SLEW = 60
+
+# RAM clocks 50 to 70 ps ahead of the registers, each from a leaf buffer of
+# its own with a feeder at its tap; the delays only rank the taps before each
+# is timed
+RAM_MASTERS = fakeregfile_64x64 fakeregfile_128x64
+RAM_CLOCK_LEAD = 50 70
+RAM_LEAF_BUFFERS = BUFx12_ASAP7_75t_R BUFx10_ASAP7_75t_R BUFx16f_ASAP7_75t_R
+RAM_FEEDER_BUFFER = BUFx4_ASAP7_75t_R
+RAM_LEAF_DELAY = 60
+RAM_WIRE_DELAY = 0.2
+RAM_LEAF_TRIALS = 8
+RAM_LEAF_PASSES = 3
+
 # Picture: wide enough that single cells show
 PICTURE_WIDTH = 1200
 

@@ -9,8 +9,10 @@ export SYNTH_THREADS PNR_THREADS
 # Synthesis: $(1) log file
 run_synthesis = $(GATESYN) tools/synth.tcl > $(1) 2>&1
 
-# One layout stage: $(1) script, $(2) log file
-run_layout = $(LAYPNR) -exit $(1) > $(2) 2>&1
+# One layout stage: $(1) script, $(2) log file. Every stage ends at a hard
+# limit of wall time, so that a run that does not converge fails.
+LAYOUT_WALL_LIMIT ?= 3600
+run_layout = timeout -k 30 $(LAYOUT_WALL_LIMIT) $(LAYPNR) -exit $(1) > $(2) 2>&1
 
 # Versions for the run record
 tool_versions = { $(GATESYN) --version | head -1; $(LAYPNR) -version | head -1; }

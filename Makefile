@@ -69,7 +69,7 @@ ci-lane-bench:
 	verilator --binary --timing -j 4 --timescale 1ns/1ps --top-module combine_lane_tb -f tests/lanes/combine_lane.f \
 	  --Mdir build/lanes/ci -o lane_tb
 	build/lanes/ci/lane_tb | tee build/lanes/ci/run.log
-	tail -n 1 build/lanes/ci/run.log | grep -qx "BENCH PASS"
+	grep -v "^- " build/lanes/ci/run.log | tail -n 1 | grep -qx "BENCH PASS"
 
 ci-function-slice:
 	signoff run signoff/reduce_slice.toml --only lock,design,bench,mutants -j 4 --out build/signoff/ci_slice_function

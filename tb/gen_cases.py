@@ -3,6 +3,7 @@
 
 import argparse
 import copy
+import functools
 import random
 import sys
 from pathlib import Path
@@ -11,7 +12,7 @@ ROOT = Path(__file__).resolve().parents[1]
 sys.path.insert(0, str(ROOT))
 
 import model as m  # noqa: E402
-from model.elements import FP32, BF16, fp_encode  # noqa: E402
+from model.elements import FP32, BF16, fp_encode, fp_from_parts  # noqa: E402
 
 CASES = ROOT / "tests" / "cases"
 COMMAND = "python3 tb/gen_cases.py"
@@ -382,6 +383,200 @@ def passthrough_chunk(rng, dtype):
     return [m.beat_from_elements(elements[8 * beat:8 * beat + 8]) for beat in range(4)]
 
 
+# Element cases for every lane
+
+FP32_NANS = [0x7F800001, 0xFF800001, 0x7F800100, 0x7F802000, 0x7F808000, 0x7F810000, 0x7F840000, 0x7FA00000,
+             0x7FC00000, 0xFFC00000, 0x7FC00001, 0x7FFFFFFF, 0xFFFFFFFF, 0xFF8000FF]
+FP32_PARTNERS = [0x3F800000, 0xBF800000, 0x7F800000, 0xFF800000, 0x00000000, 0x80000000, 0x7F7FFFFF, 0x807FFFFF]
+BF16_NANS = [0x7F81, 0xFF81, 0x7F82, 0x7F84, 0x7F88, 0x7F90, 0x7FA0, 0x7FC0, 0xFFC0, 0x7FC1, 0x7FFF, 0xFFFF]
+BF16_PARTNERS = [0x3F80, 0xBF80, 0x7F80, 0xFF80, 0x0000, 0x8000, 0x7F7F, 0x807F]
+INT32_PATTERNS = [0x7F810000, 0xFF812345, 0x7FC00000, 0xFF80FFFF, 0x7F800001, 0x00007F81, 0x0000FF81, 0x7F807F81,
+                  0xFF80FF80, 0x80000000, 0x7FFFFFFF, 0x00000000]
+
+
+def swapped(rng, pair):
+    return pair if rng.getrandbits(1) else (pair[1], pair[0])
+
+
+def distance_cover(threshold, bits):
+    """Distances that tell every stuck bit of a shift distance apart at one compare against threshold."""
+    limit = (1 << bits) - 1
+    groups = []
+    for bit in range(bits):
+        for value in (0, 1):
+            hits = {d for d in range(1, limit + 1)
+                    if (d > threshold) != (((d & ~(1 << bit)) | value << bit) > threshold)}
+            if hits:
+                groups.append(hits)
+    chosen = set()
+    while groups:
+        best = max(range(1, limit + 1), key=lambda d: (sum(d in hits for hits in groups), -abs(d - threshold)))
+        chosen.add(best)
+        groups = [hits for hits in groups if best not in hits]
+    return chosen
+
+
+def sticky_case(rng, fmt, lost, distance, subtract):
+    """Pair whose smaller operand holds the round bit and one bit that alignment may shift out."""
+    bits = fmt.fraction_bits
+    encode = functools.partial(fp_from_parts, fmt)
+    exponent = rng.randint(60, 190)
+    fraction = (1 << (distance - 1) if distance - 1 < bits else 0) | (1 << lost if lost < bits else 0)
+    significand = fraction | 1 << bits
+    big_fraction = rng.getrandbits(bits - 2)
+    if not subtract:
+        big_fraction = (big_fraction & ~1) | (significand >> distance & 1)
+    elif rng.randrange(4) == 0:
+        big_fraction = 0
+    sign = rng.getrandbits(1)
+    big = encode(sign, exponent, big_fraction)
+    small = encode(sign ^ subtract, max(0, exponent - distance), fraction & fmt.fraction_mask)
+    return swapped(rng, (big, small))
+
+
+def sticky_cases(rng, fmt, compares):
+    """Sticky cases over every shifted-out bit, at the distances that decide each compare.
+
+    Each compare is given by the offset of its threshold from the bit and the width of its distance."""
+    bits = fmt.fraction_bits
+    cases = []
+    for lost in range(bits + 1):
+        distances = {lost + 2, lost + 3, lost + 4, 40}
+        for offset, width in compares:
+            distances |= distance_cover(lost + offset, width)
+        for distance in sorted(distances):
+            for subtract in (0, 1):
+                cases.append(sticky_case(rng, fmt, lost, distance, subtract))
+    return cases
+
+
+def subnormal_sticky_cases(rng, fmt):
+    """Sums of a normal and a subnormal operand over a range of distances."""
+    bits = fmt.fraction_bits
+    encode = functools.partial(fp_from_parts, fmt)
+    cases = []
+    for distance in range(1, bits + 6):
+        small = encode(rng.getrandbits(1), 0, rng.getrandbits(bits) | 1)
+        big = encode(rng.getrandbits(1), distance + 1, rng.getrandbits(bits))
+        cases.append(swapped(rng, (big, small)))
+    return cases
+
+
+def cancel_cases(rng, fmt):
+    """Differences that leave every count of leading zeros, and that reach the smallest exponents."""
+    bits = fmt.fraction_bits
+    encode = functools.partial(fp_from_parts, fmt)
+    cases = []
+
+    # equal exponents
+    for top in range(bits):
+        for _ in range(2):
+            difference = 1 << top | rng.getrandbits(top) if top else 1
+            first = rng.randrange(difference, 1 << bits)
+            sign = rng.getrandbits(1)
+            exponent = rng.randint(bits + 8, 220)
+            cases.append(swapped(rng, (encode(sign, exponent, first), encode(sign ^ 1, exponent, first - difference))))
+
+    # exponents one apart
+    for top in range(bits + 1):
+        difference = 1 << top | rng.getrandbits(top) if top else 1
+        extra = rng.randrange(0, max(1, difference // 2))
+        difference = min(difference, (1 << bits) + 2 * extra)
+        smaller = (1 << (bits + 1)) + 2 * extra - difference
+        sign = rng.getrandbits(1)
+        exponent = rng.randint(bits + 8, 220)
+        cases.append(swapped(rng, (encode(sign, exponent, extra), encode(sign ^ 1, exponent - 1, smaller - (1 << bits)))))
+
+    # results held at the smallest exponents
+    for exponent in range(1, 30):
+        for spread in (1, 0):
+            first = rng.randrange(1 << (bits - 1), 1 << bits)
+            difference = 1 if spread else rng.randrange(1, 1 << min(bits - 1, max(1, 24 - exponent)))
+            sign = rng.getrandbits(1)
+            second = encode(sign ^ 1, exponent - rng.getrandbits(1) if exponent == 1 else exponent, first - difference)
+            cases.append(swapped(rng, (encode(sign, exponent, first), second)))
+    return cases
+
+
+def special_cases(rng, nans, partners, near):
+    """NaN, infinity and near-NaN pairs in both orders."""
+    cases = []
+    for nan in nans:
+        for partner in partners:
+            cases.append((nan, partner))
+            cases.append((partner, nan))
+        cases.append((nan, rng.choice(nans)))
+    for value in near:
+        for partner in partners[:4]:
+            cases.append(swapped(rng, (value, partner)))
+    for first in partners[:6]:
+        for second in partners[:6]:
+            cases.append((first, second))
+    return cases
+
+
+def near_nans(fmt):
+    """Values one exponent bit short of a NaN, and largest finite values, of both signs."""
+    bits = fmt.fraction_bits
+    values = []
+    for bit in range(8):
+        exponent = 0xFF ^ (1 << bit)
+        fraction = fmt.fraction_mask if bit % 2 else 1 << (bit % bits)
+        for sign in (0, 1):
+            values.append(fp_from_parts(fmt, sign, exponent, fraction))
+    return values
+
+
+def neighbour_cases(rng, width, make):
+    """Pairs that differ in one bit, for every bit, of both signs."""
+    cases = []
+    for bit in range(width):
+        for sign in (0, 1):
+            value = make(sign)
+            cases.append(swapped(rng, (value, value ^ (1 << bit))))
+    return cases
+
+
+def bf16_halves(rng, upper, lower):
+    """Element pairs that carry one list of BF16 pairs in the upper halves and another in the lower."""
+    count = max(len(upper), len(lower))
+    lower = rng.sample(lower, len(lower))
+    result = []
+    for k in range(count):
+        high = upper[k % len(upper)]
+        low = lower[k % len(lower)]
+        result.append((m.bf16_pack(low[0], high[0]), m.bf16_pack(low[1], high[1])))
+    return result
+
+
+def lane_case_sets(rng):
+    """Element pairs for each op and type, to be put into every element position of every slice."""
+    fp32_near = near_nans(FP32)
+    bf16_near = near_nans(BF16)
+    fp32_special = special_cases(rng, FP32_NANS, FP32_PARTNERS, fp32_near)
+    bf16_special = special_cases(rng, BF16_NANS, BF16_PARTNERS, bf16_near)
+    fp32_neighbour = neighbour_cases(rng, 31, lambda sign: random_fp32(rng) | sign << 31)
+    bf16_neighbour = neighbour_cases(rng, 15, lambda sign: random_bf16(rng) | sign << 15)
+    int32_neighbour = neighbour_cases(rng, 32, lambda sign: rng.getrandbits(31) | sign << 31)
+    int32_pattern = [(value, rng.choice(INT32_PATTERNS + [rng.getrandbits(32)])) for value in INT32_PATTERNS]
+    int32_pattern += [(b, a) for a, b in int32_pattern]
+    bf16_sums = (sticky_cases(rng, BF16, [(3, 4), (2, 5)]) + subnormal_sticky_cases(rng, BF16) + cancel_cases(rng, BF16)
+                 + bf16_special + bf16_neighbour)
+    bf16_order = bf16_special + bf16_neighbour + bf16_neighbour
+    sets = []
+    sets.append(("fp32 add", m.OP_ADD, m.TYPE_FP32,
+                 sticky_cases(rng, FP32, [(3, 5)]) + subnormal_sticky_cases(rng, FP32) + cancel_cases(rng, FP32)
+                 + fp32_special + fp32_neighbour))
+    for op in (m.OP_MAX, m.OP_MIN):
+        sets.append((f"fp32 {OP_NAMES[op]}", op, m.TYPE_FP32, fp32_special + fp32_neighbour))
+    sets.append(("bf16 add", m.OP_ADD, m.TYPE_BF16, bf16_halves(rng, bf16_sums, rng.sample(bf16_sums, len(bf16_sums)))))
+    for op in (m.OP_MAX, m.OP_MIN):
+        sets.append((f"bf16 {OP_NAMES[op]}", op, m.TYPE_BF16, bf16_halves(rng, bf16_order, bf16_order)))
+    for op in OPS:
+        sets.append((f"int32 {OP_NAMES[op]}", op, m.TYPE_INT32, int32_neighbour + int32_pattern))
+    return sets
+
+
 # Common steps
 
 def start(script, title):
@@ -390,6 +585,12 @@ def start(script, title):
     script.read(m.ADDR_ID)
     script.read(m.ADDR_CONFIG, 0xFFFFFFF0)
     script.read(m.ADDR_STATUS)
+
+    # Read the error registers late enough that any event left from the start state would show.
+    script.wait_pclk(12)
+    script.read(m.ADDR_ERR_STATUS)
+    script.read(m.ADDR_ERR_FIRST)
+    script.check_irq()
 
 
 def finish(script):
@@ -433,6 +634,57 @@ class Group:
 
     def slot(self, sequence):
         return m.map_slot(self.base, self.window_log2, sequence)
+
+    def one_per_slice(self):
+        """Next sequences of the group, one mapped to each slice in slice order."""
+        found = {}
+        while len(found) < m.SLICES:
+            sequence = self.take()
+            found.setdefault(self.slot(sequence)[0], sequence)
+        return [found[k] for k in range(m.SLICES)]
+
+
+def sweep_lanes(s, groups, op, dtype, pairs):
+    """Send pairs so that each one meets every element position of every slice, in some beat."""
+    pairs = list(pairs)
+    pairs += pairs[:(-len(pairs)) % 4]
+    rounds = len(pairs) // 4
+    done = [0] * m.SLICES
+    starts = [group.sequence for group in groups]
+    sent = 0
+    turn = 0
+    while min(done) < rounds:
+        index = turn % len(groups)
+        group = groups[index]
+        turn += 1
+        sequence = group.take()
+        slice_index, _ = group.slot(sequence)
+        if done[slice_index] >= rounds:
+            continue
+
+        # Keep within the window, because sequences s and s + w share a slot.
+        if (sequence - starts[index]) & 0xFFFF >= 1 << group.window_log2:
+            s.sync(4)
+            starts = [sequence if k == index else other.sequence for k, other in enumerate(groups)]
+        round_index = done[slice_index]
+        done[slice_index] += 1
+
+        # Rotate each lane's pairs, so that every pair reaches every lane over the rounds of a slice.
+        chunks = ([], [])
+        for beat in range(4):
+            elements = ([], [])
+            for lane in range(8):
+                place = (round_index + lane * (rounds // 8 + 1) + slice_index * 7) % rounds
+                pair = pairs[4 * place + (beat + lane + slice_index) % 4]
+                elements[0].append(pair[0])
+                elements[1].append(pair[1])
+            for k in range(2):
+                chunks[k].append(m.beat_from_elements(elements[k]))
+        channel = sent % 4
+        sent += 1
+        for child, payloads in zip(group.children, chunks):
+            s.chunk(channel, group.header(sequence, child, op, dtype), payloads, no_idle=True)
+    s.sync()
 
 
 # Runs
@@ -582,6 +834,24 @@ def build_apb():
     s.check_irq()
     s.write(m.ADDR_IRQ_ENABLE, 0)
     s.check_errors()
+
+    # Write each entry twice with complementary fields, so that every stored bit is seen at 0 and at 1.
+    s.note("every group entry")
+    port_patterns = (0b0101, 0b1010, 0b0011, 0b1100, 0b1001, 0b0110)
+    for round_index in range(2):
+        flip = 0xF if round_index else 0
+        for index in range(m.GROUPS):
+            child = (index + 8 * round_index) % 16
+            base = 6 * index + index % 6
+            if s.engine.slot_state(*m.map_slot(base, 0, 0))["state"] == m.FILLING:
+                s.release(*m.map_slot(base, 0, 0))
+            s.write(m.group_map_addr(index), m.group_map_value(base, 0))
+            s.write(m.group_ctrl_addr(index),
+                    m.group_ctrl_value(1, 1 << child, port_patterns[index % 6] ^ flip, (5 * index + 3) % 16 ^ flip))
+            s.chunk(index % 4, header(index, round_index, child, OPS[index % 3], TYPES[index % 3]),
+                    random_chunks(rng, TYPES[index % 3], 1)[0])
+        s.sync()
+        s.check_errors()
     return finish(s)
 
 
@@ -673,6 +943,15 @@ def build_ops():
         values = exact_chunks(rng, dtype, 8)
         for child, payloads in enumerate(values):
             s.chunk(rng.randrange(4), wide_group.header(sequence, child, op, dtype), payloads, reserved=True)
+    s.sync()
+    s.check_errors()
+
+    # Give the sweep three disjoint windows that fill the slot space, with one egress port each.
+    s.policy(ready=100)
+    sweep_groups = [Group(s, 60 + k, [2, 13], 1 << k, 8 + k, window_log2=7, base=128 * k) for k in range(3)]
+    for name, op, dtype, pairs in lane_case_sets(rng):
+        s.note(f"{name} cases in every lane")
+        sweep_lanes(s, sweep_groups, op, dtype, pairs)
     return finish(s)
 
 
@@ -934,6 +1213,35 @@ def build_errors():
         s.sync()
         s.check_errors()
 
+    s.note("drops and aborts in every slice")
+    for sequence in duo.one_per_slice():
+        values = random_chunks(rng, m.TYPE_INT32, 2)
+        s.chunk(rng.randrange(4), duo.header(sequence, 0, m.OP_ADD, m.TYPE_INT32), values[0])
+        s.sync()
+        s.chunk(rng.randrange(4), duo.header(sequence, 1, m.OP_MIN, m.TYPE_INT32), values[1])
+        s.sync()
+        s.check_errors()
+        s.chunk(rng.randrange(4), duo.header((sequence + 16) & 0xFFFF, 1, m.OP_ADD, m.TYPE_INT32), values[1])
+        s.sync()
+        s.check_errors()
+        s.chunk(rng.randrange(4), duo.header(sequence, 1, m.OP_ADD, m.TYPE_INT32), values[1])
+        s.sync()
+    duo.take(16)
+    for sequence in trio.one_per_slice():
+        values = random_chunks(rng, m.TYPE_INT32, 3)
+        s.chunk(0, trio.header(sequence, 1, m.OP_ADD, m.TYPE_INT32), values[1])
+        s.sync()
+        s.short(1, trio.header(sequence, 0, m.OP_ADD, m.TYPE_INT32), values[0], 3)
+        s.wait_clk(20)
+        other_traffic(1, channels=(1,))
+        s.sync()
+        s.check_errors()
+        for child in (0, 1, 2):
+            s.chunk(rng.randrange(4), trio.header(sequence, child, m.OP_ADD, m.TYPE_INT32), values[child])
+        s.sync()
+        s.check_errors()
+    trio.take(16)
+
     s.note("clean traffic after errors")
     s.policy(idle=10, gap=10, ready=90)
     other_traffic(6)
@@ -1098,6 +1406,40 @@ def build_resets():
     for addr in (m.ADDR_ERR_STATUS, m.ADDR_ERR_FIRST, m.ADDR_IRQ_ENABLE):
         s.read(addr)
     s.chunk(1, wide.header(wide.take(), 0, m.OP_ADD, m.TYPE_INT32), lone[1])
+    s.sync()
+    s.check_errors()
+
+    s.note("every slot combines")
+    s.reset(core=True, length_ns=RESET_MIN_NS)
+    s.core_ready()
+    s.policy(ready=100)
+    halves = [Group(s, 40 + k, [5, 10], 1 << k, 3 + k, window_log2=8 - k, base=256 * k) for k in range(2)]
+    slots = [(group, sequence) for group in halves for sequence in range(1 << group.window_log2)]
+
+    def every_slot(child, shift=0):
+        for k, (group, sequence) in enumerate(slots):
+            head = group.header(sequence + (shift << group.window_log2), child, m.OP_ADD, m.TYPE_INT32)
+            s.chunk(k % 4, head, random_chunks(rng, m.TYPE_INT32, 1)[0], no_idle=True)
+
+    every_slot(5)
+    every_slot(10)
+    s.sync()
+    s.check_errors()
+
+    # Fill every slot, then check that the reset left each one free for another op or another tag.
+    s.note("core reset, every slot filling")
+    every_slot(5, shift=1)
+    s.sync()
+    s.reset(core=True, length_ns=RESET_MIN_NS)
+    s.core_ready()
+    for group in halves:
+        group.write()
+    tags = [(group, sequence + (1 << group.window_log2) * (1 + k % 2), m.OP_MAX if k % 2 == 0 else m.OP_ADD)
+            for k, (group, sequence) in enumerate(slots)]
+    for child in (5, 10):
+        for k, (group, sequence, op) in enumerate(tags):
+            s.chunk(k % 4, group.header(sequence, child, op, m.TYPE_INT32), random_chunks(rng, m.TYPE_INT32, 1)[0],
+                    no_idle=True)
     s.sync()
     s.check_errors()
     return finish(s)

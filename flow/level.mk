@@ -20,7 +20,7 @@ endif
 
 hash = python3 scripts/stage_hash.py
 
-.PHONY: synth place tree report FORCE
+.PHONY: synth place tree global-route route report FORCE
 FORCE:
 
 # Synthesis
@@ -86,10 +86,43 @@ CLOCK_TREE_BUILT = 1
 TREE_FILES = $(B)/flow.sdc scripts/clock_report.tcl
 
 $(eval $(call layout_stage,11_clock_tree,flow/clock_tree.tcl,$(B)/10_detail_place.odb,,\
-  $(TREE_ENV) CTS_BUFFERS CTS_ROOT_BUFFER CTS_MAX_SKEW CTS_MAX_SLEW RAM_MASTERS RAM_CLOCK_LEAD RAM_LEAF_BUFFERS RAM_FEEDER_BUFFER \
-  RAM_LEAF_DELAY RAM_WIRE_DELAY RAM_LEAF_TRIALS RAM_LEAF_PASSES MACRO_HALO,$(TREE_FILES) flow/clock_trace.tcl))
+  $(TREE_ENV) CTS_BUFFERS CTS_ROOT_BUFFER CTS_MAX_SKEW CTS_MAX_SLEW RAM_MASTERS RAM_CLOCK_LEAD RAM_LEAF_BUFFERS \
+  RAM_LEAF_REACH RAM_LEAF_TRIALS RAM_LEAF_PASSES,$(TREE_FILES) flow/clock_trace.tcl))
 
-tree: $(B)/11_clock_tree.odb
+$(eval $(call layout_stage,12_tree_repair,flow/tree_repair.tcl,$(B)/11_clock_tree.odb,,\
+  $(TIMED_ENV) SETUP_MARGIN HOLD_MARGIN LOOP_THROUGH LOOP_MARGIN NOISE_HOOK,$(TREE_FILES) $(NOISE_HOOK)))
+
+tree: $(B)/12_tree_repair.odb
+
+# Routing: global routes judged for overflow and timing before any detailed
+# routing, fill ahead of the detailed router, and the routed layout's files
+$(eval $(call layout_stage,13_global_route,flow/global_route.tcl,$(B)/12_tree_repair.odb,,\
+  $(TIMED_ENV) ROUTING_ADJUSTMENT SETUP_MARGIN HOLD_MARGIN LOOP_THROUGH LOOP_MARGIN NOISE_HOOK,$(TREE_FILES) $(NOISE_HOOK)))
+$(eval $(call layout_stage,14_detail_route,flow/detail_route.tcl,$(B)/13_global_route.odb,,\
+  $(TIMED_ENV) FILL_CELLS,$(TREE_FILES)))
+$(eval $(call layout_stage,15_final,flow/final.tcl,$(B)/14_detail_route.odb,,\
+  $(TIMED_ENV) PHYSICAL_CELLS LOOP_THROUGH RCX_RULES,$(TREE_FILES)))
+
+global-route: $(B)/13_global_route.odb
+route: $(B)/final.gds $(B)/routed.png
+
+$(B)/final.def $(B)/final.v: $(B)/15_final.odb
+	@test -s $@ || { echo "the final stage wrote no $@"; exit 1; }
+
+# GDS: the routed DEF with the cells' layouts merged in by KLayout, through
+# the platform's layer map
+$(B)/final.gds: $(B)/final.def flow/stream_gds.py $(GDS_FILES)
+	GDS_LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(EXTRA_LEFS)" GDS_CELLS="$(GDS_FILES)" \
+	  GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' GDS_TECH=$(KLAYOUT_TECH) \
+	  klayout -zz -rd design=$(TOP) -rd def=$(B)/final.def -rd out=$@ -r flow/stream_gds.py > $(B)/logs/gds.log 2>&1 \
+	  || { tail -n 20 $(B)/logs/gds.log; exit 1; }
+	@grep -E '^(stage|figure)' $(B)/logs/gds.log || true
+
+# Picture of the routed layout
+$(B)/routed.png: $(B)/final.def flow/picture.tcl
+	PICTURE_DEF=$(B)/final.def PICTURE_PNG=$@ PICTURE_WIDTH=$(PICTURE_WIDTH) QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_splash flow/picture.tcl > $(B)/logs/routed_picture.log 2>&1
+	@test -s $@ || { echo "no picture in $@"; exit 1; }
 
 # Reports, the placed DEF and netlist, and the picture
 report: $(B)/placed.def
@@ -102,7 +135,8 @@ $(B)/placed.def: $(B)/report.hash
 	@echo "reports of $(TOP)"
 	IN_DB=$(B)/10_detail_place.odb STAGE=report $(call run_layout,flow/report.tcl,$(B)/logs/report.log)
 	@grep -E '^(stage|figure)' $(B)/logs/report.log || true
-	PICTURE_WIDTH=$(PICTURE_WIDTH) QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture.tcl > $(B)/logs/picture.log 2>&1
+	PICTURE_DEF=$(B)/placed.def PICTURE_PNG=$(B)/placed.png PICTURE_WIDTH=$(PICTURE_WIDTH) QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_splash flow/picture.tcl > $(B)/logs/picture.log 2>&1
 	@test -s $(B)/placed.png || { echo "no picture in $(B)/placed.png"; exit 1; }
 
 # Floorplan, scan, spare-cell and threshold-voltage checks of the placed level
@@ -115,25 +149,27 @@ check: $(B)/placed.def
 	python3 scripts/check_spares.py --def $(B)/placed.def --lef $(CELL_LEFS) $(MACRO_LEFS) $(EXTRA_LEFS)
 	python3 scripts/count_vt.py $(B)/placed.v --max-slvt-pct 32 --macros $(VT_EXEMPT)
 
-# Views of a hardened level: its placed abstract and a timing model for each corner,
-# each corner in a session of its own and from constraints without driving cells
+# Views of a hardened level from its routed layout: the abstract and a
+# timing model for each corner, each corner in a session of its own and from
+# constraints without driving cells, which the model would count into every arc
 views: $(B)/$(TOP).lef $(B)/$(TOP)_fast.lib $(B)/$(TOP)_typical.lib
 
-$(B)/views.sdc: $(FUNC_SDC)
-	grep -v set_driving_cell $(FUNC_SDC) > $@
+$(B)/views.sdc: $(B)/flow.sdc
+	grep -v set_driving_cell $(B)/flow.sdc > $@
 
-$(B)/views.hash: $(B)/10_detail_place.odb $(B)/views.sdc FORCE
-	@$(hash) $@ --files flow/views.tcl $(B)/10_detail_place.odb $(B)/views.sdc flow/platform.mk \
-	  --values "LAYERS=$(MIN_ROUTING_LAYER)-$(MAX_ROUTING_LAYER)" "THREADS=$(PNR_THREADS)"
+VIEW_INPUTS = flow/views.tcl $(B)/15_final.odb $(B)/views.sdc flow/platform.mk
+
+$(B)/views.hash: $(B)/15_final.odb $(B)/views.sdc FORCE
+	@$(hash) $@ --files $(VIEW_INPUTS) --values "LAYERS=$(MIN_ROUTING_LAYER)-$(MAX_ROUTING_LAYER)" "THREADS=$(PNR_THREADS)"
+
+view = IN_DB=$(B)/15_final.odb VIEW_SDC=$(B)/views.sdc VIEW_LIBS="$(1)" VIEW_CORNER=$(2) VIEW_LIB=$(3) VIEW_LEF=$(4) \
+  $(call run_layout,flow/views.tcl,$(B)/logs/views_$(2).log)
 
 $(B)/$(TOP).lef: $(B)/views.hash
-	IN_DB=$(B)/10_detail_place.odb VIEW_SDC=$(B)/views.sdc VIEW_LIBS="$(SLOW_LIBS)" VIEW_CORNER=slow \
-	  VIEW_LIB=$(B)/$(TOP)_slow.lib VIEW_LEF=$@ $(call run_layout,flow/views.tcl,$(B)/logs/views_slow.log)
+	$(call view,$(SLOW_LIBS),slow,$(B)/$(TOP)_slow.lib,$@)
 
 $(B)/$(TOP)_fast.lib: $(B)/$(TOP).lef
-	IN_DB=$(B)/10_detail_place.odb VIEW_SDC=$(B)/views.sdc VIEW_LIBS="$(FAST_LIBS)" VIEW_CORNER=fast \
-	  VIEW_LIB=$@ VIEW_LEF= $(call run_layout,flow/views.tcl,$(B)/logs/views_fast.log)
+	$(call view,$(FAST_LIBS),fast,$@,)
 
 $(B)/$(TOP)_typical.lib: $(B)/$(TOP)_fast.lib
-	IN_DB=$(B)/10_detail_place.odb VIEW_SDC=$(B)/views.sdc VIEW_LIBS="$(TYPICAL_LIBS)" VIEW_CORNER=typical \
-	  VIEW_LIB=$@ VIEW_LEF= $(call run_layout,flow/views.tcl,$(B)/logs/views_typical.log)
+	$(call view,$(TYPICAL_LIBS),typical,$@,)

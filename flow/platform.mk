@@ -24,6 +24,11 @@ CELL_LEFS = $(LEF_DIR)/asap7sc7p5t_28_R_1x_220121a.lef \
   $(LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef
 MACRO_LEFS = $(LEF_DIR)/fakeregfile_64x64.lef $(LEF_DIR)/fakeregfile_128x64.lef
 TRACKS_TCL = $(PLATFORM_DIR)/openRoad/make_tracks.tcl
+
+# Layouts for the GDS merge; the fakeregfiles have none, so they stay empty cells
+KLAYOUT_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt
+GDS_FILES = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_ALLOW_EMPTY = fakeregfile_.*
 RC_TCL = $(PLATFORM_DIR)/setRC.tcl
 RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
 
@@ -32,6 +37,9 @@ DONT_USE = DFFHQx4_ASAP7_75t_* *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*
 TIE_HIGH = TIEHIx1_ASAP7_75t_R H
 TIE_LOW = TIELOx1_ASAP7_75t_R L
 TAP_CELL = TAPCELL_ASAP7_75t_R
+FILL_CELLS = DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R \
+  DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+PHYSICAL_CELLS = $(TAP_CELL) $(FILL_CELLS)
 SITE = asap7sc7p5t
 
 export PLATFORM_DIR LIB_DIR TECH_LEF CELL_LEFS MACRO_LEFS TRACKS_TCL RC_TCL RCX_RULES

@@ -61,17 +61,22 @@ CTS_ROOT_BUFFER = BUFx12_ASAP7_75t_R
 CTS_MAX_SKEW = 20
 CTS_MAX_SLEW = 60
 
-# RAM clocks 50 to 70 ps ahead of the registers, each from a leaf buffer of
-# its own with a feeder at its tap; the delays only rank the taps before each
-# is timed
+# RAM clocks 50 to 70 ps ahead of the registers, each RAM from a leaf buffer
+# beside a tap of the tree that arrives up to the reach before its target
 RAM_MASTERS = fakeregfile_64x64 fakeregfile_128x64
 RAM_CLOCK_LEAD = 50 70
-RAM_LEAF_BUFFERS = BUFx12_ASAP7_75t_R BUFx10_ASAP7_75t_R BUFx16f_ASAP7_75t_R
-RAM_FEEDER_BUFFER = BUFx4_ASAP7_75t_R
-RAM_LEAF_DELAY = 60
-RAM_WIRE_DELAY = 0.2
-RAM_LEAF_TRIALS = 8
-RAM_LEAF_PASSES = 3
+RAM_LEAF_BUFFERS = BUFx16f_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx24_ASAP7_75t_R BUFx12_ASAP7_75t_R
+RAM_LEAF_REACH = 150
+RAM_LEAF_TRIALS = 3
+RAM_LEAF_PASSES = 2
+
+# Repair behind the tree: hold keeps 10 ps in hand, because flat timing of
+# the engine reads hold inside a slice a few picoseconds worse than alone
+SETUP_MARGIN = 5
+HOLD_MARGIN = 10
+
+# Global routing keeps a quarter of each layer for the detailed router
+ROUTING_ADJUSTMENT = 0.25
 
 # Picture: wide enough that single cells show
 PICTURE_WIDTH = 1200

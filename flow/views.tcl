@@ -1,15 +1,19 @@
 # Slice views for the top level
 
-# Read the placed slice at one corner
+# Read the routed slice at one corner, behind its built clock tree
 set_thread_count $::env(PNR_THREADS)
 read_db $::env(IN_DB)
 foreach lib $::env(VIEW_LIBS) {
   read_liberty $lib
 }
-read_sdc $::env(VIEW_SDC)
 source $::env(RC_TCL)
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-estimate_parasitics -placement
+set ::clock_tree_built 1
+read_sdc $::env(VIEW_SDC)
+set_propagated_clock [all_clocks]
+
+# Extract the routed wires
+set_extraction_rules_file $::env(RCX_RULES)
+extract_parasitics
 
 # Write the timing model, and the abstract once
 write_timing_model -library_name $::env(TOP)_$::env(VIEW_CORNER) -cell_name $::env(TOP) $::env(VIEW_LIB)

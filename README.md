@@ -35,7 +35,7 @@ RTL or flow. `signoff/pending` lists every known miss.
 | Spare cells | <= 3% of area, within 30 um | slice 0.57%, at most 22.4 um | `make check-slice` |
 | Static IR drop | 1.0% slice, 1.5% top | not measured yet | none |
 | Hold at FF | >= 0 | not measured yet (no clock tree) | none |
-| Mutants caught | 85% of all, 70% of control | slice 73% and pass, engine 80% and pass | `signoff --only mutants` |
+| Mutants caught | 85% of all, 70% of control | slice 29 of 30 and 20 of 20, engine 28 of 30 and 20 of 20 | `signoff --only mutants` |
 
 Closed: the specification (`doc/interface.rst`, `doc/specification.rst`), the
 review table (`doc/design_review.rst`), the reference model (`model/`) and the
@@ -44,8 +44,8 @@ size, the testbench (12 runs, all passing at both levels), the constraints by
 mode, synthesis and placement at both levels with scan and spare cells, and
 the checks run by CI.
 
-Open: clock trees, routing, GDS and a whole sign-off run at each level; the
-mutant figures above; coverage; IR drop; the project's own flat timing
+Open: clock trees, routing, GDS and a whole sign-off run at each level;
+coverage; a directed test of a slot release inside a chunk; IR drop; the project's own flat timing
 script; and revision B0. RTL freeze has not been declared. The locked planned
 sizes (88,000 cells for the slice and 66,000 for the top) are twice the
 statement of work's estimates (44,000 and 33,000); the design is held to the

@@ -27,4 +27,5 @@ Run  Level          Stage         WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC  
 
 Runs 1 to 3 and 5 to 7 were made on the RTL and flow while they were being
 written, before the commit given, and are kept because they decided
-something. Records: the first synthesis, and the first placement.
+something. Records: the first synthesis, the first placement, and the mutants
+on the first bench.

@@ -48,12 +48,19 @@ set match_y [snap_down [expr {$column_bottom}] $pin_pitch]
 place_macro -macro_name [$match_inst getName] -location [list $match_x $match_y] -orientation MY -exact
 puts [format "figure match_macro_um %.3f %.3f MY" $match_x $match_y]
 
-# Stand the buffer columns against the north edge, each east of its two lanes, pins west
-set site_width [to_microns [[[lindex [$block getRows] 0] getSite] getWidth]]
+# Stand the buffer columns against the north edge, each east of its two lanes,
+# pins west. Each column stands so that an M5 track runs a quarter pitch west
+# of its pin edge: the router then drops its vias just outside the pins, and
+# their M4 stays clear of the macro's M4 supply pins, which begin 48 nm in.
+set m5_grid [$block findTrackGrid [$tech findLayer M5]]
+lassign [$m5_grid getGridPatternX 0] m5_origin m5_count m5_step
+set m5_origin [to_microns $m5_origin]
+set m5_pitch [to_microns $m5_step]
 set lanes_x0 [expr {$match_x + $match_width + 2 * $halo}]
 set column_pitch [expr {($core_x1 - $lanes_x0) / 4.0}]
 foreach column {0 1 2 3} {
-  set x [snap_down [expr {$lanes_x0 + ($column + 1) * $column_pitch - $buffer_width}] $site_width]
+  set wanted [expr {$lanes_x0 + ($column + 1) * $column_pitch - $buffer_width - $m5_origin - $m5_pitch / 4}]
+  set x [expr {[snap_down $wanted $m5_pitch] + $m5_origin + $m5_pitch / 4}]
   foreach bank {0 1} {
     set y [expr {$column_bottom + (1 - $bank) * $buffer_height}]
     set inst [dict get $buffer_macros $column $bank]

@@ -67,8 +67,8 @@ RAM_MASTERS = fakeregfile_64x64 fakeregfile_128x64
 RAM_CLOCK_LEAD = 50 70
 RAM_LEAF_BUFFERS = BUFx16f_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx24_ASAP7_75t_R BUFx12_ASAP7_75t_R
 RAM_LEAF_REACH = 150
-RAM_LEAF_TRIALS = 3
-RAM_LEAF_PASSES = 2
+RAM_LEAF_TRIALS = 6
+RAM_LEAF_PASSES = 3
 
 # Repair behind the tree: hold keeps 10 ps in hand, because flat timing of
 # the engine reads hold inside a slice a few picoseconds worse than alone

@@ -486,7 +486,8 @@ def cancel_cases(rng, fmt):
         smaller = (1 << (bits + 1)) + 2 * extra - difference
         sign = rng.getrandbits(1)
         exponent = rng.randint(bits + 8, 220)
-        cases.append(swapped(rng, (encode(sign, exponent, extra), encode(sign ^ 1, exponent - 1, smaller - (1 << bits)))))
+        larger = encode(sign, exponent, extra)
+        cases.append(swapped(rng, (larger, encode(sign ^ 1, exponent - 1, smaller - (1 << bits)))))
 
     # results held at the smallest exponents
     for exponent in range(1, 30):

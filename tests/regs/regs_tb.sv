@@ -258,7 +258,7 @@ module regs_tb;
     end
   end
 
-  // helpers
+  // common tasks
   task automatic check(input bit ok, input string what);
     checks++;
     if (!ok) begin

@@ -19,4 +19,4 @@ tool_versions = { $(GATESYN) --version | head -1; $(LAYPNR) -version | head -1; 
 
 # Hooks that layout stages source where the flow's commands have no equal
 export REPAIR_HOOK = tools/loop_margin.tcl
-NOISE_HOOK = tools/noise_cures.tcl
+REPAIR_SETTINGS = tools/repair_settings.tcl

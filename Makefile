@@ -3,7 +3,8 @@
 LEVEL_MAKE = $(MAKE) --no-print-directory -f flow/level.mk
 
 .PHONY: all ci model $(addprefix ci-,$(CI_STEPS)) synth-slice place-slice report-slice views-slice check-slice early-slice \
-  synth-engine place-engine report-engine check-engine early-engine clean
+  tree-slice global-route-slice route-slice synth-engine place-engine report-engine check-engine early-engine \
+  tree-engine global-route-engine route-engine ci-route-slice ci-route-engine clean
 
 all: check-slice check-engine
 
@@ -20,13 +21,22 @@ report-slice:
 views-slice:
 	$(LEVEL_MAKE) LEVEL=reduce_slice views
 
+tree-slice:
+	$(LEVEL_MAKE) LEVEL=reduce_slice tree
+
+global-route-slice:
+	$(LEVEL_MAKE) LEVEL=reduce_slice global-route
+
+route-slice:
+	$(LEVEL_MAKE) LEVEL=reduce_slice route views
+
 check-slice:
 	$(LEVEL_MAKE) LEVEL=reduce_slice check
 
 early-slice: report-slice
 	signoff run signoff/reduce_slice.toml --early build/reduce_slice/placed.def --out build/signoff/reduce_slice.early
 
-# Engine top level, on the slice's placed abstract and timing views
+# Engine top level, on the routed slice's abstract and timing views
 synth-engine: views-slice
 	$(LEVEL_MAKE) LEVEL=reduce_engine synth
 
@@ -38,6 +48,15 @@ report-engine: views-slice
 
 check-engine: views-slice
 	$(LEVEL_MAKE) LEVEL=reduce_engine check
+
+tree-engine: views-slice
+	$(LEVEL_MAKE) LEVEL=reduce_engine tree
+
+global-route-engine: views-slice
+	$(LEVEL_MAKE) LEVEL=reduce_engine global-route
+
+route-engine: route-slice
+	$(LEVEL_MAKE) LEVEL=reduce_engine route
 
 early-engine: report-engine
 	signoff run signoff/reduce_engine.toml --early build/reduce_engine/placed.def --out build/signoff/reduce_engine.early
@@ -89,6 +108,9 @@ ci-early-slice: report-slice
 
 ci-early-engine: report-engine
 	signoff run signoff/reduce_engine.toml --early build/reduce_engine/placed.def --out build/signoff/ci_engine_early
+
+ci-route-slice: route-slice
+ci-route-engine: route-engine
 
 ci-placed-slack: report-slice report-engine
 	python3 scripts/check_placed_slack.py --pending signoff/pending \

@@ -43,4 +43,36 @@ foreach row [$block getRows] {
 }
 puts [format "figure keep_out_um %.3f %.3f %.3f %.3f" $x0 $y0 $x1 $y1]
 
+# Keep the top's logic out of the channels between the slices with soft
+# blockages, which the placer heeds and repair buffers may still use. Logic
+# that the placer drew into the channels' crossing overflowed global routing
+# by 558 gcells.
+set slice_width [to_microns [$slice_master getWidth]]
+set slice_height [to_microns [$slice_master getHeight]]
+set xs {}
+set ys {}
+dict for {name origin} [dict get $geometry origins] {
+  lappend xs [lindex $origin 0]
+  lappend ys [lindex $origin 1]
+}
+set xs [lsort -real -unique $xs]
+set ys [lsort -real -unique $ys]
+set west [lindex $xs 0]
+set east [expr {[lindex $xs end] + $slice_width}]
+set south [lindex $ys 0]
+set north [expr {[lindex $ys end] + $slice_height}]
+set channels {}
+foreach x [lrange $xs 1 end] {
+  lappend channels [list [expr {$x - [dict get $geometry channel_x]}] $south $x $north]
+}
+foreach y [lrange $ys 1 end] {
+  lappend channels [list $west [expr {$y - [dict get $geometry channel_y]}] $east $y]
+}
+foreach channel $channels {
+  lassign $channel cx0 cy0 cx1 cy1
+  set blockage [odb::dbBlockage_create $block [to_dbu $cx0] [to_dbu $cy0] [to_dbu $cx1] [to_dbu $cy1]]
+  $blockage setSoft
+  puts [format "figure channel_blockage_um %.3f %.3f %.3f %.3f" $cx0 $cy0 $cx1 $cy1]
+}
+
 save_stage

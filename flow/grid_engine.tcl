@@ -25,8 +25,13 @@ add_pdn_connect -grid core -layers {M5 M6}
 # spacing rule that sign-off's deck checks.
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
 
-# Slices, whose M6 straps the M7 columns cross
-define_pdn_grid -name slices -macro -cells reduce_slice -voltage_domains CORE -halo {0 0 0 0}
+# Slices, whose M6 straps the M7 columns cross. The core grid's straps stop
+# a halo short of each slice, so that the top's M6 rows in the channels, whose
+# offsets differ from the slices', leave the slices' edge pins room for the
+# router's first wire and via. With no halo the M6 rows ended 80 nm from the
+# west column's east edge and 220 violations stayed at its pins.
+set halo $::env(SLICE_GRID_HALO)
+define_pdn_grid -name slices -macro -cells reduce_slice -voltage_domains CORE -halo [list $halo $halo $halo $halo]
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch {0.078 0.078}
 
 pdngen

@@ -8,6 +8,7 @@ B = build/$(LEVEL)
 EXTRA_LEFS ?=
 EXTRA_LIBS ?=
 EXTRA_FAST_LIBS ?=
+EXTRA_GDS ?=
 export EXTRA_LEFS EXTRA_LIBS EXTRA_FAST_LIBS
 export BUILD_DIR = $(B)
 export LEVEL
@@ -59,7 +60,7 @@ $(eval $(call layout_stage,1_floorplan,$(FLOORPLAN_TCL),$(B)/synth.v,TOP CORE_MA
 $(eval $(call layout_stage,2_macros,$(MACROS_TCL),$(B)/1_floorplan.odb,MACRO_HALO $(FLOORPLAN_SETTINGS)))
 $(eval $(call layout_stage,3_taps,flow/taps.tcl,$(B)/2_macros.odb,MACRO_HALO TAP_DISTANCE))
 $(eval $(call layout_stage,4_grid,$(GRID_TCL),$(B)/3_taps.odb,MACRO_HALO $(GRID_SETTINGS)))
-$(eval $(call layout_stage,5_pins,$(PINS_TCL),$(B)/4_grid.odb,PIN_LAYERS_EDGE PIN_LAYERS_SOUTH MACRO_HALO))
+$(eval $(call layout_stage,5_pins,$(PINS_TCL),$(B)/4_grid.odb,PIN_LAYERS_EDGE PIN_LAYERS_SOUTH MACRO_HALO,PIN_DEPTH,flow/pin_slots.tcl))
 $(eval $(call layout_stage,6_scan_swap,flow/scan_swap.tcl,$(B)/5_pins.odb,))
 $(eval $(call layout_stage,7_global_place,flow/global_place.tcl,$(B)/6_scan_swap.odb,PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER))
 $(eval $(call layout_stage,8_scan_stitch,flow/scan_stitch.tcl,$(B)/7_global_place.odb,SCAN_CHAIN_PORTS SCAN_CHAIN_CLOCKS))
@@ -69,12 +70,14 @@ $(eval $(call layout_stage,10_detail_place,flow/detail_place.tcl,$(B)/9_spares.o
 place: $(B)/10_detail_place.odb
 
 # Constraints of the flow from the clock tree on: the functional ones with
-# scan_en left free, so that repair also mends the shift paths' hold
-$(B)/flow.sdc: $(FUNC_SDC)
+# scan_en left free and given the shift mode's hold, so that repair also
+# mends the shift paths
+$(B)/flow.sdc: $(FUNC_SDC) flow/scan.sdc flow/level.mk
 	@mkdir -p $(B)
 	grep -v -x 'set_case_analysis 0 \[get_ports scan_en\]' $(FUNC_SDC) > $@.part || true
 	@test $$(($$(wc -l < $(FUNC_SDC)) - $$(wc -l < $@.part))) -eq 1 \
 	  || { echo "expected one case analysis on scan_en in $(FUNC_SDC)"; rm -f $@.part; exit 1; }
+	cat flow/scan.sdc >> $@.part
 	mv $@.part $@
 
 # Clock tree and repair behind it, at the slow and fast corners
@@ -83,36 +86,39 @@ TIMED_ENV = $(TREE_ENV) CLOCK_TREE_BUILT RAM_MASTERS
 CORNERS = slow fast
 FLOW_SDC = $(B)/flow.sdc
 CLOCK_TREE_BUILT = 1
+ROUTE_CALLS = 3
 TREE_FILES = $(B)/flow.sdc scripts/clock_report.tcl
 
 $(eval $(call layout_stage,11_clock_tree,flow/clock_tree.tcl,$(B)/10_detail_place.odb,,\
-  $(TREE_ENV) CTS_BUFFERS CTS_ROOT_BUFFER CTS_MAX_SKEW CTS_MAX_SLEW RAM_MASTERS RAM_CLOCK_LEAD RAM_LEAF_BUFFERS \
-  RAM_LEAF_REACH RAM_LEAF_TRIALS RAM_LEAF_PASSES,$(TREE_FILES) flow/clock_trace.tcl))
+  $(TREE_ENV) CTS_BUFFERS CTS_ROOT_BUFFER CTS_MAX_SKEW CTS_MAX_SLEW RAM_MASTERS RAM_CLOCK_LEAD RAM_ROOT_BUFFER \
+  RAM_TREE_SKEW RAM_DELAY_BUFFERS RAM_DELAY_STAGES,$(TREE_FILES) flow/clock_trace.tcl))
 
 $(eval $(call layout_stage,12_tree_repair,flow/tree_repair.tcl,$(B)/11_clock_tree.odb,,\
-  $(TIMED_ENV) SETUP_MARGIN HOLD_MARGIN LOOP_THROUGH LOOP_MARGIN NOISE_HOOK,$(TREE_FILES) $(NOISE_HOOK)))
+  $(TIMED_ENV) SETUP_MARGIN HOLD_MARGIN PORT_HOLD_MARGIN PORT_BUFFER LOOP_THROUGH LOOP_MARGIN REPAIR_SETTINGS,\
+  $(TREE_FILES) $(REPAIR_SETTINGS)))
 
 tree: $(B)/12_tree_repair.odb
 
 # Routing: global routes judged for overflow and timing before any detailed
 # routing, fill ahead of the detailed router, and the routed layout's files
 $(eval $(call layout_stage,13_global_route,flow/global_route.tcl,$(B)/12_tree_repair.odb,,\
-  $(TIMED_ENV) ROUTING_ADJUSTMENT SETUP_MARGIN HOLD_MARGIN LOOP_THROUGH LOOP_MARGIN NOISE_HOOK,$(TREE_FILES) $(NOISE_HOOK)))
+  $(TIMED_ENV) ROUTING_ADJUSTMENT ROUTING_ITERATIONS SETUP_MARGIN HOLD_MARGIN PORT_HOLD_MARGIN LOOP_THROUGH LOOP_MARGIN REPAIR_SETTINGS,\
+  $(TREE_FILES) $(REPAIR_SETTINGS)))
 $(eval $(call layout_stage,14_detail_route,flow/detail_route.tcl,$(B)/13_global_route.odb,,\
-  $(TIMED_ENV) FILL_CELLS,$(TREE_FILES)))
+  $(TIMED_ENV) FILL_CELLS ROUTE_CALLS,$(TREE_FILES)))
 $(eval $(call layout_stage,15_final,flow/final.tcl,$(B)/14_detail_route.odb,,\
   $(TIMED_ENV) PHYSICAL_CELLS LOOP_THROUGH RCX_RULES,$(TREE_FILES)))
 
 global-route: $(B)/13_global_route.odb
 route: $(B)/final.gds $(B)/routed.png
 
-$(B)/final.def $(B)/final.v: $(B)/15_final.odb
+$(B)/final.def $(B)/final.v $(B)/final.spef: $(B)/15_final.odb
 	@test -s $@ || { echo "the final stage wrote no $@"; exit 1; }
 
 # GDS: the routed DEF with the cells' layouts merged in by KLayout, through
 # the platform's layer map
-$(B)/final.gds: $(B)/final.def flow/stream_gds.py $(GDS_FILES)
-	GDS_LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(EXTRA_LEFS)" GDS_CELLS="$(GDS_FILES)" \
+$(B)/final.gds: $(B)/final.def flow/stream_gds.py $(GDS_FILES) $(EXTRA_GDS)
+	GDS_LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(EXTRA_LEFS)" GDS_CELLS="$(GDS_FILES) $(EXTRA_GDS)" \
 	  GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' GDS_TECH=$(KLAYOUT_TECH) \
 	  klayout -zz -rd design=$(TOP) -rd def=$(B)/final.def -rd out=$@ -r flow/stream_gds.py > $(B)/logs/gds.log 2>&1 \
 	  || { tail -n 20 $(B)/logs/gds.log; exit 1; }
@@ -151,18 +157,20 @@ check: $(B)/placed.def
 
 # Views of a hardened level from its routed layout: the abstract and a
 # timing model for each corner, each corner in a session of its own and from
-# constraints without driving cells, which the model would count into every arc
+# the functional constraints without driving cells, which the model would
+# count into every arc. scan_en stays held low there, so that the model has
+# no checks at the scan inputs, which the functional mode does not time.
 views: $(B)/$(TOP).lef $(B)/$(TOP)_fast.lib $(B)/$(TOP)_typical.lib
 
-$(B)/views.sdc: $(B)/flow.sdc
-	grep -v set_driving_cell $(B)/flow.sdc > $@
+$(B)/views.sdc: $(FUNC_SDC) flow/level.mk
+	grep -v set_driving_cell $(FUNC_SDC) > $@
 
-VIEW_INPUTS = flow/views.tcl $(B)/15_final.odb $(B)/views.sdc flow/platform.mk
+VIEW_INPUTS = flow/views.tcl $(B)/15_final.odb $(B)/final.spef $(B)/views.sdc flow/platform.mk
 
 $(B)/views.hash: $(B)/15_final.odb $(B)/views.sdc FORCE
 	@$(hash) $@ --files $(VIEW_INPUTS) --values "LAYERS=$(MIN_ROUTING_LAYER)-$(MAX_ROUTING_LAYER)" "THREADS=$(PNR_THREADS)"
 
-view = IN_DB=$(B)/15_final.odb VIEW_SDC=$(B)/views.sdc VIEW_LIBS="$(1)" VIEW_CORNER=$(2) VIEW_LIB=$(3) VIEW_LEF=$(4) \
+view = IN_DB=$(B)/15_final.odb VIEW_SPEF=$(B)/final.spef VIEW_SDC=$(B)/views.sdc VIEW_LIBS="$(1)" VIEW_CORNER=$(2) VIEW_LIB=$(3) VIEW_LEF=$(4) \
   $(call run_layout,flow/views.tcl,$(B)/logs/views_$(2).log)
 
 $(B)/$(TOP).lef: $(B)/views.hash
@@ -173,3 +181,11 @@ $(B)/$(TOP)_fast.lib: $(B)/$(TOP).lef
 
 $(B)/$(TOP)_typical.lib: $(B)/$(TOP)_fast.lib
 	$(call view,$(TYPICAL_LIBS),typical,$@,)
+
+# Open a saved stage with a script of your own, for a look at its paths or
+# congestion: make -f flow/level.mk LEVEL=... look LOOK_DB=... LOOK_TCL=...
+.PHONY: look
+look:
+	IN_DB=$(LOOK_DB) STAGE=look CORNERS="$(CORNERS)" FLOW_SDC=$(FLOW_SDC) CLOCK_TREE_BUILT=1 \
+	  CLOCK_ROUTING_LAYERS=$(CLOCK_ROUTING_LAYERS) MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) \
+	  MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) $(LAYPNR) -exit $(LOOK_TCL)

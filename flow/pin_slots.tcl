@@ -68,9 +68,14 @@ proc spread_slots {slots count} {
   return $picked
 }
 
-# Place named pins at the slots along one edge; an empty name leaves its slot free
-proc place_on_edge {names slots edge} {
-  set die [[ord::get_db_block] getDieArea]
+# Place named pins at the slots along one edge; an empty name leaves its slot
+# free. With a depth given, each pin reaches that far into the die at its
+# layer's width, so that the level above can drop vias onto it from more than
+# one track.
+proc place_on_edge {names slots edge {depth {}}} {
+  set block [ord::get_db_block]
+  set tech [[$block getDataBase] getTech]
+  set die [$block getDieArea]
   foreach name $names slot $slots {
     if {$name eq ""} {
       continue
@@ -83,7 +88,12 @@ proc place_on_edge {names slots edge} {
       south { set location [list $at 0] }
       north { set location [list $at [to_microns [$die yMax]]] }
     }
-    place_pin -pin_name $name -layer $layer -location $location -force_to_die_boundary
+    set size {}
+    if {$depth ne ""} {
+      set width [to_microns [[$tech findLayer $layer] getWidth]]
+      set size [expr {$edge in {west east} ? [list -pin_size [list $depth $width]] : [list -pin_size [list $width $depth]]}]
+    }
+    place_pin -pin_name $name -layer $layer -location $location {*}$size -force_to_die_boundary
   }
 }
 

@@ -33,8 +33,8 @@ lappend east mc_request mc_grant {*}[port_names {mc_group[*]}] \
 set tracks [free_tracks $block $::env(PIN_LAYERS_EDGE) $band_bottom $band_top]
 set slots [spread_slots $tracks [llength $east]]
 puts "figure edge_pin_tracks [llength $tracks] for [llength $east] pins"
-place_on_edge $west $slots west
-place_on_edge $east $slots east
+place_on_edge $west $slots west $::env(PIN_DEPTH)
+place_on_edge $east $slots east $::env(PIN_DEPTH)
 
 # Place clock, reset and scan pins on the south edge about the middle
 set south [concat clk rst_n scan_en [port_names {scan_in[*]}] [port_names {scan_out[*]}]]

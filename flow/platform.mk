@@ -34,6 +34,10 @@ RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
 
 # Cells kept out of synthesis and repair
 DONT_USE = DFFHQx4_ASAP7_75t_* *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*
+
+# Delay cells that hold repair may use behind the clock tree, though the
+# pattern *xp* above bars them; with buffers alone the top ran out of them
+HOLD_CELLS = $(foreach vt,R L SL,$(foreach size,1 2 3 4,HB$(size)xp67_ASAP7_75t_$(vt)))
 TIE_HIGH = TIEHIx1_ASAP7_75t_R H
 TIE_LOW = TIELOx1_ASAP7_75t_R L
 TAP_CELL = TAPCELL_ASAP7_75t_R
@@ -43,4 +47,4 @@ PHYSICAL_CELLS = $(TAP_CELL) $(FILL_CELLS)
 SITE = asap7sc7p5t
 
 export PLATFORM_DIR LIB_DIR TECH_LEF CELL_LEFS MACRO_LEFS TRACKS_TCL RC_TCL RCX_RULES
-export SLOW_LIBS FAST_LIBS TYPICAL_LIBS DONT_USE TIE_HIGH TIE_LOW TAP_CELL SITE
+export SLOW_LIBS FAST_LIBS TYPICAL_LIBS DONT_USE HOLD_CELLS TIE_HIGH TIE_LOW TAP_CELL SITE

@@ -4,10 +4,12 @@ TOP = reduce_engine
 SOURCES_FROM = designs/reduce_engine.json
 BLACKBOXES = reduce_slice
 
-# Slice views from its placed level, until the slice routes
+# Slice views from its routed level
 SLICE_BUILD = build/reduce_slice
 EXTRA_LEFS = $(SLICE_BUILD)/reduce_slice.lef
 EXTRA_LIBS = $(SLICE_BUILD)/reduce_slice_slow.lib
+EXTRA_FAST_LIBS = $(SLICE_BUILD)/reduce_slice_fast.lib
+EXTRA_GDS = $(SLICE_BUILD)/final.gds
 SYNTH_EXTRA_INPUTS = $(EXTRA_LIBS)
 
 # Constraints by mode
@@ -21,7 +23,9 @@ SYNTH_UNIT_SIZE = 500
 # Floorplan: strips round two columns of three slices, keep-out at the north-east corner
 FLOORPLAN_TCL = flow/floorplan_engine.tcl
 CORE_MARGIN = 1.08
-WEST_STRIP = 40
+# The west strip carries the four channels' vertical bus and the links to the
+# north slices; at 40 um its vertical layers overflowed by about 150 gcells
+WEST_STRIP = 52
 EAST_STRIP = 60
 SOUTH_STRIP = 30
 CHANNEL_WIDTH = 12
@@ -45,7 +49,8 @@ TAP_DISTANCE = 20
 GRID_TCL = flow/grid_engine.tcl
 GRID_STRAP_PITCH = 5.4
 GRID_TOP_PITCH = 10.8
-GRID_SETTINGS = GRID_STRAP_PITCH GRID_TOP_PITCH
+SLICE_GRID_HALO = 0.6
+GRID_SETTINGS = GRID_STRAP_PITCH GRID_TOP_PITCH SLICE_GRID_HALO
 
 # Pins: ingress west, egress east below the keep-out, the rest south
 PINS_TCL = flow/pins_engine.tcl
@@ -56,14 +61,38 @@ PIN_LAYERS_SOUTH = M5
 SCAN_CHAIN_PORTS = 24 25 26 27 28
 SCAN_CHAIN_CLOCKS = clk clk clk clk pclk
 
-# Placement
-PLACE_DENSITY = 0.60
+# Placement, spread so that hold repair finds room beside the ingress inputs
+PLACE_DENSITY = 0.45
 MIN_ROUTING_LAYER = M2
 MAX_ROUTING_LAYER = M7
 
 # Spare cells
 SPARE_PITCH = 24
 SPARE_DENSE_UNIT =
+
+# Clock tree on M4 to M7, skew and slew bounded for the port registers. The
+# tree builder takes the slices' clock pins with the insertion delay of their
+# timing views, so that their registers are balanced with the top's.
+CLOCK_ROUTING_LAYERS = M4-M7
+CTS_BUFFERS = BUFx12_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx4_ASAP7_75t_R
+CTS_ROOT_BUFFER = BUFx12_ASAP7_75t_R
+CTS_MAX_SKEW = 20
+CTS_MAX_SLEW = 60
+RAM_MASTERS =
+
+# Repair behind the tree
+SETUP_MARGIN = 5
+HOLD_MARGIN = 3
+PORT_HOLD_MARGIN = 0
+PORT_BUFFER = BUFx4_ASAP7_75t_R
+
+# Global routing keeps a fifth of M2 and M3 for the detailed router, where
+# the cells' pins are reached, and a twentieth of M4 to M7, and runs up to
+# 100 rounds against overflow, so that no round that gains little ends it
+# early. A fifth on every layer left 18 gcells of the west strip over, and a
+# tenth on M4 to M7 one.
+ROUTING_ADJUSTMENT = M2-M3 0.20 M4-M7 0.05
+ROUTING_ITERATIONS = 100
 
 # Picture: wide enough that single cells show
 PICTURE_WIDTH = 2400
@@ -73,6 +102,6 @@ CHECK_LEVEL = engine
 VT_EXEMPT = reduce_slice
 
 export TOP FUNC_SDC SHIFT_SDC CORE_MARGIN WEST_STRIP EAST_STRIP SOUTH_STRIP CHANNEL_WIDTH KEEP_OUT
-export SLICE_STEP_X SLICE_STEP_Y MACRO_HALO TAP_DISTANCE GRID_STRAP_PITCH GRID_TOP_PITCH
+export SLICE_STEP_X SLICE_STEP_Y MACRO_HALO TAP_DISTANCE GRID_STRAP_PITCH GRID_TOP_PITCH SLICE_GRID_HALO
 export PIN_LAYERS_EDGE PIN_LAYERS_SOUTH SCAN_CHAIN_PORTS SCAN_CHAIN_CLOCKS
 export PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER SPARE_PITCH SPARE_DENSE_UNIT

@@ -36,6 +36,12 @@ PINS_TCL = flow/pins_slice.tcl
 PIN_LAYERS_EDGE = M4 M6
 PIN_LAYERS_SOUTH = M5
 
+# Reach the link pins 132 nm into the slice, over two of the top's M5 tracks
+# inside the edge whatever the slice's place; at the default 84 nm the east
+# edge offered one, and the top's vias onto neighbouring pins broke the cut
+# spacing there
+PIN_DEPTH = 0.132
+
 # Scan: four chains on clk
 SCAN_CHAIN_PORTS = 0 1 2 3
 SCAN_CHAIN_CLOCKS = clk clk clk clk
@@ -61,22 +67,29 @@ CTS_ROOT_BUFFER = BUFx12_ASAP7_75t_R
 CTS_MAX_SKEW = 20
 CTS_MAX_SLEW = 60
 
-# RAM clocks 50 to 70 ps ahead of the registers, each RAM from a leaf buffer
-# beside a tap of the tree that arrives up to the reach before its target
+# RAM clocks 50 to 70 ps ahead of the registers: the RAMs' own tree starts
+# beside the register tree's root, behind a chain of up to four buffers
 RAM_MASTERS = fakeregfile_64x64 fakeregfile_128x64
 RAM_CLOCK_LEAD = 50 70
-RAM_LEAF_BUFFERS = BUFx16f_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx24_ASAP7_75t_R BUFx12_ASAP7_75t_R
-RAM_LEAF_REACH = 150
-RAM_LEAF_TRIALS = 6
-RAM_LEAF_PASSES = 3
+RAM_ROOT_BUFFER = BUFx12_ASAP7_75t_R
+RAM_TREE_SKEW = 10
+RAM_DELAY_BUFFERS = BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R
+RAM_DELAY_STAGES = 4
 
 # Repair behind the tree: hold keeps 10 ps in hand, because flat timing of
-# the engine reads hold inside a slice a few picoseconds worse than alone
+# the engine reads hold inside a slice a few picoseconds worse than alone,
+# and 15 ps more on the paths from the inputs, which routing takes most from
 SETUP_MARGIN = 5
 HOLD_MARGIN = 10
+PORT_HOLD_MARGIN = 15
+PORT_BUFFER = BUFx4_ASAP7_75t_R
 
-# Global routing keeps a quarter of each layer for the detailed router
-ROUTING_ADJUSTMENT = 0.25
+# Global routing keeps a fifth of each layer for the detailed router, and
+# runs up to 100 rounds against overflow, so that no round that gains little
+# ends it early. At a quarter, one gcell at the west edge of a buffer RAM
+# column overflowed by a track.
+ROUTING_ADJUSTMENT = M2-M6 0.20
+ROUTING_ITERATIONS = 100
 
 # Picture: wide enough that single cells show
 PICTURE_WIDTH = 1200

@@ -11,9 +11,8 @@ set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
 
-# Extract the routed wires
-set_extraction_rules_file $::env(RCX_RULES)
-extract_parasitics
+# Time the routed wires by the extraction of the final stage
+read_spef $::env(VIEW_SPEF)
 
 # Write the timing model, and the abstract once
 write_timing_model -library_name $::env(TOP)_$::env(VIEW_CORNER) -cell_name $::env(TOP) $::env(VIEW_LIB)

@@ -1,0 +1,54 @@
+# Repair behind the clock tree
+
+source flow/open.tcl
+
+# Buffer each input port that meets logic, so that no gate hangs on a port
+# directly; ports that feed registers alone keep their single load
+set port_buffers 0
+foreach port [all_inputs -no_clocks] {
+  set bterm [$block findBTerm [get_full_name $port]]
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set logic 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![[[$iterm getInst] getMaster] isSequential]} {
+      set logic 1
+    }
+  }
+  if {$logic} {
+    set name [string map {[ _ ] _} [get_full_name $port]]
+    lassign [$bterm getFirstPinLocation] found x y
+    insert_buffer -buffer_cell $::env(PORT_BUFFER) -net [get_nets [$net getName]] \
+      -location [list [to_microns $x] [to_microns $y]] -buffer_name ${name}_port_buffer -net_name ${name}_port
+    incr port_buffers
+  }
+}
+puts "figure port_buffers $port_buffers"
+
+# Mend slew, load and fanout that the tree left
+repair_design
+
+# Repair setup, then hold at both corners, shift paths included, with the
+# tools' hooks for the slot loop's margin and the repair settings
+source $::env(REPAIR_HOOK)
+source $::env(REPAIR_SETTINGS)
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
+unset_dont_use [get_lib_cells $::env(HOLD_CELLS)]
+repair_timing -hold -setup_margin $::env(SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN)
+
+# Legalize
+detailed_placement
+check_placement
+
+# Report timing after repair
+estimate_parasitics -placement
+foreach corner $::env(CORNERS) {
+  puts [format "figure setup_wns_%s_ps %.1f" $corner [worst_slack -max -scene $corner]]
+  puts [format "figure hold_wns_%s_ps %.1f" $corner [worst_slack -min -scene $corner]]
+}
+puts [format "figure setup_tns_ps %.1f" [total_negative_slack -max]]
+source scripts/clock_report.tcl
+
+save_stage

@@ -352,9 +352,10 @@ effect.
 
 ``GROUP_CTRL`` and ``SLOT_RELEASE`` writes hold ``apb_pready`` low until the
 core has taken them, so that a later access sees their effect. A table entry
-is in use at ingress from the beat 0 of a chunk and at egress when a request
-is served, so a chunk in flight during a write of its entry can see either
-the old or the new entry at each of those two points. ``SLOT_RELEASE`` with
+is in use at ingress from the beat 0 of a chunk and at egress when the
+slice's multicast request reaches the allocator, so a chunk in flight during a
+write of its entry can see either the old or the new entry at each of those
+two points. ``SLOT_RELEASE`` with
 ``SLICE`` over 5 ends with ``apb_pslverr`` and has no effect. A release waits
 for the slice's link to reach a boundary between chunks.
 

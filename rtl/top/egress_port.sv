@@ -36,6 +36,7 @@ module egress_port import reduce_pkg::*; (
   logic fifo_empty;
   logic load;
   logic bypass;
+  logic beat_waiting;
   logic write;
   logic read;
   logic output_clk;
@@ -98,16 +99,22 @@ module egress_port import reduce_pkg::*; (
     end
   end
 
-  // load the output register
+  // Open the output register's clock whenever a beat is there to load, and let port_ready select
+  // between the new beat and the held one. A clock gate enabled by port_ready would leave the input
+  // port's path only the gate's early clock, which missed setup by 93 ps behind the clock tree.
+  assign beat_waiting = arrive | ~fifo_empty;
+
   clock_gate u_output_gate (
     .clk(clk),
-    .enable(beat_loaded),
+    .enable(beat_waiting),
     .scan_en(scan_en),
     .gated_clk(output_clk)
   );
 
   always_ff @(posedge output_clk) begin
-    output_beat <= fifo_empty ? incoming : fifo_data[read_pointer];
+    if (load) begin
+      output_beat <= fifo_empty ? incoming : fifo_data[read_pointer];
+    end
   end
 
   always_ff @(posedge clk) begin

@@ -25,9 +25,11 @@ module multicast_alloc import reduce_pkg::*; (
   localparam logic [SLICES-1:0] WEST = 6'b010101;
 
   logic [SLICES-1:0] head_valid;
-  logic [SLICES-1:0][5:0] head_group;
+  logic [SLICES-1:0][3:0] head_port_mask;
+  logic [SLICES-1:0][3:0] head_child;
   logic [SLICES-1:0] tail_valid;
-  logic [SLICES-1:0][5:0] tail_group;
+  logic [SLICES-1:0][3:0] tail_port_mask;
+  logic [SLICES-1:0][3:0] tail_child;
 
   logic [PORTS-1:0][POSITIONS-1:0] schedule_valid;
   logic [PORTS-1:0][POSITIONS-1:0][SLICES-1:0] schedule_slice;
@@ -64,20 +66,24 @@ module multicast_alloc import reduce_pkg::*; (
       end
     end
 
+    // Read the group entry as the request arrives and queue it with the request. A read at the head
+    // of the queue put the table's 64-way multiplexer inside the one-cycle loop of the pick, which
+    // missed the clock by 664 ps after placement, with the table and the queues placed apart.
+    assign lookup_index[k] = mc_group[k];
+
     always_ff @(posedge clk) begin
       if (pick[k] & tail_valid[k]) begin
-        head_group[k] <= tail_group[k];
+        head_port_mask[k] <= tail_port_mask[k];
+        head_child[k] <= tail_child[k];
       end else if (mc_request[k] & (pick[k] | ~head_valid[k])) begin
-        head_group[k] <= mc_group[k];
+        head_port_mask[k] <= lookup_port_mask[k];
+        head_child[k] <= lookup_child[k];
       end
       if (mc_request[k]) begin
-        tail_group[k] <= mc_group[k];
+        tail_port_mask[k] <= lookup_port_mask[k];
+        tail_child[k] <= lookup_child[k];
       end
     end
-
-    // Read the group entry of the oldest request in each cycle that may serve it, so that a served
-    // request sees every table write taken before then.
-    assign lookup_index[k] = head_group[k];
 
     assert property (@(posedge clk) disable iff (rst_n !== 1'b1) mc_request[k] |-> !(tail_valid[k] & ~pick[k]));
   end
@@ -108,8 +114,8 @@ module multicast_alloc import reduce_pkg::*; (
     logic blocked;
 
     assign free = WEST[k] ? free_west : free_east;
-    assign blocked = (pointer != 3'(k)) & (|(lookup_port_mask[k] & pointer_mask));
-    assign candidate[k] = head_valid[k] & (link_busy[k] == 2'd0) & (&(~lookup_port_mask[k] | free)) & ~blocked;
+    assign blocked = (pointer != 3'(k)) & (|(head_port_mask[k] & pointer_mask));
+    assign candidate[k] = head_valid[k] & (link_busy[k] == 2'd0) & (&(~head_port_mask[k] | free)) & ~blocked;
   end
 
   // pick one slice a cycle, round robin from the pointer
@@ -159,8 +165,8 @@ module multicast_alloc import reduce_pkg::*; (
   // hold what each head read, for the reservation in the next cycle
   always_ff @(posedge clk) begin
     served_valid <= head_valid;
-    served_port_mask <= lookup_port_mask;
-    served_child <= lookup_child;
+    served_port_mask <= head_port_mask;
+    served_child <= head_child;
   end
 
   always_comb begin

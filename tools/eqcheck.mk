@@ -4,10 +4,10 @@ EQCHECK ?= eqcheck
 GATESYN ?= gatesyn
 
 # Last netlist of the flow at each level, and the flow target that makes it
-EQUIV_NETLIST_reduce_slice ?= placed.v
-EQUIV_FLOW_reduce_slice ?= report-slice
-EQUIV_NETLIST_reduce_engine ?= placed.v
-EQUIV_FLOW_reduce_engine ?= report-engine
+EQUIV_NETLIST_reduce_slice ?= final.v
+EQUIV_FLOW_reduce_slice ?= route-slice
+EQUIV_NETLIST_reduce_engine ?= final.v
+EQUIV_FLOW_reduce_engine ?= route-engine
 
 # Budgets of one proof
 EQUIV_WALL_reduce_slice ?= 900

@@ -3,10 +3,10 @@
 POPPY ?= poppy
 
 # Stitched netlist of the flow at each level, and the flow target that makes it
-SCAN_NETLIST_reduce_slice ?= build/reduce_slice/placed.v
-SCAN_FLOW_reduce_slice ?= report-slice
-SCAN_NETLIST_reduce_engine ?= build/reduce_engine/placed.v
-SCAN_FLOW_reduce_engine ?= report-engine
+SCAN_NETLIST_reduce_slice ?= build/reduce_slice/final.v
+SCAN_FLOW_reduce_slice ?= route-slice
+SCAN_NETLIST_reduce_engine ?= build/reduce_engine/final.v
+SCAN_FLOW_reduce_engine ?= route-engine
 
 ifndef SCAN_LEVEL
 

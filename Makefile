@@ -4,7 +4,7 @@ LEVEL_MAKE = $(MAKE) --no-print-directory -f flow/level.mk
 
 .PHONY: all ci model $(addprefix ci-,$(CI_STEPS)) synth-slice place-slice report-slice views-slice check-slice early-slice \
   tree-slice global-route-slice route-slice synth-engine place-engine report-engine check-engine early-engine \
-  tree-engine global-route-engine route-engine ci-route-slice ci-route-engine clean
+  tree-engine global-route-engine route-engine clean
 
 all: check-slice check-engine
 
@@ -64,8 +64,8 @@ early-engine: report-engine
 # Continuous integration: each step runs whatever the others gave, and the
 # last line counts the steps that passed and failed
 CI_STEPS = model-tests lane-bench function-slice function-engine \
-  check-slice early-slice scan-slice equiv-slice \
-  check-engine early-engine scan-engine equiv-engine placed-slack
+  route-slice check-slice early-slice scan-slice equiv-slice \
+  route-engine check-engine early-engine scan-engine equiv-engine slack
 CI_LOGS = build/ci
 
 ci:
@@ -91,10 +91,10 @@ ci-lane-bench:
 	grep -v "^- " build/lanes/ci/run.log | tail -n 1 | grep -qx "BENCH PASS"
 
 ci-function-slice:
-	signoff run signoff/reduce_slice.toml --only lock,design,bench,mutants -j 4 --out build/signoff/ci_slice_function
+	signoff run signoff/reduce_slice.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci_slice_function
 
 ci-function-engine:
-	signoff run signoff/reduce_engine.toml --only lock,design,bench,mutants -j 4 --out build/signoff/ci_engine_function
+	signoff run signoff/reduce_engine.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci_engine_function
 
 ci-check-slice: check-slice
 ci-check-engine: check-engine
@@ -112,9 +112,11 @@ ci-early-engine: report-engine
 ci-route-slice: route-slice
 ci-route-engine: route-engine
 
-ci-placed-slack: report-slice report-engine
-	python3 scripts/check_placed_slack.py --pending signoff/pending \
+ci-slack: report-slice report-engine route-engine
+	python3 scripts/check_slack.py --pending signoff/pending --stage placed \
 	  build/reduce_slice/logs/report.log build/reduce_engine/logs/report.log
+	python3 scripts/check_slack.py --pending signoff/pending --stage routed \
+	  build/reduce_slice/logs/15_final.log build/reduce_engine/logs/15_final.log
 
 # Murphi models of the slot protocol, outside CI
 model:

@@ -54,3 +54,8 @@ reason = "reserved for revision B0, which drives it from spare cells"
 what = "constant_output"
 names = ["out_data[296]", "out_data[297]", "out_data[298]", "out_data[299]", "out_data[300]", "out_data[301]", "out_data[302]", "out_data[303]", "out_data[304]", "out_data[305]", "out_data[306]", "out_data[307]", "out_data[308]", "out_data[309]", "out_data[310]", "out_data[311]", "out_data[320]", "out_data[321]"]
 reason = "result words always carry kind 0 and an expected mask of 0 in the link word format"
+
+# Each RAM is taken at the specification's 1.5 mW
+[power]
+macro_mw.fakeregfile_64x64 = 1.5
+macro_mw.fakeregfile_128x64 = 1.5

@@ -22,6 +22,7 @@ MASK256 = (1 << 256) - 1
 
 END, NOTE, BEAT, EXPECT, SYNC, WRITE, READ, WAIT, IRQ, POLICY = range(10)
 RESET, RELEASE, ARM, SETTLE, SPACE, MEASURE, LATENCY, SCAN, POLL, FLAG = range(10, 20)
+GAP = 20
 
 OPS = (m.OP_ADD, m.OP_MAX, m.OP_MIN)
 TYPES = (m.TYPE_INT32, m.TYPE_FP32, m.TYPE_BF16)
@@ -29,6 +30,7 @@ OP_NAMES = {m.OP_ADD: "add", m.OP_MAX: "max", m.OP_MIN: "min"}
 TYPE_NAMES = {m.TYPE_INT32: "int32", m.TYPE_FP32: "fp32", m.TYPE_BF16: "bf16"}
 
 RESET_MIN_NS = 40
+RELEASE_GAP = 200
 SCRIPT_WORDS = 1 << 17
 
 
@@ -154,6 +156,16 @@ class Script:
 
     def release(self, slice_index, slot):
         self.write(m.ADDR_SLOT_RELEASE, m.slot_release_value(slice_index, slot))
+
+    def enter_gap(self, channel, before, delay):
+        """Wait until a channel has taken `before` beats of its chunk, then `delay` clk cycles more."""
+        self.emit(GAP, arg=channel | delay << 8, b=before | (4 - before) << 8)
+
+    def release_in_gap(self, slice_index, slot):
+        """SLOT_RELEASE that the bench requires to end only after the chunk in the gap has ended."""
+        data = m.slot_release_value(slice_index, slot)
+        error = self.engine.write(m.ADDR_SLOT_RELEASE, data)[1]
+        self.emit(WRITE, arg=error | 1 << 3, b=m.ADDR_SLOT_RELEASE << 32 | data)
 
     def check_errors(self, first=True):
         """Read the error registers and the interrupt, then clear them."""
@@ -1248,8 +1260,93 @@ def build_errors():
     s.policy(idle=10, gap=10, ready=90)
     other_traffic(6)
     s.sync()
+    release_cases(s)
     s.write(m.ADDR_IRQ_ENABLE, 0)
     return finish(s)
+
+
+def fill(s, group, sequence, dtype, values, children):
+    for channel, child in enumerate(children):
+        s.chunk(channel, group.header(sequence, child, m.OP_ADD, dtype), values[child], no_idle=True)
+    s.sync()
+
+
+def gap_chunk(s, group, sequence, dtype, values, before, delay, released):
+    """Child 2's chunk idles after beat `before` while SLOT_RELEASE of `released` is written."""
+    head = group.header(sequence, 2, m.OP_ADD, dtype)
+    slot = s.engine.slot_state(*group.slot(sequence))
+    complete = (slot["mask"] | 1 << 2) == group.expected
+
+    # Derive the outcome from the slot first, then hold the model to it.
+    expected = []
+    if complete:
+        result = [functools.reduce(lambda a, b: m.combine_beat(m.OP_ADD, dtype, a, b),
+                                   [values[child][beat] for child in (0, 1, 2)]) for beat in range(4)]
+        expected = [("egress", port, group.header(sequence, group.egress_child, m.OP_ADD, dtype), result)
+                    for port in range(4) if group.ports >> port & 1]
+        s.emit(LATENCY, arg=group.ports)
+    gaps = [0, 0, 0, 0]
+    gaps[before + 1] = RELEASE_GAP
+    s.beats(2, head, values[2], gaps=gaps, mark=complete, no_idle=True)
+    events = s.engine.chunk(2, head, values[2])
+    if events != expected:
+        raise AssertionError(f"model gives {events} for the chunk ahead of the release, not {expected}")
+    s.expect([(0, events)])
+
+    s.enter_gap(2, before + 1, delay)
+    s.release_in_gap(*released)
+    if s.engine.slot_state(*released)["state"] != m.FREE:
+        raise AssertionError("model leaves the released slot in use")
+    s.sync()
+    s.check_errors()
+
+
+def resend(s, group, sequence, dtype, values):
+    """Every child sends again, which must give one result with each child counted once."""
+    slot = group.slot(sequence)
+
+    # Hold back the last child until the others are in, because a slot left filling would
+    # otherwise complete correctly if that child came first.
+    *first, last = group.children
+    for k, child in enumerate(first):
+        s.chunk((k + 3) % 4, group.header(sequence, child, m.OP_ADD, dtype), values[child], no_idle=True)
+    s.sync()
+    s.chunk(2, group.header(sequence, last, m.OP_ADD, dtype), values[last], no_idle=True)
+    if s.engine.slot_state(*slot)["state"] != m.DONE:
+        raise AssertionError("model does not complete the resent chunks")
+    s.sync()
+    s.check_errors()
+
+
+def release_cases(s):
+    """SLOT_RELEASE written while a chunk of the same slice idles between its beats."""
+    rng = s.rng
+    s.policy(ready=100)
+    trio = Group(s, 28, [0, 1, 2], 0b1010, 3, window_log2=4)
+    quad = Group(s, 29, [0, 1, 2, 3], 0b0101, 12, window_log2=4)
+    for k, (before, delay) in enumerate(((1, 4), (0, 30), (2, 60))):
+        for group in (trio, quad):
+            dtype = TYPES[k]
+            s.note(f"release after beat {before}, {len(group.children)} children")
+            sequence = group.take()
+            values = exact_chunks(rng, dtype, len(group.children))
+            fill(s, group, sequence, dtype, values, (0, 1))
+            gap_chunk(s, group, sequence, dtype, values, before, delay, group.slot(sequence))
+            resend(s, group, sequence, dtype, values)
+
+        # Find a second sequence in the same slice, so that one release names the other slot.
+        s.note(f"other slot released, beat {before}")
+        sequence = trio.take()
+        other = trio.take()
+        while trio.slot(other)[0] != trio.slot(sequence)[0]:
+            other = trio.take()
+        dtype = TYPES[(k + 1) % 3]
+        values = exact_chunks(rng, dtype, 3)
+        other_values = exact_chunks(rng, dtype, 3)
+        fill(s, trio, other, dtype, other_values, (0, 1))
+        fill(s, trio, sequence, dtype, values, (0, 1))
+        gap_chunk(s, trio, sequence, dtype, values, before, delay, trio.slot(other))
+        resend(s, trio, other, dtype, other_values)
 
 
 def core_side_probe(s, group):

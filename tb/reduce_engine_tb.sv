@@ -25,6 +25,7 @@ module reduce_engine_tb;
   localparam int CMD_SCAN = 17;
   localparam int CMD_POLL = 18;
   localparam int CMD_FLAG = 19;
+  localparam int CMD_GAP = 20;
 
   // limits of the bench
   localparam int SCRIPT_WORDS = 1 << 17;
@@ -35,6 +36,10 @@ module reduce_engine_tb;
   localparam real RESET_MIN_NS = 40.0;
   localparam int LATENCY_LIMIT = 14;
   localparam real THROUGHPUT_MARGIN = 0.975;
+
+  // A write into a gap must start well before the channel resumes, so that its request has
+  // crossed to clk while the channel is still idle.
+  localparam real GAP_MARGIN_NS = 40.0;
 
   // register addresses
   localparam logic [11:0] ADDR_ID = 12'h000;
@@ -192,6 +197,18 @@ module reduce_engine_tb;
   longint out_beats = 0;
   longint apb_accesses = 0;
   int apb_last_cycles = 0;
+  real apb_setup_ns = 0.0;
+  real apb_done_ns = 0.0;
+
+  longint in_channel_beats [4];
+  bit gap_watch = 1'b0;
+  int gap_channel = 0;
+  longint gap_resume_beat = 0;
+  longint gap_final_beat = 0;
+  bit gap_resumed = 1'b0;
+  bit gap_finished = 1'b0;
+  real gap_resume_ns = 0.0;
+  real gap_final_ns = 0.0;
 
   bit measure_active = 1'b0;
   int measure_kind = 0;
@@ -239,6 +256,7 @@ module reduce_engine_tb;
       in_gap_loaded[c] = 1'b0;
       in_idle_left[c] = 0;
       in_chunk_open[c] = 1'b0;
+      in_channel_beats[c] = 0;
       idle_percent[c] = 0;
       ready_percent[c] = 100;
       ready_seen[c] = 1'b0;
@@ -389,7 +407,9 @@ module reduce_engine_tb;
           if (!in_offering[c]) fail($sformatf("ingress%0d took a beat that the bench did not offer", c));
           in_taken[c] = 1'b1;
           in_beats++;
+          in_channel_beats[c]++;
           fired++;
+          if (gap_watch && c == gap_channel) note_gap_beat(c);
           if (in_queue[c].size() > 0 && in_queue[c][0].mark && latency_armed) begin
             latency_started = 1'b1;
             latency_armed = 1'b0;
@@ -408,6 +428,7 @@ module reduce_engine_tb;
             latency_seen[p] = 1'b1;
             $display("latency to egress%0d: %0d cycles", p, cycles);
             if (cycles > latency_max) latency_max = cycles;
+            if (cycles > LATENCY_LIMIT) fail($sformatf("latency to egress%0d %0d cycles over %0d", p, cycles, LATENCY_LIMIT));
           end
         end
         if ((latency_seen & latency_ports) == latency_ports) begin
@@ -594,6 +615,7 @@ module reduce_engine_tb;
     apb_paddr = addr;
     apb_pwdata = write ? wdata : {random_word()};
     start_ns = $realtime;
+    apb_setup_ns = start_ns;
     ->apb_started;
     @(negedge pclk);
     apb_penable = 1'b1;
@@ -606,6 +628,7 @@ module reduce_engine_tb;
         rdata = apb_prdata;
         slverr = apb_pslverr;
         completed = 1'b1;
+        apb_done_ns = $realtime;
         break;
       end
       waited++;
@@ -788,6 +811,58 @@ module reduce_engine_tb;
     armed_active = 1'b0;
   endtask
 
+  // Wait until a channel has taken the beats ahead of its idle gap, then watch the rest of the chunk.
+  task automatic enter_gap(input int channel, input int beats_before, input int beats_after, input int delay);
+    longint target;
+    int waited;
+    target = in_channel_beats[channel] + beats_before;
+    waited = 0;
+    while (in_channel_beats[channel] < target && waited < SYNC_LIMIT) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (in_channel_beats[channel] < target) fail($sformatf("ingress%0d never took the beats before its gap", channel));
+    gap_channel = channel;
+    gap_resume_beat = target + 1;
+    gap_final_beat = target + beats_after;
+    gap_resumed = 1'b0;
+    gap_finished = 1'b0;
+    gap_watch = 1'b1;
+    $display("ingress%0d idle after beat %0d of its chunk", channel, beats_before - 1);
+    repeat (delay) @(posedge clk);
+  endtask
+
+  function automatic void note_gap_beat(input int c);
+    if (in_channel_beats[c] == gap_resume_beat) begin
+      gap_resumed = 1'b1;
+      gap_resume_ns = $realtime;
+    end
+    if (in_channel_beats[c] == gap_final_beat) begin
+      gap_finished = 1'b1;
+      gap_final_ns = $realtime;
+    end
+  endfunction
+
+  // Check that a write made in the gap waited for the chunk to end, as a release must.
+  function automatic void check_gap_write(input logic [11:0] addr);
+    if (!gap_watch) begin
+      fail($sformatf("write to 0x%03h expects a gap, but no channel is in one", addr));
+      return;
+    end
+    gap_watch = 1'b0;
+    if (!gap_finished || gap_final_ns >= apb_done_ns) begin
+      fail($sformatf("write to 0x%03h ended before the last beat of the chunk on ingress%0d was taken", addr, gap_channel));
+      return;
+    end
+    if (!gap_resumed || gap_resume_ns < apb_setup_ns + GAP_MARGIN_NS) begin
+      fail($sformatf("write to 0x%03h did not start inside the gap on ingress%0d", addr, gap_channel));
+      return;
+    end
+    $display("write to 0x%03h started %0d cycles before ingress%0d resumed and ended %0d cycles after its last beat",
+             addr, int'((gap_resume_ns - apb_setup_ns) / clk_period_ns), gap_channel,
+             int'((apb_done_ns - gap_final_ns) / clk_period_ns));
+  endfunction
+
   // queue ingress beats
   function automatic void queue_beat(input logic [23:0] arg, input logic [63:0] header, input logic [255:0] payload);
     beat_t beat;
@@ -953,8 +1028,10 @@ module reduce_engine_tb;
         end
         CMD_SYNC: sync_traffic(arg[15:0]);
         CMD_WRITE: begin
-          if (arg[7:6] == 0 || arg[7:6] == flag_state)
+          if (arg[7:6] == 0 || arg[7:6] == flag_state) begin
             apb_write_check(b[43:32], b[31:0], arg[1] ? 1 : (arg[2] ? 2 : 0), arg[0]);
+            if (arg[3]) check_gap_write(b[43:32]);
+          end
         end
         CMD_READ: begin
           if (arg[7:6] == 0 || arg[7:6] == flag_state)
@@ -1058,6 +1135,7 @@ module reduce_engine_tb;
           end
         end
         CMD_FLAG: flag_state = arg[1:0];
+        CMD_GAP: enter_gap(arg[1:0], b[7:0], b[15:8], arg[23:8]);
         default: begin
           fail($sformatf("unknown script command %0d at word %0d", cmd, pc - 1));
           done = 1'b1;

@@ -56,7 +56,7 @@ C3   moderate  B0 drops every chunk of a collective that reuses    The interface
                its sequences after completion                      only after a release or another tag, for
                                                                    both revisions, and release works on done
                                                                    slots
-C4   moderate  A slot release inside a chunk gives a wrong sum or  The release is a word on the slice link,    none yet, pending
+C4   moderate  A slot release inside a chunk gives a wrong sum or  The release is a word on the slice link,    ``errors``
                is lost                                             sent only between chunks
 C5   moderate  After a core reset in mid-chunk, a resent chunk is  A core reset discards partial chunks, and   ``resets``
                taken with its beats rotated                        the crossbar must resume at beat 0

@@ -227,7 +227,8 @@ A chunk still in flight would otherwise be combined twice in A0.
 Software releases a slot with ``SLOT_RELEASE``. The slot becomes free from any
 state. The release reaches the slice between two chunks on its link, so a
 chunk is never split by it. Every chunk that reaches the slice after the
-release sees the slot free.
+release sees the slot free. A release written while a chunk of the same
+slice idles between its beats takes effect after that chunk's beat 3.
 
 Combine operations
 ------------------
@@ -342,6 +343,7 @@ Addr   Name          Access  Fields
 =====  ============  ======  ============================================
 
 Every register resets to 0 on ``presetn``. Write-only registers read as 0.
+Bits that no field defines read as 0 and are ignored on writes.
 
 A group entry is written in two accesses. A write to ``GROUP_MAP`` of any
 entry loads a staging register in the ``pclk`` domain. A write to

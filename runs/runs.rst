@@ -23,7 +23,23 @@ Run  Level          Stage         WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC  
 7    reduce_engine  placement     -0.3      -0.3      -6.6       n/a       n/a    12,631 um2   66.8%   before
                                                                                                        f8f584e
 8    reduce_engine  placement     +0.8      0         -6.6       0         n/a    12,584 um2   66.8%   f8f584e
+9    reduce_slice   routed        +20.3     0         +7.6       0         0      6,002 um2    65.4%   c8b16f9
+10   reduce_engine  detail route  +19.0     0         +4.3       0         220    n/a          n/a     before
+                                                                                                       c8b16f9
+11   reduce_engine  global route  -93.9     -136.5    +0.9       1         n/a    n/a          n/a     c8b16f9
+12   reduce_engine  global route  -282.2    -76,938   +6.4       5         n/a    n/a          n/a     before
+                                                                                                       034fdeb
+13   reduce_engine  routed        +22.3     0         +5.0       0         0      13,815 um2   n/a     034fdeb
+14   reduce_slice   global route  +25.5     0         +10.0      1         n/a    n/a          n/a     before
+                                                                                                       1788747
+15   reduce_slice   routed        +14.4     0         +7.6       0         0      5,982 um2    65.1%   1788747
+16   reduce_engine  routed        +2.6      0         +5.8       0         0      14,035 um2   n/a     1788747
 ===  =============  ============  ========  ========  =========  ========  =====  ===========  ======  ========
+
+From run 9 on, WNS is at SS and hold at FF on the flow's own extraction after
+routing, or on the global routes where the run stopped there (WNS and TNS
+behind the tree's repair, hold on the global routes). Runs 10 to 16 are
+described in the record of the first route.
 
 Runs 1 to 3 and 5 to 7 were made on the RTL and flow while they were being
 written, before the commit given, and are kept because they decided

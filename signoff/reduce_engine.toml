@@ -43,3 +43,23 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the top's own scan flops are swapped after the floorplan and chained after global placement"
+
+[[allow]]
+what = "constant_output"
+names = ["apb_prdata[7]", "apb_prdata[12]", "apb_prdata[13]", "apb_prdata[15]", "apb_prdata[18]", "apb_prdata[19]", "apb_prdata[21]", "apb_prdata[23]", "apb_prdata[25]", "apb_prdata[26]", "apb_prdata[27]", "apb_prdata[28]", "apb_prdata[29]"]
+reason = "bits that no register of the map defines read as zero"
+
+[[allow]]
+what = "constant_output"
+names = ["egress0_header[40]", "egress0_header[41]", "egress0_header[42]", "egress0_header[43]", "egress0_header[44]", "egress0_header[45]", "egress0_header[46]", "egress0_header[47]", "egress0_header[48]", "egress0_header[49]", "egress0_header[50]", "egress0_header[51]", "egress0_header[52]", "egress0_header[53]", "egress0_header[54]", "egress0_header[55]", "egress0_header[56]", "egress0_header[57]", "egress0_header[58]", "egress0_header[59]", "egress0_header[60]", "egress0_header[61]", "egress0_header[62]", "egress0_header[63]", "egress1_header[40]", "egress1_header[41]", "egress1_header[42]", "egress1_header[43]", "egress1_header[44]", "egress1_header[45]", "egress1_header[46]", "egress1_header[47]", "egress1_header[48]", "egress1_header[49]", "egress1_header[50]", "egress1_header[51]", "egress1_header[52]", "egress1_header[53]", "egress1_header[54]", "egress1_header[55]", "egress1_header[56]", "egress1_header[57]", "egress1_header[58]", "egress1_header[59]", "egress1_header[60]", "egress1_header[61]", "egress1_header[62]", "egress1_header[63]", "egress2_header[40]", "egress2_header[41]", "egress2_header[42]", "egress2_header[43]", "egress2_header[44]", "egress2_header[45]", "egress2_header[46]", "egress2_header[47]", "egress2_header[48]", "egress2_header[49]", "egress2_header[50]", "egress2_header[51]", "egress2_header[52]", "egress2_header[53]", "egress2_header[54]", "egress2_header[55]", "egress2_header[56]", "egress2_header[57]", "egress2_header[58]", "egress2_header[59]", "egress2_header[60]", "egress2_header[61]", "egress2_header[62]", "egress2_header[63]", "egress3_header[40]", "egress3_header[41]", "egress3_header[42]", "egress3_header[43]", "egress3_header[44]", "egress3_header[45]", "egress3_header[46]", "egress3_header[47]", "egress3_header[48]", "egress3_header[49]", "egress3_header[50]", "egress3_header[51]", "egress3_header[52]", "egress3_header[53]", "egress3_header[54]", "egress3_header[55]", "egress3_header[56]", "egress3_header[57]", "egress3_header[58]", "egress3_header[59]", "egress3_header[60]", "egress3_header[61]", "egress3_header[62]", "egress3_header[63]"]
+reason = "the header's reserved bits 63 to 40 are sent as zero"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]"]
+reason = "bits that no register of the map defines are ignored on writes"
+
+[[allow]]
+what = "unread_input"
+names = ["ingress0_header[40]", "ingress0_header[41]", "ingress0_header[42]", "ingress0_header[43]", "ingress0_header[44]", "ingress0_header[45]", "ingress0_header[46]", "ingress0_header[47]", "ingress0_header[48]", "ingress0_header[49]", "ingress0_header[50]", "ingress0_header[51]", "ingress0_header[52]", "ingress0_header[53]", "ingress0_header[54]", "ingress0_header[55]", "ingress0_header[56]", "ingress0_header[57]", "ingress0_header[58]", "ingress0_header[59]", "ingress0_header[60]", "ingress0_header[61]", "ingress0_header[62]", "ingress0_header[63]", "ingress1_header[40]", "ingress1_header[41]", "ingress1_header[42]", "ingress1_header[43]", "ingress1_header[44]", "ingress1_header[45]", "ingress1_header[46]", "ingress1_header[47]", "ingress1_header[48]", "ingress1_header[49]", "ingress1_header[50]", "ingress1_header[51]", "ingress1_header[52]", "ingress1_header[53]", "ingress1_header[54]", "ingress1_header[55]", "ingress1_header[56]", "ingress1_header[57]", "ingress1_header[58]", "ingress1_header[59]", "ingress1_header[60]", "ingress1_header[61]", "ingress1_header[62]", "ingress1_header[63]", "ingress2_header[40]", "ingress2_header[41]", "ingress2_header[42]", "ingress2_header[43]", "ingress2_header[44]", "ingress2_header[45]", "ingress2_header[46]", "ingress2_header[47]", "ingress2_header[48]", "ingress2_header[49]", "ingress2_header[50]", "ingress2_header[51]", "ingress2_header[52]", "ingress2_header[53]", "ingress2_header[54]", "ingress2_header[55]", "ingress2_header[56]", "ingress2_header[57]", "ingress2_header[58]", "ingress2_header[59]", "ingress2_header[60]", "ingress2_header[61]", "ingress2_header[62]", "ingress2_header[63]", "ingress3_header[40]", "ingress3_header[41]", "ingress3_header[42]", "ingress3_header[43]", "ingress3_header[44]", "ingress3_header[45]", "ingress3_header[46]", "ingress3_header[47]", "ingress3_header[48]", "ingress3_header[49]", "ingress3_header[50]", "ingress3_header[51]", "ingress3_header[52]", "ingress3_header[53]", "ingress3_header[54]", "ingress3_header[55]", "ingress3_header[56]", "ingress3_header[57]", "ingress3_header[58]", "ingress3_header[59]", "ingress3_header[60]", "ingress3_header[61]", "ingress3_header[62]", "ingress3_header[63]"]
+reason = "the header's reserved bits 63 to 40 are ignored at ingress"

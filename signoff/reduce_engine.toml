@@ -63,3 +63,29 @@ reason = "bits that no register of the map defines are ignored on writes"
 what = "unread_input"
 names = ["ingress0_header[40]", "ingress0_header[41]", "ingress0_header[42]", "ingress0_header[43]", "ingress0_header[44]", "ingress0_header[45]", "ingress0_header[46]", "ingress0_header[47]", "ingress0_header[48]", "ingress0_header[49]", "ingress0_header[50]", "ingress0_header[51]", "ingress0_header[52]", "ingress0_header[53]", "ingress0_header[54]", "ingress0_header[55]", "ingress0_header[56]", "ingress0_header[57]", "ingress0_header[58]", "ingress0_header[59]", "ingress0_header[60]", "ingress0_header[61]", "ingress0_header[62]", "ingress0_header[63]", "ingress1_header[40]", "ingress1_header[41]", "ingress1_header[42]", "ingress1_header[43]", "ingress1_header[44]", "ingress1_header[45]", "ingress1_header[46]", "ingress1_header[47]", "ingress1_header[48]", "ingress1_header[49]", "ingress1_header[50]", "ingress1_header[51]", "ingress1_header[52]", "ingress1_header[53]", "ingress1_header[54]", "ingress1_header[55]", "ingress1_header[56]", "ingress1_header[57]", "ingress1_header[58]", "ingress1_header[59]", "ingress1_header[60]", "ingress1_header[61]", "ingress1_header[62]", "ingress1_header[63]", "ingress2_header[40]", "ingress2_header[41]", "ingress2_header[42]", "ingress2_header[43]", "ingress2_header[44]", "ingress2_header[45]", "ingress2_header[46]", "ingress2_header[47]", "ingress2_header[48]", "ingress2_header[49]", "ingress2_header[50]", "ingress2_header[51]", "ingress2_header[52]", "ingress2_header[53]", "ingress2_header[54]", "ingress2_header[55]", "ingress2_header[56]", "ingress2_header[57]", "ingress2_header[58]", "ingress2_header[59]", "ingress2_header[60]", "ingress2_header[61]", "ingress2_header[62]", "ingress2_header[63]", "ingress3_header[40]", "ingress3_header[41]", "ingress3_header[42]", "ingress3_header[43]", "ingress3_header[44]", "ingress3_header[45]", "ingress3_header[46]", "ingress3_header[47]", "ingress3_header[48]", "ingress3_header[49]", "ingress3_header[50]", "ingress3_header[51]", "ingress3_header[52]", "ingress3_header[53]", "ingress3_header[54]", "ingress3_header[55]", "ingress3_header[56]", "ingress3_header[57]", "ingress3_header[58]", "ingress3_header[59]", "ingress3_header[60]", "ingress3_header[61]", "ingress3_header[62]", "ingress3_header[63]"]
 reason = "the header's reserved bits 63 to 40 are ignored at ingress"
+
+# Clock-domain crossings between the APB block (pclk) and the core (clk)
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.u_apb.command_request", "u_regs.u_apb.event_ack", "u_regs.u_command.command_ack", "u_regs.u_event.event_request"]
+reason = "request and acknowledge of the command and event handshakes, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.u_apb.command_index", "u_regs.u_apb.command_entry", "u_regs.u_apb.command_release"]
+reason = "command fields held in pclk from the request until the acknowledge, taken in clk when the synchronized request arrives"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.u_event.event_first_source", "u_regs.u_event.event_first_valid", "u_regs.u_event.event_first_cause", "u_regs.u_event.event_slice", "u_regs.u_event.event_no_free_slot", "u_regs.u_event.event_ingress"]
+reason = "event fields held in clk from the request until the acknowledge, taken in pclk when the synchronized request arrives"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+reason = "each reset is asserted asynchronously and released through a two-flop synchronizer in each domain that it resets"
+
+[[crossing]]
+scheme = "static"
+from = ["u_slice*.err_repeated_child"]
+reason = "revision A0 ties the slices' repeated-child error low, so its timing view has no arc and the pin never changes"

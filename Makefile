@@ -127,3 +127,4 @@ clean:
 
 # Scan shift simulation and equivalence of the placed netlists
 include tools/scan.mk tools/eqcheck.mk
+include flow/flat_timing.mk flow/targets.mk

@@ -53,11 +53,13 @@ def overlaps(a, b):
     return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
 
 
-def utilization(design, masters):
+def utilization(design, masters, left_out=()):
     core = design.core()
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     area = 0.0
     for component in design.components.values():
+        if component["master"] in left_out:
+            continue
         master = masters.get(component["master"])
         if master is None:
             raise ReadError(f"no LEF for {component['master']}")
@@ -78,7 +80,7 @@ def check_utilization(checker, design, masters, args):
     at_floorplan = 100.0 * synthesized / ((core[2] - core[0]) * (core[3] - core[1]))
     checker.report("utilization at floorplan", abs(at_floorplan - args.utilization) <= args.utilization_tolerance,
                    f"{at_floorplan:.1f}% of the core at the synthesized area, target {args.utilization}%")
-    placed = utilization(design, masters)
+    placed = utilization(design, masters, args.fill_cells)
     checker.report("utilization placed", placed <= args.max_placed_utilization,
                    f"{placed:.1f}% with scan, taps, spares and repair, at most {args.max_placed_utilization}%")
 
@@ -385,6 +387,7 @@ def main():
     parser.add_argument("--max-routing-layer", required=True, help="the flow's setting")
     parser.add_argument("--edge-layers", nargs="+", default=["M2", "M4", "M6"])
     parser.add_argument("--chains", nargs="+", required=True, help="PORT:CLOCK for each chain")
+    parser.add_argument("--fill-cells", nargs="*", default=[], help="fill and decap masters of a routed layout, left out of utilization")
     args = parser.parse_args()
     args.chains = [tuple(item.split(":")) for item in args.chains]
 

@@ -1,0 +1,67 @@
+# Flat timing of the engine with its slices as netlists
+
+# Flow target that routes both levels for the sessions
+FLAT_FLOW ?= route-engine
+
+ifndef FLAT_SESSION
+
+.PHONY: flat-timing
+
+flat-timing: $(FLAT_FLOW)
+	$(MAKE) --no-print-directory -f flow/flat_timing.mk FLAT_SESSION=1 flat-judge
+
+else
+
+include flow/platform.mk
+include tools/tools.mk
+include flow/reduce_engine.mk
+
+F = build/flat
+FLAT_SLICE = reduce_slice
+FLAT_MODES = func shift
+FLAT_CORNERS = slow fast
+flat_libs_slow = $(SLOW_LIBS)
+flat_libs_fast = $(FAST_LIBS)
+flat_sdc_func = $(FUNC_SDC)
+flat_sdc_shift = $(SHIFT_SDC)
+FLAT_RAM_MASTERS = $(basename $(notdir $(MACRO_LIBS)))
+FLAT_TOP_NETLIST = build/$(TOP)/final.v
+FLAT_TOP_SPEF = build/$(TOP)/final.spef
+FLAT_TOP_LOG = build/$(TOP)/logs/15_final.log
+FLAT_SLICE_NETLIST = $(SLICE_BUILD)/final.v
+FLAT_SLICE_SPEF = $(SLICE_BUILD)/final.spef
+export FLAT_SLICE FLAT_TOP_NETLIST FLAT_TOP_SPEF FLAT_SLICE_NETLIST FLAT_SLICE_SPEF
+
+hash = python3 scripts/stage_hash.py
+
+# One session a mode and corner, one after another at the layout's thread count
+.NOTPARALLEL:
+.PHONY: flat-judge FORCE
+FORCE:
+
+define flat_session
+$(F)/$(1)_$(2).hash: FORCE
+	@mkdir -p $(F)
+	@$(hash) $$@ --files scripts/flat_timing.tcl scripts/clock_report.tcl $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) \
+	  $(FLAT_SLICE_NETLIST) $(FLAT_SLICE_SPEF) $(flat_sdc_$(1)) $(flat_libs_$(2)) \
+	  --values "THREADS=$(PNR_THREADS)" "SLICE=$(FLAT_SLICE)" "RAM_MASTERS=$(FLAT_RAM_MASTERS)"
+
+$(F)/$(1)_$(2).log: $(F)/$(1)_$(2).hash
+	@echo "flat timing of $(TOP), mode $(1), corner $(2)"
+	FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_OUT=$(F) FLAT_LIBS="$(flat_libs_$(2))" FLAT_SDC=$(flat_sdc_$(1)) \
+	  CORNERS=$(2) RAM_MASTERS="$(FLAT_RAM_MASTERS)" \
+	  $$(call run_layout,scripts/flat_timing.tcl,$$@.part) || { tail -n 20 $$@.part; exit 1; }
+	@mv $$@.part $$@
+	@grep -E '^figure' $$@
+endef
+
+$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(eval $(call flat_session,$(mode),$(corner)))))
+
+FLAT_LOGS = $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(F)/$(mode)_$(corner).log))
+
+# Judge every session against the pending list, beside the top's own final figures
+flat-judge: $(FLAT_LOGS)
+	python3 scripts/flat_timing.py --pending signoff/pending --top-log $(FLAT_TOP_LOG) \
+	  $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),--session $(mode) $(corner) $(F)/$(mode)_$(corner).log))
+
+endif

@@ -1,0 +1,60 @@
+# Targets of the routed levels that sign-off does not measure
+
+# Flow targets that route each level
+TARGETS_FLOW_reduce_slice ?= route-slice
+TARGETS_FLOW_reduce_engine ?= route-engine
+
+# Sign-off reports of whole runs, which hold the IR drop of each level
+IR_REPORT_reduce_slice ?= build/signoff/reduce_slice/report.json
+IR_REPORT_reduce_engine ?= build/signoff/reduce_engine/report.json
+
+ifndef TARGETS_LEVEL
+
+TARGETS_MAKE = $(MAKE) --no-print-directory -f flow/targets.mk
+
+.PHONY: check-clocks check-ir-share check-routed check-routed-slice check-routed-engine
+
+# Clock insertion and skew of both levels, for which there is no limit, and
+# the lead that the RAM clocks take on the slice's registers at the slow corner
+check-clocks: $(TARGETS_FLOW_reduce_slice) $(TARGETS_FLOW_reduce_engine)
+	python3 scripts/check_clocks.py --pending signoff/pending --corners slow fast \
+	  --level reduce_slice build/reduce_slice/logs/15_final.log clk \
+	  --level reduce_engine build/reduce_engine/logs/15_final.log clk,pclk \
+	  --ram-lead reduce_slice slow 50 70
+
+# Static drop of each level within its share, 1.0% in the slice and 1.5% at
+# the top, and of both added within 2.5%, on every rail
+check-ir-share:
+	python3 scripts/check_ir_share.py --pending signoff/pending --total-pct 2.5 \
+	  --level reduce_slice $(IR_REPORT_reduce_slice) build/reduce_slice/final.def 1.0 \
+	  --level reduce_engine $(IR_REPORT_reduce_engine) build/reduce_engine/final.def 1.5
+
+# Floorplan, scan, spare-cell and threshold-voltage checks of the routed levels
+check-routed: check-routed-slice check-routed-engine
+
+check-routed-slice: $(TARGETS_FLOW_reduce_slice)
+	$(TARGETS_MAKE) TARGETS_LEVEL=reduce_slice routed-level
+
+check-routed-engine: $(TARGETS_FLOW_reduce_engine)
+	$(TARGETS_MAKE) TARGETS_LEVEL=reduce_engine routed-level
+
+else
+
+include flow/platform.mk
+include flow/$(TARGETS_LEVEL).mk
+
+B = build/$(TARGETS_LEVEL)
+
+.PHONY: routed-level
+
+# The routed layout holds fill and decap cells, which take no part in utilization
+routed-level:
+	python3 scripts/check_floorplan.py --level $(CHECK_LEVEL) --def $(B)/final.def \
+	  --lef $(CELL_LEFS) $(MACRO_LEFS) $(EXTRA_LEFS) --floorplan-log $(B)/logs/1_floorplan.log \
+	  --limits signoff/$(TARGETS_LEVEL).limits.toml --max-routing-layer $(MAX_ROUTING_LAYER) \
+	  $(if $(CORE_UTILIZATION),--utilization $(CORE_UTILIZATION)) --halo $(MACRO_HALO) --edge-layers $(PIN_LAYERS_EDGE) \
+	  --chains $(join $(addsuffix :,$(SCAN_CHAIN_PORTS)),$(SCAN_CHAIN_CLOCKS)) --fill-cells $(FILL_CELLS)
+	python3 scripts/check_spares.py --def $(B)/final.def --lef $(CELL_LEFS) $(MACRO_LEFS) $(EXTRA_LEFS)
+	python3 scripts/count_vt.py $(B)/final.v --max-slvt-pct 32 --macros $(VT_EXEMPT)
+
+endif

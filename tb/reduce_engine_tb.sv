@@ -34,6 +34,7 @@ module reduce_engine_tb;
   localparam int ERROR_LIMIT_DEFAULT = 20;
   localparam real WATCHDOG_NS = 400000.0;
   localparam real RESET_MIN_NS = 40.0;
+  localparam int RESET_TAKE_CYCLES = 3;
   localparam int LATENCY_LIMIT = 14;
   localparam real THROUGHPUT_MARGIN = 0.975;
 
@@ -161,6 +162,8 @@ module reduce_engine_tb;
   bit apb_in_reset = 1'b0;
   real core_assert_ns = 0.0;
   real apb_assert_ns = 0.0;
+  bit design_checks_held = 1'b0;
+  bit design_checks_resuming = 1'b0;
 
   longint core_release_edge = 0;
   real apb_release_ns = 0.0;
@@ -710,6 +713,28 @@ module reduce_engine_tb;
     end
   endtask
 
+  // hold the design assertions
+  // In Verilator these tasks act on every assertion in the run, whatever scope is given.
+  // The bench's own checks go through fail() and are not held.
+  function automatic void hold_design_checks(input string cause);
+    if (design_checks_held) return;
+    $assertoff(0, dut);
+    design_checks_held = 1'b1;
+    $display("[%0t] design assertions off %s", $realtime, cause);
+  endfunction
+
+  // Turn the assertions back on once the core reset has reached every register that they read.
+  // The reset tree asserts its outputs at once, and the slices register theirs one cycle later.
+  task automatic resume_design_checks();
+    design_checks_resuming = 1'b1;
+    repeat (RESET_TAKE_CYCLES) @(posedge clk);
+    $asserton(0, dut);
+    design_checks_held = 1'b0;
+    design_checks_resuming = 1'b0;
+    $display("[%0t] design assertions on, %0d clk cycles after the core reset was asserted",
+             $realtime, RESET_TAKE_CYCLES);
+  endtask
+
   // assert and release the resets
   task automatic assert_resets(input bit core, input bit apb);
     #(real'(random_below(700)) / 1000.0 + 0.01);
@@ -722,6 +747,7 @@ module reduce_engine_tb;
       ready_watch = 1'b0;
       flush_traffic();
       $display("core reset asserted at %0t", $realtime);
+      if (design_checks_held && !design_checks_resuming) fork resume_design_checks(); join_none
     end
     if (apb) begin
       presetn = 1'b0;
@@ -941,6 +967,7 @@ module reduce_engine_tb;
     $display("scan shift for %0d cycles at 10 ns", cycles);
     @(negedge clk);
     monitors_on = 1'b0;
+    hold_design_checks("for the scan shift until the next core reset");
     scan_en = 1'b1;
     set_clk_period(10.0);
     for (int k = 0; k < cycles; k++) begin
@@ -1167,8 +1194,11 @@ module reduce_engine_tb;
     real period;
     string path;
 
-    // read the plusargs
+    // hold the design assertions until the first reset
     $timeformat(-9, 3, " ns", 0);
+    hold_design_checks("from power-up until the first core reset");
+
+    // read the plusargs
     if (!$value$plusargs("test=%s", test_name)) test_name = "ops";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("max_errors=%d", error_limit)) error_limit = ERROR_LIMIT_DEFAULT;
@@ -1193,6 +1223,7 @@ module reduce_engine_tb;
     $display("%0d results checked, %0d ingress beats, %0d egress beats, %0d APB accesses, %0d clk cycles",
              results_checked, in_beats, out_beats, apb_accesses, clk_edges);
     $display("%0d beats offered at ingress and held back by ready", in_stalls);
+    if (design_checks_held) fail("design assertions still off at the end, because no core reset followed their hold");
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL");
     $finish;

@@ -2,7 +2,7 @@
 
 LEVEL_MAKE = $(MAKE) --no-print-directory -f flow/level.mk
 
-.PHONY: all ci model $(addprefix ci-,$(CI_STEPS)) synth-slice place-slice report-slice views-slice check-slice early-slice \
+.PHONY: all ci signoff model $(addprefix ci-,$(CI_STEPS)) synth-slice place-slice report-slice views-slice check-slice early-slice \
   tree-slice global-route-slice route-slice synth-engine place-engine report-engine check-engine early-engine \
   tree-engine global-route-engine route-engine clean
 
@@ -117,6 +117,22 @@ ci-slack: report-slice report-engine route-engine
 	  build/reduce_slice/logs/report.log build/reduce_engine/logs/report.log
 	python3 scripts/check_slack.py --pending signoff/pending --stage routed \
 	  build/reduce_slice/logs/15_final.log build/reduce_engine/logs/15_final.log
+
+# Whole sign-off: both levels rebuilt to GDS, the sign-off command on the
+# slice and then on the top, and the project's own checks of what it does
+# not measure. Each part runs whatever the others gave; the last line counts
+# the failures.
+SIGNOFF_CHECKS = flat-timing check-clocks check-ir-share check-routed
+
+signoff: route-engine
+	@failed=0; \
+	for level in reduce_slice reduce_engine; do \
+	  signoff run signoff/$$level.toml --out build/signoff/$$level || failed=$$((failed + 1)); \
+	done; \
+	for check in $(SIGNOFF_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || failed=$$((failed + 1)); \
+	done; \
+	echo "signoff: $$failed parts failed"; test $$failed -eq 0
 
 # Murphi models of the slot protocol, outside CI
 model:

@@ -71,6 +71,13 @@ set_input_delay {*}$apb -min 0 [get_ports {scan_in[28]}]
 set_output_delay {*}$apb -max 5000 [get_ports {scan_out[28]}]
 set_output_delay {*}$apb -min 0 [get_ports {scan_out[28]}]
 
+# Leave the scan ports' setup to the shift mode, which gives them 5 ns. With
+# scan_en held low no register takes scan_in (the equivalence proof holds
+# scan_en at 0 and the RTL reads no scan_in), and the chip reads scan_out
+# only in shift mode. Their hold stays timed.
+set_false_path -setup -from [get_ports {scan_in[*]}]
+set_false_path -setup -to [get_ports {scan_out[*]}]
+
 # Bound each reset's release to one period of the faster clock, because both
 # are asserted asynchronously and released through reset synchronizers.
 set_max_delay 833 -ignore_clock_latency -from [get_ports {rst_n presetn}]
@@ -79,8 +86,12 @@ set_false_path -hold -from [get_ports {rst_n presetn}]
 # Bound the handshakes between clk and pclk to one clk period, so that data
 # settles before its request is seen through the synchronizer; their hold is
 # left to the synchronizers.
-set_max_delay 833 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
-set_max_delay 833 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+# The bound starts at registers, so that ports timed against one clock keep
+# their own budgets.
+set clk_registers [all_registers -clock clk]
+set pclk_registers [all_registers -clock pclk]
+set_max_delay 833 -ignore_clock_latency -from $clk_registers -to $pclk_registers
+set_max_delay 833 -ignore_clock_latency -from $pclk_registers -to $clk_registers
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 

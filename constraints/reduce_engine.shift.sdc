@@ -54,10 +54,18 @@ set_input_delay {*}$core -min 0 [get_ports scan_en]
 set_input_delay {*}$apb -max 5000 -add_delay [get_ports scan_en]
 set_input_delay {*}$apb -min 0 -add_delay [get_ports scan_en]
 
+# Bound each reset's release as in the functional mode, because both are
+# asserted asynchronously and released through reset synchronizers.
+set_max_delay 833 -ignore_clock_latency -from [get_ports {rst_n presetn}]
+set_false_path -hold -from [get_ports {rst_n presetn}]
+
 # Bound the handshakes between clk and pclk to one core period as in the
-# functional mode; their hold is left to the synchronizers.
-set_max_delay 833 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
-set_max_delay 833 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+# functional mode, from registers, so that scan_en keeps its budget against
+# both clocks; their hold is left to the synchronizers.
+set clk_registers [all_registers -clock clk]
+set pclk_registers [all_registers -clock pclk]
+set_max_delay 833 -ignore_clock_latency -from $clk_registers -to $pclk_registers
+set_max_delay 833 -ignore_clock_latency -from $pclk_registers -to $clk_registers
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 

@@ -10,7 +10,9 @@ set cluster_cells {
 set tie_master [$db findMaster TIELOx1_ASAP7_75t_R]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 
-# Collect the areas that take no cells: macros with their halos, and blockages
+# Collect the areas that take no cells: macros with their halos, and hard
+# blockages. Spares may stand in the channels' soft blockages, where repair
+# puts buffers that need a spare within reach.
 set halo [to_dbu $::env(MACRO_HALO)]
 set keep_out {}
 foreach inst [$block getInsts] {
@@ -21,6 +23,9 @@ foreach inst [$block getInsts] {
   }
 }
 foreach blockage [$block getBlockages] {
+  if {[$blockage isSoft]} {
+    continue
+  }
   set box [$blockage getBBox]
   lappend keep_out [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }

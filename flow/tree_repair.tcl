@@ -25,6 +25,31 @@ foreach port [all_inputs -no_clocks] {
     incr port_buffers
   }
 }
+
+# Buffer each output port that logic drives, so that every switching port
+# has a buffer of its own; ports driven by a register, a buffer or a tie
+# cell stay as they are
+foreach port [all_outputs] {
+  set bterm [$block findBTerm [get_full_name $port]]
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set driver {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [[$iterm getInst] getMaster]
+    }
+  }
+  if {$driver eq "" || [$driver isSequential] || [string match BUF* [$driver getName]] || [string match TIE* [$driver getName]]} {
+    continue
+  }
+  set name [string map {[ _ ] _} [get_full_name $port]]
+  lassign [$bterm getFirstPinLocation] found x y
+  insert_buffer -buffer_cell $::env(PORT_BUFFER) -net [get_nets [$net getName]] \
+    -location [list [to_microns $x] [to_microns $y]] -buffer_name ${name}_port_buffer -net_name ${name}_port
+  incr port_buffers
+}
 puts "figure port_buffers $port_buffers"
 
 # Mend slew, load and fanout that the tree left

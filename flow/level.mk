@@ -106,7 +106,19 @@ $(eval $(call layout_stage,13_global_route,flow/global_route.tcl,$(B)/12_tree_re
   $(TREE_FILES) $(REPAIR_SETTINGS)))
 $(eval $(call layout_stage,14_detail_route,flow/detail_route.tcl,$(B)/13_global_route.odb,,\
   $(TIMED_ENV) FILL_CELLS ROUTE_CALLS,$(TREE_FILES)))
-$(eval $(call layout_stage,15_final,flow/final.tcl,$(B)/14_detail_route.odb,,\
+# The last misses on the routed layout, where a level asks for it, are
+# mended by an ECO on the routed database before the final files
+ROUTE_ECO ?=
+ROUTED_REPAIR_HOOK = tools/routed_repair.tcl
+ifneq ($(ROUTE_ECO),)
+$(eval $(call layout_stage,14_route_eco,flow/route_eco.tcl,$(B)/14_detail_route.odb,,\
+  $(TIMED_ENV) SETUP_MARGIN HOLD_MARGIN PORT_HOLD_MARGIN RCX_RULES REPAIR_SETTINGS ROUTED_REPAIR_HOOK,$(TREE_FILES) $(REPAIR_SETTINGS) $(ROUTED_REPAIR_HOOK)))
+ROUTED_DB = $(B)/14_route_eco.odb
+else
+ROUTED_DB = $(B)/14_detail_route.odb
+endif
+
+$(eval $(call layout_stage,15_final,flow/final.tcl,$(ROUTED_DB),,\
   $(TIMED_ENV) PHYSICAL_CELLS LOOP_THROUGH RCX_RULES,$(TREE_FILES)))
 
 global-route: $(B)/13_global_route.odb

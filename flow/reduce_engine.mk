@@ -45,10 +45,12 @@ MACRO_HALO = 1.0
 # Taps
 TAP_DISTANCE = 20
 
-# Power grid: M5 and M6 in the strips, M7 over everything as the supply pins
+# Power grid: M5 and M6 in the strips, M7 over everything as the supply pins.
+# Each slice draws about 84 mW through its M6 straps, and with M7 columns
+# 10.8 um apart the top's static drop was 2.30% against its 1.5% share.
 GRID_TCL = flow/grid_engine.tcl
 GRID_STRAP_PITCH = 5.4
-GRID_TOP_PITCH = 10.8
+GRID_TOP_PITCH = 5.4
 SLICE_GRID_HALO = 0.6
 GRID_SETTINGS = GRID_STRAP_PITCH GRID_TOP_PITCH SLICE_GRID_HALO
 
@@ -93,6 +95,10 @@ PORT_BUFFER = BUFx4_ASAP7_75t_R
 # tenth on M4 to M7 one.
 ROUTING_ADJUSTMENT = M2-M3 0.20 M4-M7 0.05
 ROUTING_ITERATIONS = 100
+
+# ECO on the routed layout: routing took hold from the scan paths between
+# egress FIFO entries after repair (-2.1 ps at SS on the extracted wires)
+ROUTE_ECO = 1
 
 # Picture: wide enough that single cells show
 PICTURE_WIDTH = 2400

@@ -54,9 +54,10 @@ set_input_delay {*}$core -min 0 [get_ports scan_en]
 set_input_delay {*}$apb -max 5000 -add_delay [get_ports scan_en]
 set_input_delay {*}$apb -min 0 -add_delay [get_ports scan_en]
 
-# Bound each reset's release as in the functional mode, because both are
-# asserted asynchronously and released through reset synchronizers.
-set_max_delay 833 -ignore_clock_latency -from [get_ports {rst_n presetn}]
+# Bound each reset's release to one shift period, with its 5 ns from
+# outside, because both are asserted asynchronously and released through
+# reset synchronizers; their removal is left to the synchronizers.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports {rst_n presetn}]
 set_false_path -hold -from [get_ports {rst_n presetn}]
 
 # Bound the handshakes between clk and pclk to one core period as in the

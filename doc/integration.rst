@@ -18,10 +18,12 @@ it, and its power grid stops at its edge. You can route the sensor's own
 signals over it from the north or east.
 
 The block routes signals on M1 to M7 and owns M1 to M7 inside its outline.
-Its power straps on M7 run north to south. Connect the chip grid to them from
-M8 at every crossing. The static drop budget inside the block is 1.5% at the
-top level and 1.0% in each slice, which leaves the rest of the 2.5% per rail
-to the chip grid above M7.
+Its power straps on M7 run north to south, 0.544 um wide, in VDD and VSS
+pairs every 5.4 um. Connect the chip grid to them from M8 at every crossing.
+The static drop budget of 2.5% per rail is shared as 1.5% at the top level
+and 1.0% in each slice, measured with the block fed along the whole length
+of its M7 straps, so the drop in the chip grid above M7 must be allowed for
+separately.
 
 Clocks and resets
 -----------------

@@ -34,11 +34,13 @@ Run  Level          Stage         WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC  
                                                                                                        1788747
 15   reduce_slice   routed        +14.4     0         +7.6       0         0      5,982 um2    65.1%   1788747
 16   reduce_engine  routed        +2.6      0         +5.8       0         0      14,035 um2   n/a     1788747
+17   reduce_engine  routed        +7.2      0         -2.1 (SS)  0         0      13,997 um2   n/a     d44235a
+18   reduce_engine  routed, ECO   +7.1      0         +10.5      0         0      14,251 um2   n/a     244bb6f
 ===  =============  ============  ========  ========  =========  ========  =====  ===========  ======  ========
 
 From run 9 on, WNS is at SS and hold at FF on the flow's own extraction after
 routing, or on the global routes where the run stopped there (WNS and TNS
-behind the tree's repair, hold on the global routes). Runs 10 to 16 are
+behind the tree's repair, hold on the global routes). Runs 10 to 18 are
 described in the record of the first route.
 
 Runs 1 to 3 and 5 to 7 were made on the RTL and flow while they were being

@@ -89,3 +89,9 @@ reason = "each reset is asserted asynchronously and released through a two-flop 
 scheme = "static"
 from = ["u_slice*.err_repeated_child"]
 reason = "revision A0 ties the slices' repeated-child error low, so its timing view has no arc and the pin never changes"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+modes = ["func"]
+reason = "scan inputs are read only in shift mode; with scan_en held low in the functional mode no register takes them"

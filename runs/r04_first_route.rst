@@ -156,3 +156,41 @@ of all the engine's registers by 57.9 to 81.4 ps at SS, since the top's
 registers arrive later than the slices'; inside each slice the lead is
 64.8 to 67.2 ps. ``make check-clocks`` and ``make check-routed`` pass at
 both levels.
+
+Sign-off of the top
+-------------------
+
+The whole sign-off of the top (``signoff run signoff/reduce_engine.toml
+--record`` on run 18, with run 15's slice) was started at commit
+``a0ea725``. These checks had ended when this record was written::
+
+  PASS  size, placement, structure, design, bench, coverage, grid, macros,
+        equiv, rtl, parasitics, corners, gatesim (24 of 24), power, lvs,
+        mutants, routing, drc
+  FAIL  crossings    8 of 9 items passed
+        fail unlisted/func: 24 crossings with no [[crossing]] entry: scan_in[23] (asynchronous) to u_slice5.scan_in[3] (clk)
+  FAIL  electrical   12 of 13 items passed
+        fail port_buffers: 14 ports meet logic with no buffer or pad between: egress0_ready, ..., ingress0_valid and 9 more
+  FAIL  slack        41 of 42 items passed
+        fail setup/func/SS: -0.009727 ns (at least 0), ingress0_payload[122] to g_ingress[0].u_channel.input_payload[122]$_DFF_P_/D
+  FAIL  ir           1 of 2 items passed
+        fail drop/VDD: 1.6296 % (at most 1.5), 11.4 mV at u_slice0 (108.648, 87.837)
+
+The scan inputs became asynchronous in the functional mode once their setup
+was left to the shift mode; they are now listed as a static crossing, and a
+run of ``--only crossings`` on the same layout passes (10 of 10). The other
+three stand in ``signoff/pending``:
+
+- The port buffers of 14 inputs were removed by timing repair behind the
+  tree or in the ECO, which may remove cells that the flow put in. They
+  should be kept with ``set_dont_touch`` once inserted.
+- The ECO's hold buffers at the input ports took the setup of one input
+  path to -9.7 ps, which the ECO's own extraction read as met. The ECO
+  should be timed from the SPEF, as the final stage is.
+- Sign-off takes each slice's 84 mW at the slice's centre. With the M7
+  columns at 5.4 um the drop on VDD fell from 2.30% to 1.63%, and VSS
+  passes.
+
+The timing audits of the checks clocks, sdc, constrained and exceptions
+took about 100 minutes at the top in an earlier partial run, and their
+result on run 18 is in the closing figures of the run when it ends.

@@ -191,6 +191,7 @@ three stand in ``signoff/pending``:
   columns at 5.4 um the drop on VDD fell from 2.30% to 1.63%, and VSS
   passes.
 
-The timing audits of the checks clocks, sdc, constrained and exceptions
-took about 100 minutes at the top in an earlier partial run, and their
-result on run 18 is in the closing figures of the run when it ends.
+The run then passed clocks, sdc, constrained, exceptions, levels and goals,
+and ended ``SIGNOFF FAIL reduce_engine (not signed off): 25 passed; failed:
+crossings, ir, slack, electrical``, with setup -9.7 ps and hold +9.7 ps.
+Its figures are recorded in ``runs/signoff.csv``.

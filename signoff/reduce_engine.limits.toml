@@ -84,3 +84,8 @@ min = 0.975
 [[goal]]
 figure = "bench_latency_cycles"
 max = 14
+
+# Outline at RTL freeze: six slices in two columns of three with channels of at most 12 um, the west, east and south strips, and the keep-out
+[[goal]]
+figure = "die_area_um2"
+max = 134100

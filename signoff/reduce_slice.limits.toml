@@ -25,3 +25,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.025]
+
+# Outline at RTL freeze: a square core sized for 62% utilization of the synthesized cells and RAMs, with its pin margin
+[[goal]]
+figure = "die_area_um2"
+max = 12140

@@ -14,6 +14,9 @@ run_synthesis = $(GATESYN) tools/synth.tcl > $(1) 2>&1
 LAYOUT_WALL_LIMIT ?= 3600
 run_layout = timeout -k 30 $(LAYOUT_WALL_LIMIT) $(LAYPNR) -exit $(1) > $(2) 2>&1
 
+# A look at a saved stage with a script of one's own, in the foreground
+run_look = $(LAYPNR) -exit $(1)
+
 # Versions for the run record
 tool_versions = { $(GATESYN) --version | head -1; $(LAYPNR) -version | head -1; }
 

@@ -83,17 +83,22 @@ set_false_path -setup -to [get_ports {scan_out[*]}]
 set_max_delay 833 -ignore_clock_latency -from [get_ports {rst_n presetn}]
 set_false_path -hold -from [get_ports {rst_n presetn}]
 
-# Bound the handshakes between clk and pclk to one clk period, so that data
-# settles before its request is seen through the synchronizer; their hold is
-# left to the synchronizers.
-# The bound starts at registers, so that ports timed against one clock keep
-# their own budgets.
+# Bound the command and event handshakes between clk and pclk to one clk
+# period, so that their fields settle before the request is seen through the
+# synchronizer, and leave their hold to the synchronizers. The bounds start
+# at the handshakes' own registers alone, so that any other path between the
+# clocks stays timed and fails, and ports keep their budgets.
 set clk_registers [all_registers -clock clk]
 set pclk_registers [all_registers -clock pclk]
-set_max_delay 833 -ignore_clock_latency -from $clk_registers -to $pclk_registers
-set_max_delay 833 -ignore_clock_latency -from $pclk_registers -to $clk_registers
-set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
-set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
+set command_registers [get_cells {u_regs.u_apb.command_request* u_regs.u_apb.command_index*
+  u_regs.u_apb.command_entry* u_regs.u_apb.command_release* u_regs.u_apb.event_ack*}]
+set event_registers [get_cells {u_regs.u_command.command_ack* u_regs.u_event.event_request*
+  u_regs.u_event.event_first_source* u_regs.u_event.event_first_valid* u_regs.u_event.event_first_cause*
+  u_regs.u_event.event_slice* u_regs.u_event.event_no_free_slot* u_regs.u_event.event_ingress*}]
+set_max_delay 833 -ignore_clock_latency -from $event_registers -to $pclk_registers
+set_max_delay 833 -ignore_clock_latency -from $command_registers -to $clk_registers
+set_false_path -hold -from $event_registers -to $pclk_registers
+set_false_path -hold -from $command_registers -to $clk_registers
 
 # Hold the constant fields of west slices' results at 0 where they enter the
 # east slices' feedthrough, because result words always carry kind 0 and an

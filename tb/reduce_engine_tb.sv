@@ -714,8 +714,8 @@ module reduce_engine_tb;
   endtask
 
   // hold the design assertions
-  // In Verilator these tasks act on every assertion in the run, whatever scope is given.
-  // The bench's own checks go through fail() and are not held.
+  // In Verilator $assertoff, $asserton and $assertcontrol ignore the scope given and act on every
+  // assertion in the run. Keep the bench's own checks in fail() and out of assertion statements.
   function automatic void hold_design_checks(input string cause);
     if (design_checks_held) return;
     $assertoff(0, dut);

@@ -116,7 +116,7 @@ ci-slack: report-slice report-engine route-engine
 	python3 scripts/check_slack.py --pending signoff/pending --stage placed \
 	  build/reduce_slice/logs/report.log build/reduce_engine/logs/report.log
 	python3 scripts/check_slack.py --pending signoff/pending --stage routed \
-	  build/reduce_slice/logs/15_final.log build/reduce_engine/logs/15_final.log
+	  build/reduce_slice/logs/routed_func.log build/reduce_engine/logs/routed_func.log
 
 # Whole sign-off: both levels rebuilt to GDS, the sign-off command on the
 # slice and then on the top, and the project's own checks of what it does

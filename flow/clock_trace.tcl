@@ -19,10 +19,12 @@ proc driver_of {iterm} {
   return {}
 }
 
-# Pass back through buffers, inverters and clock gates to the clock port or a register
+# Pass back through buffers, inverters and clock gates to the clock port or a
+# register. Repair can string scan_en's buffers 40 deep across the top, so
+# the trace goes up to 100 cells back.
 proc source_of {iterm {depth 0}} {
   set found [driver_of $iterm]
-  if {[lindex $found 0] ne "pin" || $depth > 32} {
+  if {[lindex $found 0] ne "pin" || $depth > 100} {
     return $found
   }
   set driver [lindex $found 1]

@@ -26,4 +26,7 @@ if {$violations} {
   error "detailed route leaves $violations violations; see $out/route_drc.rpt"
 }
 
+# Save the routed layout, and its DEF for the extraction of an ECO
+global_connect
+write_def [file rootname $::env(OUT_DB)].def
 save_stage

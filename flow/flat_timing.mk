@@ -27,7 +27,7 @@ flat_sdc_shift = $(SHIFT_SDC)
 FLAT_RAM_MASTERS = $(basename $(notdir $(MACRO_LIBS)))
 FLAT_TOP_NETLIST = build/$(TOP)/final.v
 FLAT_TOP_SPEF = build/$(TOP)/final.spef
-FLAT_TOP_LOG = build/$(TOP)/logs/15_final.log
+FLAT_TOP_LOG = build/$(TOP)/logs/routed_func.log
 FLAT_SLICE_NETLIST = $(SLICE_BUILD)/final.v
 FLAT_SLICE_SPEF = $(SLICE_BUILD)/final.spef
 export FLAT_SLICE FLAT_TOP_NETLIST FLAT_TOP_SPEF FLAT_SLICE_NETLIST FLAT_SLICE_SPEF

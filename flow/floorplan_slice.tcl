@@ -17,11 +17,18 @@ foreach inst [$block getInsts] {
 puts [format "figure synthesized_cell_area_um2 %.1f" $cell_area]
 puts [format "figure synthesized_macro_area_um2 %.1f" $macro_area]
 
-# Size a square core at the target utilization, on the outline grid
+# The side that the target utilization would give now, on the outline grid,
+# is reported beside the fixed side, which must lie on the same grid
 set utilization [expr {$::env(CORE_UTILIZATION) / 100.0}]
 set grid $::env(OUTLINE_GRID)
-set side [expr {sqrt(($cell_area + $macro_area) / $utilization)}]
-set side [expr {round($side / $grid) * $grid}]
+set derived [expr {sqrt(($cell_area + $macro_area) / $utilization)}]
+set derived [expr {round($derived / $grid) * $grid}]
+puts [format "figure derived_core_side_um %.3f" $derived]
+set side $::env(CORE_SIDE)
+if {abs($side / $grid - round($side / $grid)) > 1e-6} {
+  error "CORE_SIDE $side is not on the outline grid $grid"
+}
+puts [format "figure synthesis_utilization_pct %.1f" [expr {100.0 * ($cell_area + $macro_area) / ($side * $side)}]]
 set margin $::env(CORE_MARGIN)
 set die [expr {$side + 2 * $margin}]
 puts [format "figure core_side_um %.3f" $side]

@@ -21,7 +21,7 @@ endif
 
 hash = python3 scripts/stage_hash.py
 
-.PHONY: synth place tree global-route route report FORCE
+.PHONY: synth place tree global-route route routed-reports report FORCE
 FORCE:
 
 # Synthesis
@@ -62,10 +62,10 @@ $(eval $(call layout_stage,3_taps,flow/taps.tcl,$(B)/2_macros.odb,MACRO_HALO TAP
 $(eval $(call layout_stage,4_grid,$(GRID_TCL),$(B)/3_taps.odb,MACRO_HALO $(GRID_SETTINGS)))
 $(eval $(call layout_stage,5_pins,$(PINS_TCL),$(B)/4_grid.odb,PIN_LAYERS_EDGE PIN_LAYERS_SOUTH MACRO_HALO,PIN_DEPTH,flow/pin_slots.tcl))
 $(eval $(call layout_stage,6_scan_swap,flow/scan_swap.tcl,$(B)/5_pins.odb,))
-$(eval $(call layout_stage,7_global_place,flow/global_place.tcl,$(B)/6_scan_swap.odb,PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER))
+$(eval $(call layout_stage,7_global_place,flow/global_place.tcl,$(B)/6_scan_swap.odb,PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER GATE_CLOCK_LEAD))
 $(eval $(call layout_stage,8_scan_stitch,flow/scan_stitch.tcl,$(B)/7_global_place.odb,SCAN_CHAIN_PORTS SCAN_CHAIN_CLOCKS))
-$(eval $(call layout_stage,9_spares,flow/spares.tcl,$(B)/8_scan_stitch.odb,SPARE_PITCH SPARE_DENSE_UNIT))
-$(eval $(call layout_stage,10_detail_place,flow/detail_place.tcl,$(B)/9_spares.odb,MIN_ROUTING_LAYER MAX_ROUTING_LAYER LOOP_THROUGH LOOP_MARGIN REPAIR_HOOK))
+$(eval $(call layout_stage,9_spares,flow/spares.tcl,$(B)/8_scan_stitch.odb,SPARE_PITCH SPARE_LOOP_REGISTERS))
+$(eval $(call layout_stage,10_detail_place,flow/detail_place.tcl,$(B)/9_spares.odb,MIN_ROUTING_LAYER MAX_ROUTING_LAYER LOOP_THROUGH LOOP_MARGIN REPAIR_HOOK GATE_CLOCK_LEAD))
 
 place: $(B)/10_detail_place.odb
 
@@ -109,23 +109,67 @@ $(eval $(call layout_stage,14_detail_route,flow/detail_route.tcl,$(B)/13_global_
 # The last misses on the routed layout, where a level asks for it, are
 # mended by an ECO on the routed database before the final files
 ROUTE_ECO ?=
-ROUTED_REPAIR_HOOK = tools/routed_repair.tcl
 ifneq ($(ROUTE_ECO),)
+ECO_SPEF = $(B)/14_detail_route.spef
+ECO_REPAIR_HOOK = tools/eco_repair.tcl
 $(eval $(call layout_stage,14_route_eco,flow/route_eco.tcl,$(B)/14_detail_route.odb,,\
-  $(TIMED_ENV) SETUP_MARGIN HOLD_MARGIN PORT_HOLD_MARGIN RCX_RULES REPAIR_SETTINGS ROUTED_REPAIR_HOOK,$(TREE_FILES) $(REPAIR_SETTINGS) $(ROUTED_REPAIR_HOOK)))
+  $(TIMED_ENV) ECO_SETUP_MARGIN ECO_HOLD_MARGIN PORT_HOLD_MARGIN ECO_SPEF FILL_CELLS REPAIR_SETTINGS ECO_REPAIR_HOOK,$(TREE_FILES) $(REPAIR_SETTINGS) $(ECO_SPEF) $(ECO_REPAIR_HOOK)))
 ROUTED_DB = $(B)/14_route_eco.odb
+$(B)/14_detail_route.def: $(B)/14_detail_route.odb
+	@test -s $@ || { echo "the routing stage wrote no $@"; exit 1; }
 else
 ROUTED_DB = $(B)/14_detail_route.odb
 endif
 
 $(eval $(call layout_stage,15_final,flow/final.tcl,$(ROUTED_DB),,\
-  $(TIMED_ENV) PHYSICAL_CELLS LOOP_THROUGH RCX_RULES,$(TREE_FILES)))
+  $(TIMED_ENV) PHYSICAL_CELLS,$(TREE_FILES)))
 
 global-route: $(B)/13_global_route.odb
-route: $(B)/final.gds $(B)/routed.png
+route: $(B)/final.gds $(B)/routed.png routed-reports
 
-$(B)/final.def $(B)/final.v $(B)/final.spef: $(B)/15_final.odb
+$(B)/final.def $(B)/final.v: $(B)/15_final.odb
 	@test -s $@ || { echo "the final stage wrote no $@"; exit 1; }
+
+# Extraction of a routed layout from its DEF in the open timer, as sign-off
+# makes it, with the platform's via resistance. The router's own extraction
+# read the slice's setup 6 ps worse than sign-off, and its routed repair read
+# the top's 62 ps worse, so every stage after routing times from this one.
+EXTRACT_FILES = flow/extract.tcl flow/platform.mk $(RCX_RULES) $(RC_TCL) $(EXTRA_LEFS)
+
+$(B)/%.spef.hash: $(B)/%.def FORCE
+	@$(hash) $@ --files $(EXTRACT_FILES) $(B)/$*.def
+
+$(B)/%.spef: $(B)/%.spef.hash
+	@echo "extraction of $(B)/$*.def"
+	EXTRACT_DEF=$(B)/$*.def EXTRACT_SPEF=$@ timeout -k 30 $(LAYOUT_WALL_LIMIT) \
+	  openroad -no_splash -no_init -threads $(PNR_THREADS) -exit flow/extract.tcl > $(B)/logs/extract_$*.log 2>&1 \
+	  || { tail -n 20 $(B)/logs/extract_$*.log; exit 1; }
+	@test -s $@ || { echo "the extraction wrote no $@"; exit 1; }
+
+# Routed timing in each mode from that extraction: the flow's own
+# constraints, which the checks of slack and clocks read, and sign-off's two
+# modes, for the comparison with sign-off
+ROUTED_MODES = flow func shift
+routed_sdc_flow = $(B)/flow.sdc
+routed_sdc_func = $(FUNC_SDC)
+routed_sdc_shift = $(SHIFT_SDC)
+
+$(B)/routed_%.hash: $(B)/15_final.odb $(B)/final.spef FORCE
+	@$(hash) $@ --files flow/routed_report.tcl $(B)/15_final.odb $(B)/final.spef $(LAYOUT_INPUTS) \
+	  $(routed_sdc_$*) $(TREE_FILES) --values "THREADS=$(PNR_THREADS)" "LOOP_THROUGH=$(LOOP_THROUGH)"
+
+$(B)/logs/routed_%.log: $(B)/routed_%.hash
+	@echo "routed timing of $(TOP) in mode $*"
+	IN_DB=$(B)/15_final.odb STAGE=routed_$* CORNERS="$(CORNERS)" FLOW_SDC=$(routed_sdc_$*) CLOCK_TREE_BUILT=1 \
+	  CLOCK_ROUTING_LAYERS=$(CLOCK_ROUTING_LAYERS) MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) \
+	  MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) RAM_MASTERS="$(RAM_MASTERS)" ROUTED_SPEF=$(B)/final.spef \
+	  ROUTED_MODE=$* LOOP_THROUGH="$(LOOP_THROUGH)" $(call run_layout,flow/routed_report.tcl,$@.part)
+	@mv $@.part $@
+	@grep -E '^figure (setup|hold|loop)' $@ || true
+
+routed-reports: $(foreach mode,$(ROUTED_MODES),$(B)/logs/routed_$(mode).log)
+
+.PRECIOUS: $(B)/%.spef.hash $(B)/%.spef $(B)/routed_%.hash
 
 # GDS: the routed DEF with the cells' layouts merged in by KLayout, through
 # the platform's layer map
@@ -179,7 +223,7 @@ $(B)/views.sdc: $(FUNC_SDC) flow/level.mk
 
 VIEW_INPUTS = flow/views.tcl $(B)/15_final.odb $(B)/final.spef $(B)/views.sdc flow/platform.mk
 
-$(B)/views.hash: $(B)/15_final.odb $(B)/views.sdc FORCE
+$(B)/views.hash: $(B)/15_final.odb $(B)/final.spef $(B)/views.sdc FORCE
 	@$(hash) $@ --files $(VIEW_INPUTS) --values "LAYERS=$(MIN_ROUTING_LAYER)-$(MAX_ROUTING_LAYER)" "THREADS=$(PNR_THREADS)"
 
 view = IN_DB=$(B)/15_final.odb VIEW_SPEF=$(B)/final.spef VIEW_SDC=$(B)/views.sdc VIEW_LIBS="$(1)" VIEW_CORNER=$(2) VIEW_LIB=$(3) VIEW_LEF=$(4) \
@@ -200,4 +244,4 @@ $(B)/$(TOP)_typical.lib: $(B)/$(TOP)_fast.lib
 look:
 	IN_DB=$(LOOK_DB) STAGE=look CORNERS="$(CORNERS)" FLOW_SDC=$(FLOW_SDC) CLOCK_TREE_BUILT=1 \
 	  CLOCK_ROUTING_LAYERS=$(CLOCK_ROUTING_LAYERS) MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) \
-	  MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) $(LAYPNR) -exit $(LOOK_TCL)
+	  MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) $(call run_look,$(LOOK_TCL))

@@ -61,6 +61,17 @@ if {[info exists ::env(FLOW_SDC)]} {
 }
 set_dont_use $::env(DONT_USE)
 
+# Before the tree, clock each clock gate early by the lead that its own
+# subtree will give it, so that placement and repair see the gates' enable
+# paths about as short as the built tree leaves them
+if {![info exists ::env(CLOCK_TREE_BUILT)] && [info exists ::env(GATE_CLOCK_LEAD)] && $::env(GATE_CLOCK_LEAD) ne ""} {
+  set gate_clocks [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ ICG*" *] -filter "direction == input && name == CLK"]
+  if {[llength $gate_clocks]} {
+    set_clock_latency -[expr {abs($::env(GATE_CLOCK_LEAD))}] $gate_clocks
+  }
+  puts "clock gates led by $::env(GATE_CLOCK_LEAD) ps before the tree: [llength $gate_clocks]"
+}
+
 set db [ord::get_db]
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
@@ -78,4 +89,11 @@ proc to_microns {units} {
 proc save_stage {} {
   write_db $::env(OUT_DB)
   puts "stage $::env(STAGE) saved to $::env(OUT_DB)"
+}
+
+# Time every corner from one routed extraction
+proc read_routed_spef {spef} {
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
 }

@@ -65,12 +65,16 @@ SCAN_CHAIN_CLOCKS = clk clk clk clk pclk
 
 # Placement, spread so that hold repair finds room beside the ingress inputs
 PLACE_DENSITY = 0.45
+# Placement and its repair see each clock gate's clock 250 ps early, as the
+# tree leaves the gates of the ingress and egress registers at SS, so that
+# the enable paths from the ports are placed short
+GATE_CLOCK_LEAD = 250
 MIN_ROUTING_LAYER = M2
 MAX_ROUTING_LAYER = M7
 
 # Spare cells
 SPARE_PITCH = 24
-SPARE_DENSE_UNIT =
+SPARE_LOOP_REGISTERS =
 
 # Clock tree on M4 to M7, skew and slew bounded for the port registers. The
 # tree builder takes the slices' clock pins with the insertion delay of their
@@ -88,17 +92,22 @@ HOLD_MARGIN = 3
 PORT_HOLD_MARGIN = 0
 PORT_BUFFER = BUFx4_ASAP7_75t_R
 
-# Global routing keeps a fifth of M2 and M3 for the detailed router, where
+# Global routing keeps a sixth of M2 and M3 for the detailed router, where
 # the cells' pins are reached, and a twentieth of M4 to M7, and runs up to
 # 100 rounds against overflow, so that no round that gains little ends it
 # early. A fifth on every layer left 18 gcells of the west strip over, and a
-# tenth on M4 to M7 one.
-ROUTING_ADJUSTMENT = M2-M3 0.20 M4-M7 0.05
+# tenth on M4 to M7 one. With a fifth on M2 and M3, one gcell of the west
+# strip beside the ingress table was one horizontal track over in two runs
+# of four, while the detailed router left no violation in any run.
+ROUTING_ADJUSTMENT = M2-M3 0.16 M4-M7 0.05
 ROUTING_ITERATIONS = 100
 
-# ECO on the routed layout: routing took hold from the scan paths between
-# egress FIFO entries after repair (-2.1 ps at SS on the extracted wires)
+# ECO on the routed layout, timed from the open timer's extraction, which
+# reads hold as sign-off does and setup within 2 ps of it. Hold is repaired
+# where it misses by 2 ps and setup where it misses by 3 ps.
 ROUTE_ECO = 1
+ECO_HOLD_MARGIN = 2
+ECO_SETUP_MARGIN = 3
 
 # Picture: wide enough that single cells show
 PICTURE_WIDTH = 2400
@@ -110,4 +119,4 @@ VT_EXEMPT = reduce_slice
 export TOP FUNC_SDC SHIFT_SDC CORE_MARGIN WEST_STRIP EAST_STRIP SOUTH_STRIP CHANNEL_WIDTH KEEP_OUT
 export SLICE_STEP_X SLICE_STEP_Y MACRO_HALO TAP_DISTANCE GRID_STRAP_PITCH GRID_TOP_PITCH SLICE_GRID_HALO
 export PIN_LAYERS_EDGE PIN_LAYERS_SOUTH SCAN_CHAIN_PORTS SCAN_CHAIN_CLOCKS
-export PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER SPARE_PITCH SPARE_DENSE_UNIT
+export GATE_CLOCK_LEAD PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER SPARE_PITCH SPARE_LOOP_REGISTERS

@@ -12,12 +12,16 @@ SHIFT_SDC = constraints/reduce_slice.shift.sdc
 SYNTH_EFFORT = 2
 SYNTH_UNIT_SIZE = 500
 
-# Floorplan: a square core at the target utilization of the synthesized area
+# Floorplan: a square core of fixed side. The side, 108.0 um, is the one that
+# 62% utilization of the synthesized cells and RAMs gave at RTL freeze; it is
+# fixed here so that a later synthesis no longer moves the outline, and the
+# floorplan stage reports the utilization that the present netlist reaches.
 FLOORPLAN_TCL = flow/floorplan_slice.tcl
+CORE_SIDE = 108.0
 CORE_UTILIZATION = 62
 CORE_MARGIN = 1.08
 OUTLINE_GRID = 2.16
-FLOORPLAN_SETTINGS = CORE_UTILIZATION OUTLINE_GRID
+FLOORPLAN_SETTINGS = CORE_SIDE CORE_UTILIZATION OUTLINE_GRID
 
 # Macros: buffer columns against the north edge, match macro at the west edge
 MACROS_TCL = flow/macros_slice.tcl
@@ -49,12 +53,15 @@ SCAN_CHAIN_CLOCKS = clk clk clk clk
 
 # Placement
 PLACE_DENSITY = 0.70
+# Placement and its repair see clock gates on the ideal clock
+GATE_CLOCK_LEAD = 
 MIN_ROUTING_LAYER = M2
 MAX_ROUTING_LAYER = M6
 
-# Spare cells, denser over the match unit
+# Spare cells on a 24 um grid, and the loop cluster for the first late change
+# beside the match unit's S2 registers
 SPARE_PITCH = 24
-SPARE_DENSE_UNIT = u_match
+SPARE_LOOP_REGISTERS = u_match.s2_*
 
 # Slot loop: the match macro's read data and the bypass registers, which the
 # first late change enters, keep 120 ps through repair
@@ -99,7 +106,7 @@ PICTURE_WIDTH = 1200
 CHECK_LEVEL = slice
 VT_EXEMPT = fakeregfile_64x64 fakeregfile_128x64
 
-export TOP FUNC_SDC SHIFT_SDC CORE_UTILIZATION CORE_MARGIN OUTLINE_GRID MACRO_HALO TAP_DISTANCE
+export TOP FUNC_SDC SHIFT_SDC CORE_SIDE CORE_UTILIZATION CORE_MARGIN OUTLINE_GRID MACRO_HALO TAP_DISTANCE
 export GRID_STRAP_PITCH GRID_COLUMN_PITCH PIN_LAYERS_EDGE PIN_LAYERS_SOUTH SCAN_CHAIN_PORTS SCAN_CHAIN_CLOCKS
-export PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER SPARE_PITCH SPARE_DENSE_UNIT
+export GATE_CLOCK_LEAD PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER SPARE_PITCH SPARE_LOOP_REGISTERS
 export LOOP_THROUGH LOOP_MARGIN

@@ -2,35 +2,121 @@
 
 source flow/open.tcl
 
-# Time the routed wires as the final stage does, from a SPEF of their
-# extraction
-set_extraction_rules_file $::env(RCX_RULES)
-extract_parasitics
-write_spef $::env(BUILD_DIR)/eco_start.spef
-read_spef $::env(BUILD_DIR)/eco_start.spef
+set out $::env(BUILD_DIR)
+
+# Time the routed wires from the open timer's extraction, as sign-off does
+read_routed_spef $::env(ECO_SPEF)
 foreach corner $::env(CORNERS) {
   puts [format "figure eco_start_setup_wns_%s_ps %.1f" $corner [worst_slack -max -scene $corner]]
   puts [format "figure eco_start_hold_wns_%s_ps %.1f" $corner [worst_slack -min -scene $corner]]
 }
 
-# Repair what routing took from setup and hold, route the changed nets and
-# extract again, with the tools' repair settings and their routed repair
+# Note each cell's master, place and status, and each net's pins
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+set cells_before [dict create]
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
+}
+set nets_before [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set nets_before [$net getName] [net_pins $net]
+  }
+}
+
+# Repair hold where it misses the margin, then setup, on the extracted wires,
+# with the tools' ECO repair
 source $::env(REPAIR_SETTINGS)
 unset_dont_use [get_lib_cells $::env(HOLD_CELLS)]
-source $::env(ROUTED_REPAIR_HOOK)
+remove_fillers
+global_route -start_incremental
+source $::env(ECO_REPAIR_HOOK)
 
-# Check the routing and legality the ECO left
-global_connect
+# Legalize the new and changed cells, holding every other cell where it stands
+set added {}
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $cells_before $name]} {
+    lappend added $inst
+  } elseif {[lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+  } elseif {[$inst getPlacementStatus] ne "FIRM" && [$inst getPlacementStatus] ne "FIXED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $cells_before $name] && [$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus [lindex [dict get $cells_before $name] 2]
+  }
+}
 check_placement
+set removed 0
+dict for {name before} $cells_before {
+  if {[$block findInst $name] eq "NULL" && [lindex $before 0] ni $::env(FILL_CELLS)} {
+    incr removed
+  }
+}
+puts "figure eco_cells_added [llength $added]"
+puts "figure eco_cells_resized [llength $changed]"
+puts "figure eco_cells_removed $removed"
+set kinds [dict create]
+foreach inst $added {
+  dict incr kinds [[$inst getMaster] getName]
+}
+dict for {master count} $kinds {
+  puts "figure eco_added_master $master $count"
+}
+
+# Take up the wires of every net whose pins changed, moved or were resized
+set touched [dict create]
+foreach inst [concat $added $changed] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+      dict set touched [[$iterm getNet] getName] 1
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
+  if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net]} {
+    dict set touched $name 1
+  }
+}
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "figure eco_nets_rerouted [dict size $touched]"
+
+# Fill the rows again, and route the touched nets
+filler_placement $::env(FILL_CELLS)
+global_connect
+global_route -end_incremental
+detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+  -output_drc $out/eco_drc.rpt -verbose 1
 set violations [detailed_route_num_drvs]
 puts "figure eco_route_violations $violations"
 if {$violations} {
-  error "the ECO's routing leaves $violations violations"
+  write_def $out/eco_violations.def
+  error "the ECO's routing leaves $violations violations; see $out/eco_drc.rpt"
 }
-
-foreach corner $::env(CORNERS) {
-  puts [format "figure eco_setup_wns_%s_ps %.1f" $corner [worst_slack -max -scene $corner]]
-  puts [format "figure eco_hold_wns_%s_ps %.1f" $corner [worst_slack -min -scene $corner]]
-}
+check_placement
 
 save_stage

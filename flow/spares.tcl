@@ -2,11 +2,28 @@
 
 source flow/open.tcl
 
-set cluster_cells {
-  NAND2x1_ASAP7_75t_R NAND2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R
-  AOI21x1_ASAP7_75t_R OAI21x1_ASAP7_75t_R INVx1_ASAP7_75t_R INVx1_ASAP7_75t_R
-  BUFx2_ASAP7_75t_R SDFHx1_ASAP7_75t_R
+# Expand a list of cell names and counts into the platform's masters
+proc spare_list {counts} {
+  set names {}
+  foreach {cell count} $counts {
+    for {set index 0} {$index < $count} {incr index} {
+      lappend names ${cell}_ASAP7_75t_R
+    }
+  }
+  return $names
 }
+
+# Cell mixes by the gate-level design of the two late changes: the grid's
+# clusters hold change 2 and small mends, and one cluster beside the match
+# unit's S2 registers holds change 1, whose mask select takes AOI33 and NAND4
+set grid_cells [spare_list {
+  NAND2x1 2 NOR2x1 1 AOI21xp5 1 OAI21xp5 1 AOI22xp5 3 NAND3xp33 1 NOR3xp33 1
+  AO21x1 1 INVx1 2 BUFx2 1 SDFHx1 1
+}]
+set loop_cells [spare_list {
+  AOI33xp33 9 NAND4xp25 3 NAND2x1 2 NOR2x1 2 OAI31xp33 1 AOI22xp5 2 AO22x1 2
+  NOR3xp33 2 AND3x1 1 OAI211xp5 1 INVx1 2 BUFx2 2 SDFHx1 2
+}]
 set tie_master [$db findMaster TIELOx1_ASAP7_75t_R]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 
@@ -64,8 +81,8 @@ proc free_point {x y} {
 # the channels round the slices.
 set clusters 0
 set placed_points {}
-proc add_cluster {x y step} {
-  global block db cluster_cells tie_master row_height clusters placed_points
+proc add_cluster {x y step cells} {
+  global block db tie_master row_height clusters placed_points
   set point [free_point $x $y]
   if {$point eq ""} {
     puts [format "no room for a spare cluster near %.1f %.1f" [to_microns $x] [to_microns $y]]
@@ -88,16 +105,28 @@ proc add_cluster {x y step} {
   $tie setLocation $x $y
   $tie setPlacementStatus PLACED
   set index 0
-  foreach name $cluster_cells {
+  set row 1
+  set left [expr {$x - [to_dbu 1.2]}]
+  set offset 0
+  foreach name $cells {
     set master [$db findMaster $name]
+    if {$master eq "NULL"} {
+      error "no spare cell $name in the libraries"
+    }
     set inst [odb::dbInst_create $block $master "${prefix}_$index"]
     foreach iterm [$inst getITerms] {
       if {[$iterm isInputSignal]} {
         $iterm connect $low
       }
     }
-    set offset [expr {($index % 4 - 2) * [to_dbu 0.6]}]
-    $inst setLocation [expr {$x + $offset}] [expr {$y + ($index / 4 + 1) * $row_height}]
+
+    # Lay the cells in rows of about 2.4 um above the tie
+    if {$offset > [to_dbu 2.4]} {
+      incr row
+      set offset 0
+    }
+    $inst setLocation [expr {$left + $offset}] [expr {$y + $row * $row_height}]
+    incr offset [$master getWidth]
     $inst setPlacementStatus PLACED
     if {![string match SDFH* $name]} {
       $inst setDoNotTouch 1
@@ -117,44 +146,32 @@ set step_y [expr {[$core dy] / $rows}]
 for {set row 0} {$row < $rows} {incr row} {
   for {set column 0} {$column < $columns} {incr column} {
     add_cluster [expr {[$core xMin] + $step_x / 2 + $column * $step_x}] \
-      [expr {[$core yMin] + $step_y / 2 + $row * $step_y}] [expr {min($step_x, $step_y)}]
+      [expr {[$core yMin] + $step_y / 2 + $row * $step_y}] [expr {min($step_x, $step_y)}] $grid_cells
   }
 }
 puts [format "figure spare_grid %d x %d at %.2f x %.2f um" $columns $rows [to_microns $step_x] [to_microns $step_y]]
 set grid_clusters $clusters
 
-# Add clusters at half the pitch over the middle of the unit that the first
-# change will reach, taking the tenth to ninetieth percentile of its cells.
-set unit $::env(SPARE_DENSE_UNIT)
-if {$unit ne ""} {
+# Add the loop cluster at the median place of the registers that start the
+# S2 logic of the first change
+set pattern $::env(SPARE_LOOP_REGISTERS)
+if {$pattern ne ""} {
   set xs {}
   set ys {}
   foreach inst [$block getInsts] {
-    if {[string match "${unit}.*" [$inst getName]] && ![[$inst getMaster] isBlock]} {
+    if {[string match $pattern [$inst getName]] && [[$inst getMaster] isSequential]} {
       lassign [$inst getLocation] x y
       lappend xs $x
       lappend ys $y
     }
   }
   if {![llength $xs]} {
-    error "no cells of $unit for its spare clusters"
+    error "no registers match $pattern for the loop cluster"
   }
-  set xs [lsort -integer $xs]
-  set ys [lsort -integer $ys]
-  set low [expr {[llength $xs] / 10}]
-  set high [expr {[llength $xs] * 9 / 10}]
-  set step [expr {$pitch / 2}]
-  set x0 [lindex $xs $low]
-  set x1 [lindex $xs $high]
-  set y0 [lindex $ys $low]
-  set y1 [lindex $ys $high]
-  puts [format "figure spare_dense_area_um %.1f %.1f %.1f %.1f" \
-    [to_microns $x0] [to_microns $y0] [to_microns $x1] [to_microns $y1]]
-  for {set y [expr {$y0 + $step / 2}]} {$y < $y1} {incr y $step} {
-    for {set x [expr {$x0 + $step / 2}]} {$x < $x1} {incr x $step} {
-      add_cluster $x $y $step
-    }
-  }
+  set x [lindex [lsort -integer $xs] [expr {[llength $xs] / 2}]]
+  set y [lindex [lsort -integer $ys] [expr {[llength $ys] / 2}]]
+  puts [format "figure spare_loop_cluster_um %.1f %.1f from %d registers" [to_microns $x] [to_microns $y] [llength $xs]]
+  add_cluster $x $y $pitch $loop_cells
 }
 puts "figure spare_clusters $grid_clusters [expr {$clusters - $grid_clusters}]"
 

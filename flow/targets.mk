@@ -18,8 +18,8 @@ TARGETS_MAKE = $(MAKE) --no-print-directory -f flow/targets.mk
 # the lead that the RAM clocks take on the slice's registers at the slow corner
 check-clocks: $(TARGETS_FLOW_reduce_slice) $(TARGETS_FLOW_reduce_engine)
 	python3 scripts/check_clocks.py --pending signoff/pending --corners slow fast \
-	  --level reduce_slice build/reduce_slice/logs/15_final.log clk \
-	  --level reduce_engine build/reduce_engine/logs/15_final.log clk,pclk \
+	  --level reduce_slice build/reduce_slice/logs/routed_func.log clk \
+	  --level reduce_engine build/reduce_engine/logs/routed_func.log clk,pclk \
 	  --ram-lead reduce_slice slow 50 70
 
 # Static drop of each level within its share, 1.0% in the slice and 1.5% at

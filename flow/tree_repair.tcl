@@ -2,6 +2,12 @@
 
 source flow/open.tcl
 
+# Keep the net between a port and its buffer as it is, so that no repair
+# removes the buffer or splits the net; the buffer may still be sized
+proc keep_port_buffer {port_net} {
+  set_dont_touch [get_nets [$port_net getName]]
+}
+
 # Buffer each input port that meets logic, so that no gate hangs on a port
 # directly; ports that feed registers alone keep their single load
 set port_buffers 0
@@ -22,13 +28,15 @@ foreach port [all_inputs -no_clocks] {
     lassign [$bterm getFirstPinLocation] found x y
     insert_buffer -buffer_cell $::env(PORT_BUFFER) -net [get_nets [$net getName]] \
       -location [list [to_microns $x] [to_microns $y]] -buffer_name ${name}_port_buffer -net_name ${name}_port
+    keep_port_buffer [$bterm getNet]
     incr port_buffers
   }
 }
 
 # Buffer each output port that logic drives, so that every switching port
-# has a buffer of its own; ports driven by a register, a buffer or a tie
-# cell stay as they are
+# has a buffer of its own, and keep the buffers that synthesis put on tied
+# outputs, which a later revision drives; ports driven by a register or a
+# tie cell stay as they are
 foreach port [all_outputs] {
   set bterm [$block findBTerm [get_full_name $port]]
   set net [$bterm getNet]
@@ -41,13 +49,18 @@ foreach port [all_outputs] {
       set driver [[$iterm getInst] getMaster]
     }
   }
-  if {$driver eq "" || [$driver isSequential] || [string match BUF* [$driver getName]] || [string match TIE* [$driver getName]]} {
+  set name [string map {[ _ ] _} [get_full_name $port]]
+  if {$driver ne "" && [string match BUF* [$driver getName]]} {
+    keep_port_buffer $net
     continue
   }
-  set name [string map {[ _ ] _} [get_full_name $port]]
+  if {$driver eq "" || [$driver isSequential] || [string match TIE* [$driver getName]]} {
+    continue
+  }
   lassign [$bterm getFirstPinLocation] found x y
   insert_buffer -buffer_cell $::env(PORT_BUFFER) -net [get_nets [$net getName]] \
     -location [list [to_microns $x] [to_microns $y]] -buffer_name ${name}_port_buffer -net_name ${name}_port
+  keep_port_buffer [$bterm getNet]
   incr port_buffers
 }
 puts "figure port_buffers $port_buffers"

@@ -61,24 +61,36 @@ route-engine: route-slice
 early-engine: report-engine
 	signoff run signoff/reduce_engine.toml --early build/reduce_engine/placed.def --out build/signoff/reduce_engine.early
 
-# Continuous integration: each step runs whatever the others gave, and the
-# last line counts the steps that passed and failed
-CI_STEPS = model-tests lane-bench function-slice function-engine \
-  route-slice check-slice early-slice scan-slice equiv-slice \
+# Continuous integration: two lanes side by side, the benches and sign-off's
+# function checks in one and the layout of both levels with its checks in
+# the other, each at four threads. Each step runs whatever the others gave,
+# and the last line counts the steps that passed and failed.
+CI_LANE_function = model-tests lane-bench function-slice function-engine
+CI_LANE_layout = route-slice check-slice early-slice scan-slice equiv-slice \
   route-engine check-engine early-engine scan-engine equiv-engine slack
 CI_LOGS = build/ci
 
 ci:
-	@mkdir -p $(CI_LOGS); passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
-	  echo "ci: $$step"; \
+	@mkdir -p $(CI_LOGS); rm -f $(CI_LOGS)/*.result; start=$$(date +%s); \
+	$(MAKE) --no-print-directory -j 2 ci-lane-function ci-lane-layout; \
+	passed=$$(cat $(CI_LOGS)/*.result 2>/dev/null | grep -c passed); \
+	failed=$$(cat $(CI_LOGS)/*.result 2>/dev/null | grep -c failed); \
+	expected=$$(echo $(CI_LANE_function) $(CI_LANE_layout) | wc -w); \
+	missing=$$((expected - passed - failed)); \
+	echo "$$passed passed, $$failed failed, $$missing not run, in $$(( $$(date +%s) - start )) s"; \
+	test $$failed -eq 0 -a $$missing -eq 0
+
+ci-lane-%:
+	@for step in $(CI_LANE_$*); do \
+	  echo "ci: $$step"; start=$$(date +%s); \
 	  if $(MAKE) --no-print-directory ci-$$step > $(CI_LOGS)/$$step.log 2>&1; then \
-	    passed=$$((passed + 1)); echo "ci: $$step passed"; tail -n 3 $(CI_LOGS)/$$step.log; \
+	    echo passed > $(CI_LOGS)/$$step.result; \
+	    echo "ci: $$step passed in $$(( $$(date +%s) - start )) s"; tail -n 3 $(CI_LOGS)/$$step.log; \
 	  else \
-	    failed=$$((failed + 1)); echo "ci: $$step FAILED"; tail -n 40 $(CI_LOGS)/$$step.log; \
+	    echo failed > $(CI_LOGS)/$$step.result; \
+	    echo "ci: $$step FAILED in $$(( $$(date +%s) - start )) s"; tail -n 40 $(CI_LOGS)/$$step.log; \
 	  fi; \
-	done; \
-	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
+	done
 
 ci-model-tests:
 	python3 -m pytest -q tests/model

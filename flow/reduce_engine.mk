@@ -92,14 +92,16 @@ HOLD_MARGIN = 3
 PORT_HOLD_MARGIN = 0
 PORT_BUFFER = BUFx4_ASAP7_75t_R
 
-# Global routing keeps a sixth of M2 and M3 for the detailed router, where
+# Global routing keeps a tenth of M2 and M3 for the detailed router, where
 # the cells' pins are reached, and a twentieth of M4 to M7, and runs up to
 # 100 rounds against overflow, so that no round that gains little ends it
 # early. A fifth on every layer left 18 gcells of the west strip over, and a
-# tenth on M4 to M7 one. With a fifth on M2 and M3, one gcell of the west
-# strip beside the ingress table was one horizontal track over in two runs
-# of four, while the detailed router left no violation in any run.
-ROUTING_ADJUSTMENT = M2-M3 0.16 M4-M7 0.05
+# tenth on M4 to M7 one. With a fifth and then a sixth on M2 and M3, the same
+# gcell of the west strip, where the ingress table's gated clocks cross the
+# channels' horizontal wires at x = 23.4 um, y = 112.3 um, stayed one
+# horizontal track over in three runs of six. The detailed router left no
+# violation in any run.
+ROUTING_ADJUSTMENT = M2-M3 0.10 M4-M7 0.05
 ROUTING_ITERATIONS = 100
 
 # ECO on the routed layout, timed from the open timer's extraction, which

@@ -8,8 +8,9 @@ proc keep_port_buffer {port_net} {
   set_dont_touch [get_nets [$port_net getName]]
 }
 
-# Buffer each input port that meets logic, so that no gate hangs on a port
-# directly; ports that feed registers alone keep their single load
+# Buffer each input port that meets logic or a hardened slice, so that no
+# gate or block pin hangs on a port directly; ports that feed registers alone
+# keep their single load
 set port_buffers 0
 foreach port [all_inputs -no_clocks] {
   set bterm [$block findBTerm [get_full_name $port]]
@@ -19,7 +20,8 @@ foreach port [all_inputs -no_clocks] {
   }
   set logic 0
   foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && ![[[$iterm getInst] getMaster] isSequential]} {
+    set master [[$iterm getInst] getMaster]
+    if {[$iterm isInputSignal] && (![$master isSequential] || [$master isBlock])} {
       set logic 1
     }
   }
@@ -36,7 +38,7 @@ foreach port [all_inputs -no_clocks] {
 # Buffer each output port that logic drives, so that every switching port
 # has a buffer of its own, and keep the buffers that synthesis put on tied
 # outputs, which a later revision drives; ports driven by a register or a
-# tie cell stay as they are
+# tie cell stay as they are, and those that a slice drives are buffered too
 foreach port [all_outputs] {
   set bterm [$block findBTerm [get_full_name $port]]
   set net [$bterm getNet]
@@ -54,7 +56,7 @@ foreach port [all_outputs] {
     keep_port_buffer $net
     continue
   }
-  if {$driver eq "" || [$driver isSequential] || [string match TIE* [$driver getName]]} {
+  if {$driver eq "" || ([$driver isSequential] && ![$driver isBlock]) || [string match TIE* [$driver getName]]} {
     continue
   }
   lassign [$bterm getFirstPinLocation] found x y

@@ -61,6 +61,11 @@ if {[info exists ::env(FLOW_SDC)]} {
 }
 set_dont_use $::env(DONT_USE)
 
+# Keep the level's padding beside every cell in each legalization
+if {[info exists ::env(PLACE_PADDING)] && $::env(PLACE_PADDING) ne ""} {
+  set_placement_padding -global -left $::env(PLACE_PADDING) -right $::env(PLACE_PADDING)
+}
+
 # Before the tree, clock each clock gate early by the lead that its own
 # subtree will give it, so that placement and repair see the gates' enable
 # paths about as short as the built tree leaves them

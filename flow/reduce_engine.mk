@@ -65,6 +65,11 @@ SCAN_CHAIN_CLOCKS = clk clk clk clk pclk
 
 # Placement, spread so that hold repair finds room beside the ingress inputs
 PLACE_DENSITY = 0.45
+# One site of padding beside every cell, because cells with many pins and
+# the ingress table's clock gates packed one gcell of the west strip until
+# its M2 was one track over the router's reserve in four global routes of
+# seven
+PLACE_PADDING = 1
 # Placement and its repair see each clock gate's clock 250 ps early, as the
 # tree leaves the gates of the ingress and egress registers at SS, so that
 # the enable paths from the ports are placed short
@@ -93,15 +98,16 @@ PORT_HOLD_MARGIN = 0
 PORT_BUFFER = BUFx4_ASAP7_75t_R
 
 # Global routing keeps a tenth of M2 and M3 for the detailed router, where
-# the cells' pins are reached, and a twentieth of M4 to M7, and runs up to
+# the cells' pins are reached, and all of M4 to M7 for itself, and runs up to
 # 100 rounds against overflow, so that no round that gains little ends it
 # early. A fifth on every layer left 18 gcells of the west strip over, and a
-# tenth on M4 to M7 one. With a fifth and then a sixth on M2 and M3, the same
-# gcell of the west strip, where the ingress table's gated clocks cross the
-# channels' horizontal wires at x = 23.4 um, y = 112.3 um, stayed one
-# horizontal track over in three runs of six. The detailed router left no
-# violation in any run.
-ROUTING_ADJUSTMENT = M2-M3 0.10 M4-M7 0.05
+# tenth on M4 to M7 one. With a twentieth on M4 to M7, one gcell of the west
+# strip at x = 23.4 um, y = 112.3 um stayed one horizontal track over in four
+# runs of seven, whatever M2 and M3 kept. There 18 of the ingress table's
+# clock gates and 15 of their tree's buffers stand within 5 um, under the
+# ingress pins' M4 and M6 wires. The detailed router left no violation in
+# any run.
+ROUTING_ADJUSTMENT = M2-M3 0.10
 ROUTING_ITERATIONS = 100
 
 # ECO on the routed layout, timed from the open timer's extraction, which
@@ -121,4 +127,4 @@ VT_EXEMPT = reduce_slice
 export TOP FUNC_SDC SHIFT_SDC CORE_MARGIN WEST_STRIP EAST_STRIP SOUTH_STRIP CHANNEL_WIDTH KEEP_OUT
 export SLICE_STEP_X SLICE_STEP_Y MACRO_HALO TAP_DISTANCE GRID_STRAP_PITCH GRID_TOP_PITCH SLICE_GRID_HALO
 export PIN_LAYERS_EDGE PIN_LAYERS_SOUTH SCAN_CHAIN_PORTS SCAN_CHAIN_CLOCKS
-export GATE_CLOCK_LEAD PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER SPARE_PITCH SPARE_LOOP_REGISTERS
+export GATE_CLOCK_LEAD PLACE_DENSITY PLACE_PADDING MIN_ROUTING_LAYER MAX_ROUTING_LAYER SPARE_PITCH SPARE_LOOP_REGISTERS

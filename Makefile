@@ -155,4 +155,5 @@ clean:
 
 # Scan shift simulation and equivalence of the placed netlists
 include tools/scan.mk tools/eqcheck.mk
+include eco/b0.mk
 include flow/flat_timing.mk flow/targets.mk

@@ -62,10 +62,10 @@ $(eval $(call layout_stage,3_taps,flow/taps.tcl,$(B)/2_macros.odb,MACRO_HALO TAP
 $(eval $(call layout_stage,4_grid,$(GRID_TCL),$(B)/3_taps.odb,MACRO_HALO $(GRID_SETTINGS)))
 $(eval $(call layout_stage,5_pins,$(PINS_TCL),$(B)/4_grid.odb,PIN_LAYERS_EDGE PIN_LAYERS_SOUTH MACRO_HALO,PIN_DEPTH,flow/pin_slots.tcl))
 $(eval $(call layout_stage,6_scan_swap,flow/scan_swap.tcl,$(B)/5_pins.odb,))
-$(eval $(call layout_stage,7_global_place,flow/global_place.tcl,$(B)/6_scan_swap.odb,PLACE_DENSITY PLACE_PADDING MIN_ROUTING_LAYER MAX_ROUTING_LAYER GATE_CLOCK_LEAD))
+$(eval $(call layout_stage,7_global_place,flow/global_place.tcl,$(B)/6_scan_swap.odb,PLACE_DENSITY PLACE_PADDING MIN_ROUTING_LAYER MAX_ROUTING_LAYER,GATE_CLOCK_LEAD))
 $(eval $(call layout_stage,8_scan_stitch,flow/scan_stitch.tcl,$(B)/7_global_place.odb,SCAN_CHAIN_PORTS SCAN_CHAIN_CLOCKS))
 $(eval $(call layout_stage,9_spares,flow/spares.tcl,$(B)/8_scan_stitch.odb,SPARE_PITCH SPARE_LOOP_REGISTERS))
-$(eval $(call layout_stage,10_detail_place,flow/detail_place.tcl,$(B)/9_spares.odb,MIN_ROUTING_LAYER MAX_ROUTING_LAYER LOOP_THROUGH LOOP_MARGIN REPAIR_HOOK GATE_CLOCK_LEAD PLACE_PADDING))
+$(eval $(call layout_stage,10_detail_place,flow/detail_place.tcl,$(B)/9_spares.odb,MIN_ROUTING_LAYER MAX_ROUTING_LAYER LOOP_THROUGH LOOP_MARGIN REPAIR_HOOK PLACE_PADDING,GATE_CLOCK_LEAD))
 
 place: $(B)/10_detail_place.odb
 

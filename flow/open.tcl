@@ -66,9 +66,10 @@ if {[info exists ::env(PLACE_PADDING)] && $::env(PLACE_PADDING) ne ""} {
   set_placement_padding -global -left $::env(PLACE_PADDING) -right $::env(PLACE_PADDING)
 }
 
-# Before the tree, clock each clock gate early by the lead that its own
-# subtree will give it, so that placement and repair see the gates' enable
-# paths about as short as the built tree leaves them
+# In placement, clock each clock gate early by the lead that its own subtree
+# will give it, so that placement and repair see the gates' enable paths
+# about as short as the built tree leaves them; only the placement stages
+# are given the lead
 if {![info exists ::env(CLOCK_TREE_BUILT)] && [info exists ::env(GATE_CLOCK_LEAD)] && $::env(GATE_CLOCK_LEAD) ne ""} {
   set gate_clocks [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ ICG*" *] -filter "direction == input && name == CLK"]
   if {[llength $gate_clocks]} {
@@ -96,9 +97,12 @@ proc save_stage {} {
   puts "stage $::env(STAGE) saved to $::env(OUT_DB)"
 }
 
-# Time every corner from one routed extraction
+# Time every corner from one routed extraction, and read the constraints
+# again, so that the port budgets count from the registers' mean arrival on
+# the extracted wires, as sign-off counts them
 proc read_routed_spef {spef} {
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $spef
   }
+  read_sdc $::env(FLOW_SDC)
 }

@@ -110,11 +110,13 @@ PORT_BUFFER = BUFx4_ASAP7_75t_R
 ROUTING_ADJUSTMENT = M2-M3 0.10
 ROUTING_ITERATIONS = 100
 
-# ECO on the routed layout, timed from the open timer's extraction, which
-# reads hold as sign-off does and setup within 2 ps of it. Hold is repaired
-# where it misses by 2 ps and setup where it misses by 3 ps.
+# ECO on the routed layout, timed from the open timer's extraction with the
+# constraints read again behind it. That reads setup within 2 ps of sign-off
+# and hold at the input ports up to 1.9 ps better, because sign-off times each
+# corner in a session of its own, so hold is repaired where it misses by 4 ps
+# and setup where it misses by 3 ps.
 ROUTE_ECO = 1
-ECO_HOLD_MARGIN = 2
+ECO_HOLD_MARGIN = 4
 ECO_SETUP_MARGIN = 3
 
 # Picture: wide enough that single cells show
@@ -127,4 +129,4 @@ VT_EXEMPT = reduce_slice
 export TOP FUNC_SDC SHIFT_SDC CORE_MARGIN WEST_STRIP EAST_STRIP SOUTH_STRIP CHANNEL_WIDTH KEEP_OUT
 export SLICE_STEP_X SLICE_STEP_Y MACRO_HALO TAP_DISTANCE GRID_STRAP_PITCH GRID_TOP_PITCH SLICE_GRID_HALO
 export PIN_LAYERS_EDGE PIN_LAYERS_SOUTH SCAN_CHAIN_PORTS SCAN_CHAIN_CLOCKS
-export GATE_CLOCK_LEAD PLACE_DENSITY PLACE_PADDING MIN_ROUTING_LAYER MAX_ROUTING_LAYER SPARE_PITCH SPARE_LOOP_REGISTERS
+export PLACE_DENSITY PLACE_PADDING MIN_ROUTING_LAYER MAX_ROUTING_LAYER SPARE_PITCH SPARE_LOOP_REGISTERS

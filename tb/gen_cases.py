@@ -1027,6 +1027,7 @@ def build_traffic():
     s.policy(idle=5, gap=5, ready=[100, 30, 100, 80])
     s.sync()
     s.check_errors()
+    waiting_result(s)
 
     s.note("two collectives at two speeds")
     fast = Group(s, 12, [0, 1], 0b0011, 3, window_log2=5)
@@ -1065,6 +1066,47 @@ def build_traffic():
     s.sync()
     s.check_errors()
     return finish(s)
+
+
+def waiting_result(s, busy=5):
+    """Chunks that make no result go on through a slice at full rate while a result there waits."""
+
+    # Draw from a generator of its own and place the windows by hand, so that later sections stay as they were.
+    rng = random.Random(21)
+    s.note("slice rate beside a held result")
+    s.policy(ready=[0, 100, 100, 100])
+    blocker = Group(s, 15, [7], 0b0001, 1, window_log2=6, base=0)
+    partial = [Group(s, 16 + k, [3, 11], 0b0010, 4, window_log2=6, base=64 * (k + 1)) for k in range(3)]
+
+    # Fill egress port 0 and the other slices' result entries, then leave one result waiting in the busy slice.
+    held = [sequence for sequence in range(64) if blocker.slot(sequence)[0] != busy][:10]
+    held.append(next(sequence for sequence in range(64) if blocker.slot(sequence)[0] == busy))
+    for k, sequence in enumerate(held):
+        if k == len(held) - 1:
+            s.wait_clk(200)
+        s.chunk(k % 4, blocker.header(sequence, 7, m.OP_ADD, m.TYPE_INT32), random_chunks(rng, m.TYPE_INT32, 1)[0],
+                no_idle=True)
+    blocker.take(64)
+    s.wait_clk(100)
+
+    # Send first chunks only, so that each one claims a result entry and gives it back in S2.
+    firsts = [(group, sequence) for group in partial for sequence in range(64) if group.slot(sequence)[0] == busy]
+    values = {(group.index, sequence): random_chunks(rng, m.TYPE_INT32, 2) for group, sequence in firsts}
+    s.emit(MEASURE, arg=3, b=4 * len(firsts))
+    for k, (group, sequence) in enumerate(firsts):
+        s.chunk(k % 4, group.header(sequence, 3, m.OP_ADD, m.TYPE_INT32), values[(group.index, sequence)][0],
+                no_idle=True)
+    s.wait_clk(4 * len(firsts) + 40)
+    s.emit(MEASURE, arg=1 << 2)
+
+    # Release port 0 and complete the partial results.
+    s.policy(ready=100)
+    for k, (group, sequence) in enumerate(firsts):
+        s.chunk(k % 4, group.header(sequence, 11, m.OP_ADD, m.TYPE_INT32), values[(group.index, sequence)][1])
+    for group in partial:
+        group.take(64)
+    s.sync()
+    s.check_errors()
 
 
 def build_errors():
@@ -1508,6 +1550,8 @@ def build_resets():
     s.sync()
     s.check_errors()
 
+    lost_events(s)
+
     s.note("every slot combines")
     s.reset(core=True, length_ns=RESET_MIN_NS)
     s.core_ready()
@@ -1542,6 +1586,27 @@ def build_resets():
     s.sync()
     s.check_errors()
     return finish(s)
+
+
+def lost_events(s):
+    """Events still waiting to cross to pclk when a core reset comes are lost."""
+    s.note("events waiting in a core reset")
+    payloads = random_chunks(random.Random(22), m.TYPE_INT32, 3)
+
+    # Hold the crossing with channel 0's event, so that channel 1's wait behind it until the reset.
+    s.beats(0, header(46, 0, 0, m.OP_ADD, m.TYPE_INT32), payloads[0], no_idle=True)
+    s.beats(1, header(47, 0, 0, m.OP_ADD, m.TYPE_INT32), payloads[1], gaps=[6, 0, 0, 0], no_idle=True)
+    s.beats(1, header(47, 1, 0, m.OP_ADD, m.TYPE_INT32), payloads[2], no_idle=True)
+    s.reset(core=True, length_ns=RESET_MIN_NS, trigger_beats=12)
+    s.core_ready()
+
+    # Channel 0's event may have crossed before the reset, so read channel 1's bit alone.
+    s.wait_pclk(12)
+    s.read(m.ADDR_ERR_STATUS, 1 << 9)
+    s.write(m.ADDR_ERR_STATUS, 0xFFFFFFFF)
+    s.write(m.ADDR_ERR_FIRST, 1 << 31)
+    s.read(m.ADDR_ERR_STATUS)
+    s.read(m.ADDR_ERR_FIRST)
 
 
 def build_reset_sweep():

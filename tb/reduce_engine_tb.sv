@@ -993,6 +993,7 @@ module reduce_engine_tb;
     real rate;
     real goal;
     longint cycles;
+    string where;
     if (!window_closed) begin
       fail("throughput window never closed");
       return;
@@ -1001,13 +1002,15 @@ module reduce_engine_tb;
     rate = real'(window_end_beats - window_start_beats) / real'(cycles);
     goal = 0.75 * real'(lanes);
     if (goal > 4.0) goal = 4.0;
+    if (measure_kind == 3) goal = real'(lanes) / 8.0;
     goal = goal * THROUGHPUT_MARGIN;
     if (measure_kind == 1) begin
       $display("FIGURE throughput_beats_per_cycle %0.3f", rate);
       $display("FIGURE lanes %0d", lanes);
     end
-    $display("ingress %0.3f beats per cycle over %0d cycles, goal %0.3f", rate, cycles, goal);
-    if (rate < goal) fail($sformatf("ingress throughput %0.3f below %0.3f", rate, goal));
+    where = (measure_kind == 3) ? "into one slice" : "at ingress";
+    $display("%0.3f beats per cycle %s over %0d cycles, goal %0.3f", rate, where, cycles, goal);
+    if (rate < goal) fail($sformatf("throughput %s %0.3f below %0.3f", where, rate, goal));
     if (measure_kind == 2) begin
       for (int p = 0; p < 4; p++) begin
         real port_rate;

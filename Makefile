@@ -135,11 +135,12 @@ ci-slack: report-slice report-engine route-engine
 # not measure. Each part runs whatever the others gave; the last line counts
 # the failures.
 SIGNOFF_CHECKS = flat-timing check-clocks check-ir-share check-routed
+SIGNOFF_FLAGS ?=
 
 signoff: route-engine
 	@failed=0; \
 	for level in reduce_slice reduce_engine; do \
-	  signoff run signoff/$$level.toml --out build/signoff/$$level || failed=$$((failed + 1)); \
+	  signoff run signoff/$$level.toml --out build/signoff/$$level $(SIGNOFF_FLAGS) || failed=$$((failed + 1)); \
 	done; \
 	for check in $(SIGNOFF_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || failed=$$((failed + 1)); \

@@ -157,20 +157,31 @@ synchronizer flops are not scanned.
 Floorplan
 ---------
 
-The six slices stand in two columns of three rows with 12 um channels between
-them, and data flows from west to east.
+The six slices stand in two columns of three rows with 10.8 um channels
+between them, and data flows from west to east. Both outlines were fixed at
+RTL freeze, and their die areas are goals of sign-off.
 
-=============  ==================  ==========================================
-Region         Size                Contents
-=============  ==================  ==========================================
-Slice          about 112 x 112 um  One slice at 62% utilization
-West strip     about 40 um wide    Ingress, dispatch, ingress table
-East strip     60 um wide          Keep-out at its north end, multicast and
-                                   egress below it
-South strip    about 30 um tall    APB registers, crossings, reset
-                                   synchronizers, clock root
-Die            about 336 x 396 um  All of the above
-=============  ==================  ==========================================
+=============  ===================================  ========================================
+Region         Size                                 Contents
+=============  ===================================  ========================================
+Slice          110.16 x 110.16 um, core 108.0 um    One slice
+               square
+Channel        10.8 um between columns and between  Soft placement blockages, which keep the
+               rows                                 top's logic out but let repair buffers in
+West strip     52.488 um wide                       Ingress, dispatch, ingress table
+East strip     60.048 um wide                       Keep-out at its north end, multicast and
+                                                    egress below it
+South strip    33.48 um tall                        APB registers, crossings, reset
+                                                    synchronizers, clock root
+Keep-out       60 x 60 um at the north-east corner  Nothing
+Die            345.816 x 387.720 um                 All of the above
+=============  ===================================  ========================================
+
+A strip is measured from the core edge to the nearest slice. The north row of
+slices ends at the core's north edge, so the top has no north strip. The
+west strip was planned at 40 um and was widened to 52 um, because its
+vertical layers overflowed global routing by about 150 gcells. It carries the
+four channels' vertical bus and the links to the north slices.
 
 Each slice has its input link and feedthrough input on its west edge, and its
 output link and feedthrough output on its east edge, at matching heights. Every
@@ -184,6 +195,97 @@ match RAM beside them. The buffer RAMs stand in four columns of two against
 the north edge, each column beside its two lanes, with their pins facing the
 lanes. The RAMs block M1 to M4 and M5 runs north to south, so the links and
 the feedthrough run west to east in the band below the RAM columns.
+
+Slice outline
+~~~~~~~~~~~~~
+
+The slice's core is a square of ``CORE_SIDE`` = 108.0 um. It was sized for a
+synthesis utilization of 62% (see Utilization below). The synthesized cells
+take 4,691.5 um2 and the nine RAMs 2,481.2 um2, so the core must hold
+7,172.7 / 0.62 = 11,569 um2, a side of 107.56 um. The outline grid
+(``OUTLINE_GRID`` = 2.16 um, eight rows and 40 sites) rounds this to 50 steps,
+108.0 um. The side stays fixed when the netlist changes, and the floorplan
+stage prints the side that the present netlist would give
+(``derived_core_side_um``) beside it. A pin margin of 1.08 um on each side
+makes the die 110.16 um square, 12,135 um2, against the goal of at most
+12,140 um2.
+
+Engine outline
+~~~~~~~~~~~~~~
+
+You can derive the top's outline from the slice's die, the strips, the
+channel limit of 12 um and the steps of the slice origins. Slice origins step
+by ``SLICE_STEP_X`` = 1.728 um across, a multiple of every vertical track
+pitch and of the 0.054 um site, and by ``SLICE_STEP_Y`` = 8.64 um up, a
+multiple of every horizontal track pitch and of the 0.27 um row. The slices'
+pins and rows therefore fall on the top's tracks and rows. The pitch from
+slice to slice is the slice's side plus the channel limit, rounded down to
+the step. The first column and row stand at the core margin plus the strip,
+rounded up to the step. The core is then rounded up to whole sites and rows,
+and the die adds the core margin of 1.08 um on every side.
+
+==================  =====================================================  ===========
+Figure              Arithmetic                                             Result (um)
+==================  =====================================================  ===========
+Column pitch        (110.16 + 12) / 1.728 = 70.7, down to 70 steps         120.960
+Row pitch           (110.16 + 12) / 8.64 = 14.1, down to 14 steps          120.960
+Channel             120.96 - 110.16                                        10.800
+West column         (1.08 + 52) / 1.728 = 30.7, up to 31 steps             53.568
+South row           (1.08 + 30) / 8.64 = 3.6, up to 4 steps                34.560
+Core width          53.568 + 120.96 + 110.16 + 60 - 1.08 = 343.608, up to  343.656
+                    6,364 sites
+Core height         34.56 + 2 x 120.96 + 110.16 - 1.08 = 385.56, exactly   385.560
+                    1,428 rows
+Die                 core + 2 x 1.08                                        345.816 x
+                                                                           387.720
+==================  =====================================================  ===========
+
+The die is 134,080 um2, against the goal of at most 134,100 um2. In row
+``r``, slice ``2r`` stands at x = 53.568 um and slice ``2r + 1`` at
+x = 174.528 um, and the rows stand at y = 34.56, 155.52 and 276.48 um. The
+east column ends at x = 284.688 um, 1.128 um short of the keep-out, which
+spans x = 285.816 um and y = 327.72 um to the die's north-east corner. The
+floorplan and macro stages print these figures in their logs (``die_um``,
+``channels_um``, ``keep_out_um``, ``channel_blockage_um`` and ``slice_um``).
+
+Utilization
+~~~~~~~~~~~
+
+The slice's utilization target of 62% is a synthesis utilization: the
+synthesized standard-cell and RAM area over the core area. It sized the
+slice's core at RTL freeze and is the only utilization target. The floorplan
+stage prints it for the present netlist (``synthesis_utilization_pct``), and
+the floorplan check holds it within 1.5 points of 62%. The top's outline
+follows from the slices and strips, so the top has no utilization target.
+
+The table gives it beside three other figures that describe how full the
+slice is. Use their own names for them, so that none is taken for the target.
+
+======================  ==================================================  =======  =======
+Name                    Definition                                          Slice    Top
+======================  ==================================================  =======  =======
+Synthesis utilization   Synthesized cell and RAM area over the core area,   61.5%    n/a
+                        against the 62% target
+Placement density       The density to which global placement spreads the   0.70     0.45
+                        cells (``PLACE_DENSITY``), a local figure and not
+                        a share of the core
+Routed utilization      Area of every cell and RAM of the routed layout     74.3%    n/a
+                        except fill and decap, over the core area. It
+                        includes scan flops, taps, spares, repair, hold
+                        buffers and the clock tree.
+Row utilization         Standard-cell area of the routed layout without     66.5%    n/a
+                        taps, fill and decap, over the core area that the
+                        RAMs leave free
+======================  ==================================================  =======  =======
+
+Routed utilization is what ``scripts/check_floorplan.py`` prints as
+"utilization placed" when it runs on a routed DEF (``make check-routed``),
+and it must stay at or below 75%. Row utilization is the utilization column
+of the runs table (65.1% in run 15). In the build of this table, the routed
+slice holds 6,102.8 um2 of standard cells without taps, fill and decap,
+80.9 um2 of taps and 2,481.2 um2 of RAMs in a core of 11,664 um2. That gives
+(6,102.8 + 80.9 + 2,481.2) / 11,664 = 74.3% routed utilization and
+6,102.8 / (11,664 - 2,481.2) = 66.5% row utilization.
 
 Power
 -----
@@ -207,15 +309,134 @@ area.
 Budgets
 -------
 
-============  =========================================================
-Item          Budget
-============  =========================================================
-Slice cells   44,000 at eight lanes (``LANES`` set after trial synthesis)
-Top cells     33,000 in the statement of work, nearer 40,000 by flop count
-Top flops     about 19,000
-Slice flops   about 9,500
-Clock         833 ps, less 25 ps uncertainty and 5% OCV on cells and nets
-RAM paths     read data 240 ps with the derate, setup and hold 50 ps
-IR drop       slice 1.0%, top 1.5%
-SLVT cells    at most 32% of cells
-============  =========================================================
+=============  =========================================================
+Item           Budget
+=============  =========================================================
+Clock          833 ps, less 25 ps uncertainty and 5% OCV on cells and nets
+RAM paths      read data 240 ps with the derate, setup and hold 50 ps
+IR drop        slice 1.0%, top 1.5%
+SLVT cells     at most 32% of cells
+=============  =========================================================
+
+Sizes
+~~~~~
+
+The planned sizes are the synthesized sizes with ``LANES`` at 8, the top of
+its accepted range. The statement of work's estimates stand beside them for
+comparison only. No function is added or removed to bring a level nearer its
+estimate. The ``cells`` entry of each level's limits is the ceiling of
+sign-off's size check, twice the level's estimate, and is not a planned size.
+
+=====  ============  ========  ===========  ======  ==========
+Level  Planned size  Estimate  Size check   Flops   Plan's
+       (cells)                 ceiling              flops
+=====  ============  ========  ===========  ======  ==========
+Slice  30,822        44,000    88,000       8,322   about 9,500
+Top    52,200        33,000    66,000       20,109  about 19,000
+=====  ============  ========  ===========  ======  ==========
+
+Cells are the standard cells of ``build/reduce_slice/synth.v`` and
+``build/reduce_engine/synth.v``, without the RAMs and the slices. The top's
+count changes by a few hundred cells from one synthesis run to the next, so
+the table names the netlist it was counted from. The slice has fewer flops
+than planned because the S1 register was left out, and the input buffer's
+head addresses the RAMs directly.
+
+Top cells by unit
+~~~~~~~~~~~~~~~~~
+
+``python3 scripts/count_units.py build/reduce_engine/synth.v`` prints this
+table from the top's synthesized netlist, the one counted above. It sorts the
+cells by instance-name prefix. Flops are flip-flops and latches (``DFF*``,
+``SDF*``, ``DHL*``, ``DLL*``), and clock gates are ``ICG*`` cells. Synthesis
+keeps a module as a unit of its own only from 500 cells up
+(``SYNTH_UNIT_SIZE``), so the slot map's cells carry the ingress channel's
+names and are counted there.
+
+=======================  ======  ======  ======  ===========
+Unit                     Copies  Cells   Flops   Clock gates
+=======================  ======  ======  ======  ===========
+Slot map                 0       0       0       0
+Ingress channels         4       11,361  4,272   16
+Dispatch arbiters        6       6,157   1,992   6
+Multicast allocator      1       3,400   469     0
+Egress ports with FIFOs  4       22,586  10,700  36
+Ingress table            1       2,211   1,920   64
+Egress table             1       584     512     64
+Registers and APB        1       538     190     2
+Reset tree               1       29      29      0
+Top level                1       5,334   25      0
+Total                            52,200  20,109  188
+=======================  ======  ======  ======  ===========
+
+The top's flops agree with the plan's count. The plan's estimate of about
+40,000 cells took about two cells per flop, and the top has 2.6, for three
+reasons. Each egress port selects an arriving beat from six slices and reads
+its FIFO through an eight-way selection, both 296 bits wide, which puts about
+5,650 cells on 2,675 flops per port. Each dispatch arbiter selects a head
+word from four channels, about 1,030 cells on 332 flops. The top level itself
+holds 5,334 cells and 25 flops, which synthesis places between the units:
+1,903 inverters from the dispatch arbiters' outputs to the slices (the flops
+that synthesis uses have an inverted output only), about 1,280 OAI22 gates
+that select the channels' head words for all six arbiters, and about 1,180
+inverters behind the egress ports' registers. The same script on the slice's
+netlist gives the eight combine lanes 18,168 of its 30,822 cells.
+
+Routed cells by kind
+~~~~~~~~~~~~~~~~~~~~
+
+``scripts/count_cells.py`` sorts the components of a routed DEF by the step
+that made them. A component is synthesized logic when its name is in the
+synthesized netlist, even where the layout resized it or made it a scan
+flop. The other components are sorted by master or name, in this order:
+
+=================  ========================================================
+Kind               Recognized by
+=================  ========================================================
+Fill and decap     ``FILLER*`` and ``DECAP*`` masters
+Taps               ``TAPCELL*`` masters, at the row ends and every 20 um
+Spares             ``spare_*``, with the clusters' own tie cells
+Synthesized logic  Name in the synthesized netlist
+Tie cells          ``TIEHI*`` and ``TIELO*`` masters, mostly named after
+                   the instance whose input they tie
+Port buffers       ``*_port_buffer*``
+Scan               ``scan_out_buffer_*``
+Clock tree         ``clkbuf*``, ``clkload*``, ``cts*``, ``ram_clock*``
+Hold buffers       ``hold*``, and any other cell on an ``HB*xp67`` master
+Repair             ``rebuffer*``, ``split*``, ``load_slew*``, ``remap*``,
+                   ``wire*``, ``max_cap*``, ``max_length*``
+=================  ========================================================
+
+Any other name makes the script fail and print the name's pattern. The
+repair names in the present layouts are ``rebuffer`` and ``remap`` in the
+slice, and ``rebuffer``, ``remap``, ``load_slew`` and ``max_length`` at the
+top. Port buffers and repair buffers on ``HB*xp67`` masters stay in their
+own kind (24 port buffers in the slice, 48 port buffers and 60 repair buffers
+at the top).
+
+The table comes from ``build/reduce_slice/final.def`` and
+``build/reduce_engine/final.def``, each with the ``synth.v`` of its own
+build. The engine column adds six slices to the top.
+
+============================  ======  =======  =======
+Kind                          Slice   Top      Engine
+============================  ======  =======  =======
+Synthesized logic             30,202  51,993   233,205
+Port buffers                  675     1,046    5,096
+Repair                        2,042   11,972   24,224
+Hold buffers                  6,537   27,391   66,613
+Clock tree                    513     1,402    4,480
+Scan                          4       4        28
+Spares                        384     2,736    5,040
+Tie cells                     587     36       3,558
+Taps                          2,774   11,280   27,924
+Total without fill and decap  43,718  107,860  370,168
+Fill and decap                27,475  217,734  382,584
+============================  ======  =======  =======
+
+Repair removed 620 of the slice's synthesized cells and 207 of the top's,
+which is why synthesized logic falls short of the planned sizes. Without
+taps, the engine holds 342,244 routed cells (six times 40,944 plus 96,580,
+the ``cells`` figure of each level's final log). Of these, 66,613 are hold
+buffers and 4,480 belong to the clock trees, which leaves about 271,000 cells,
+against the statement of work's about 300,000 as placed.

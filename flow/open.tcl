@@ -73,6 +73,9 @@ if {[info exists ::env(PLACE_PADDING)] && $::env(PLACE_PADDING) ne ""} {
 if {![info exists ::env(CLOCK_TREE_BUILT)] && [info exists ::env(GATE_CLOCK_LEAD)] && $::env(GATE_CLOCK_LEAD) ne ""} {
   set gate_clocks [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ ICG*" *] -filter "direction == input && name == CLK"]
   if {[llength $gate_clocks]} {
+    # Keep the registers behind the gates on the ideal clock, which a
+    # latency on a gate's pin would otherwise move with it
+    set_clock_latency 0 [all_registers -edge_triggered -clock_pins]
     set_clock_latency -[expr {abs($::env(GATE_CLOCK_LEAD))}] $gate_clocks
   }
   puts "clock gates led by $::env(GATE_CLOCK_LEAD) ps before the tree: [llength $gate_clocks]"

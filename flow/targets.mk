@@ -24,10 +24,14 @@ check-clocks: $(TARGETS_FLOW_reduce_slice) $(TARGETS_FLOW_reduce_engine)
 
 # Static drop of each level within its share, 1.0% in the slice and 1.5% at
 # the top, and of both added within 2.5%, on every rail
+# the top's figure taken from the project's own check with each slice's
+# current spread over its M6 straps, where sign-off's is a 'tool:' row
 check-ir-share:
+	$(TARGETS_MAKE) TARGETS_LEVEL=reduce_engine ir-spread
 	python3 scripts/check_ir_share.py --pending signoff/pending --total-pct 2.5 \
 	  --level reduce_slice $(IR_REPORT_reduce_slice) build/reduce_slice/final.def 1.0 \
-	  --level reduce_engine $(IR_REPORT_reduce_engine) build/reduce_engine/final.def 1.5
+	  --level reduce_engine $(IR_REPORT_reduce_engine) build/reduce_engine/final.def 1.5 \
+	  --stand-in reduce_engine build/reduce_engine/ir_spread.log
 
 # Floorplan, scan, spare-cell and threshold-voltage checks of the routed levels
 check-routed: check-routed-slice check-routed-engine
@@ -45,7 +49,16 @@ include flow/$(TARGETS_LEVEL).mk
 
 B = build/$(TARGETS_LEVEL)
 
-.PHONY: routed-level
+.PHONY: routed-level ir-spread
+
+# The top's static drop with each slice's current spread over its M6 straps
+ir-spread:
+	@python3 scripts/ir_spread.py --def $(B)/final.def \
+	  --slice-lef build/reduce_slice/reduce_slice.lef --slice-def build/reduce_slice/final.def \
+	  --slice-report $(IR_REPORT_reduce_slice) --report $(IR_REPORT_reduce_engine) \
+	  --ir-dir $(dir $(IR_REPORT_reduce_engine))ir --rc-tcl $(RC_TCL) --tech-lef $(TECH_LEF) \
+	  --supply 0.7 --limit-pct 1.5 > $(B)/ir_spread.log.part; status=$$?; \
+	  cat $(B)/ir_spread.log.part; mv $(B)/ir_spread.log.part $(B)/ir_spread.log; exit $$status
 
 # The routed layout holds fill and decap cells, which take no part in utilization
 routed-level:

@@ -28,7 +28,7 @@ def read_drops(level, path, layout):
     check = report.get("checks", {}).get("ir")
     if check is None:
         return None, f"the sign-off report {path} has no ir check; it was not run"
-    if check.get("status") not in ("pass", "fail"):
+    if check.get("status") not in ("pass", "fail", "open"):
         return None, f"the ir check of {path} ended as {check.get('status')}"
 
     # A report of an older layout is no measurement of this one
@@ -54,6 +54,32 @@ def read_drops(level, path, layout):
     return drops, None
 
 
+def read_tool_rows(path):
+    """Pending rows whose reason starts with 'tool:', by key"""
+    rows = {}
+    with open(path) as handle:
+        for line in handle:
+            parts = line.strip().split(None, 1)
+            if len(parts) == 2 and parts[1].startswith("tool:"):
+                rows[parts[0]] = parts[1]
+    return rows
+
+
+def read_stand_in(path):
+    """Drop by rail from the project's own stand-in check, or an error text"""
+    if not os.path.isfile(path):
+        return None, f"no stand-in figures at {path}"
+    drops = {}
+    with open(path) as handle:
+        for line in handle:
+            match = re.match(r"^figure ir_spread_(\S+)_pct (-?[0-9.]+)\s*$", line)
+            if match:
+                drops[match.group(1)] = float(match.group(2))
+    if not drops:
+        return None, f"no ir_spread figure in {path}"
+    return drops, None
+
+
 def judge(value, limit, key, pending, text):
     """0 for a pass, 1 for a miss that is pending, 2 for a failure"""
     if value <= limit:
@@ -73,8 +99,12 @@ def main():
                         metavar=("NAME", "REPORT", "LAYOUT", "SHARE_PCT"),
                         help="a level's sign-off report.json, the layout it must be of, and its share of the drop")
     parser.add_argument("--total-pct", type=float, required=True, help="limit of the levels' drops added")
+    parser.add_argument("--stand-in", nargs=2, action="append", default=[], metavar=("NAME", "FIGURES"),
+                        help="a level's own stand-in figures, used on a rail whose sign-off item is a 'tool:' row")
     options = parser.parse_args()
     pending = read_pending(options.pending)
+    tool_rows = read_tool_rows(options.pending)
+    stand_ins = dict(options.stand_in)
     failures = 0
     listed = 0
 
@@ -87,6 +117,23 @@ def main():
             print(f"FAIL {name}: {error}")
             failures += 1
             continue
+        # A rail that sign-off cannot measure for this level takes the stand-in
+        for rail in sorted(level_drops):
+            key = f"{name}:ir:drop/{rail}"
+            if key not in tool_rows:
+                continue
+            if name not in stand_ins:
+                print(f"FAIL {name} {rail}: {key} is a tool row, and no stand-in figures are given")
+                failures += 1
+                continue
+            stand_in, error = read_stand_in(stand_ins[name])
+            if error or rail not in stand_in:
+                print(f"FAIL {name} {rail}: {error or 'the stand-in gives no figure for this rail'}")
+                failures += 1
+                continue
+            print(f"figure ir_drop_{name}_{rail}_signoff_pct {level_drops[rail]:.4f} (open as {key})")
+            print(f"check_ir_share: {name} {rail} takes the stand-in's {stand_in[rail]:.4f}% in place of sign-off's")
+            level_drops[rail] = stand_in[rail]
         drops[name] = level_drops
         for rail, value in sorted(level_drops.items()):
             print(f"figure ir_drop_{name}_{rail}_pct {value:.4f}")

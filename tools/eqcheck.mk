@@ -38,6 +38,11 @@ B = build/$(EQUIV_LEVEL)
 EQUIV_NETLIST ?= $(B)/$(EQUIV_NETLIST_$(EQUIV_LEVEL))
 EQUIV_STAGES ?= $(B)/stages
 
+# Instances renamed in the candidate's copy, a line 'OLD NEW' each, so that
+# a register that an ECO builds from a spare flop carries the register name
+# that the search pairs by
+EQUIV_RENAME_FILE ?=
+
 # Run in the real folder, since eqcheck refuses a path through a symbolic link
 CHECKS := $(shell mkdir -p build/checks && realpath build/checks)
 C = $(CHECKS)/equiv_$(EQUIV_LEVEL)
@@ -64,7 +69,7 @@ equiv-level: $(C)/pass
 $(C)/equiv.hash: FORCE
 	@mkdir -p $(C)/in
 	@$(hash) $@ --files $(SOURCES) $(EQUIV_NETLIST) $(B)/synth.hash $(wildcard $(EQUIV_STAGES)/*) $(SLOW_LIBS) \
-	  tools/eqcheck.mk tools/eqcheck_job.py scripts/design_files.py \
+	  tools/eqcheck.mk tools/eqcheck_job.py scripts/design_files.py $(EQUIV_RENAME_FILE) \
 	  --values "TOP=$(TOP)" "BLACKBOXES=$(BLACKBOXES)" "INCLUDES=$(INCLUDES)" "CLOCKS=$(CLOCKS_$(EQUIV_LEVEL))" \
 	    "WALL=$(EQUIV_WALL_$(EQUIV_LEVEL))" "MEMORY=$(EQUIV_MEMORY_GB)" "THREADS=$(EQUIV_THREADS)"
 
@@ -79,9 +84,9 @@ $(C)/pass: $(C)/equiv.hash
 	  -o $(C)/in/ref.v --findings $(C)/in/ref.findings $(SOURCES) > $(C)/ref.log 2>&1 \
 	  || { tail -n 20 $(C)/ref.log; exit 1; }
 
-# Copy the netlist without the scan outputs, with the synthesis stages as hints
+# Copy the netlist without the scan outputs and with any renames, and the synthesis stages as hints
 	$(job) netlist --input $(EQUIV_NETLIST) --output $(C)/in/net.v --top $(TOP) \
-	  $(addprefix --remove-port ,$(SCAN_OUTPUTS)) --stages $(EQUIV_STAGES)
+	  $(addprefix --remove-port ,$(SCAN_OUTPUTS)) --stages $(EQUIV_STAGES) $(addprefix --rename-file ,$(EQUIV_RENAME_FILE))
 
 # Hold scan_en low and list every clock
 	$(job) job --output $(C)/job.yaml --top $(TOP) --golden in/ref.v --boxes in/ref.v.boxes \

@@ -91,11 +91,32 @@ def remove_output_ports(text, top, ports):
     return header + body + text[end.start():]
 
 
+def rename_instances(text, path):
+    """Rename instances by the pairs in a file, each old name once and no new name in use."""
+    with open(path) as handle:
+        pairs = [line.split() for line in handle if line.strip()]
+    for pair in pairs:
+        if len(pair) != 2:
+            fail(f"{path}: a line needs an old and a new instance name: {' '.join(pair)}")
+        old, new = pair
+        instance = re.compile(rf"^(\s*\w+\s+)(?:\\{re.escape(old)}\s|{re.escape(old)}(?=\s|\())", re.M)
+        found = instance.findall(text)
+        if len(found) != 1:
+            fail(f"instance {old} occurs {len(found)} times in the netlist, not once")
+        if re.search(rf"^\s*\w+\s+\\?{re.escape(new)}(?=\s|\()", text, re.M):
+            fail(f"instance name {new} is already in use")
+        text = instance.sub(lambda match: f"{match.group(1)}\\{new} ", text, count=1)
+        say(f"instance {old} renamed {new}")
+    return text
+
+
 def netlist(args):
     with open(args.input) as handle:
         text = handle.read()
     if args.remove_port:
         text = remove_output_ports(text, args.top, args.remove_port)
+    if args.rename_file:
+        text = rename_instances(text, args.rename_file)
     os.makedirs(os.path.dirname(args.output) or ".", exist_ok=True)
     with open(args.output, "w") as handle:
         handle.write(text)
@@ -247,6 +268,7 @@ def main():
     copy.add_argument("--top", required=True)
     copy.add_argument("--remove-port", action="append", default=[])
     copy.add_argument("--stages")
+    copy.add_argument("--rename-file")
     copy.set_defaults(action=netlist)
 
     write = commands.add_parser("job", help="write the job file")

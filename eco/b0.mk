@@ -1,6 +1,9 @@
 # Revision B0 sources
 
 B0_DIR ?= build/b0
+
+ifndef B0_LEVEL
+
 B0_SRC = $(B0_DIR)/src
 B0_FOLDERS = rtl tb models designs tests/cases
 B0_PATCHES := $(sort $(wildcard eco/*.patch))
@@ -38,3 +41,96 @@ $(B0_DIR)/src.applied: $(B0_DIR)/src.hash
 	done
 	@echo "b0: design files for runs from the repository root in $(B0_DIR)/designs"
 	@touch $@
+
+# Revision B0 of the slice, made on A0's routed database. B0_A0 is A0's
+# build folder and B0_A0_FLOW the target that brings it up to date; give
+# B0_A0_FLOW= to work from a copy of A0 that is not rebuilt.
+B0_A0 ?= build/reduce_slice
+B0_A0_FLOW ?= route-slice
+B0_SLICE = $(B0_DIR)/reduce_slice
+B0_SLICE_MAKE = $(MAKE) --no-print-directory -f eco/b0.mk B0_LEVEL=reduce_slice LEVEL=reduce_slice B0_A0=$(B0_A0)
+
+.PHONY: b0-slice b0-synth-slice b0-check-slice b0-equiv-slice
+
+b0-slice: $(B0_A0_FLOW)
+	$(B0_SLICE_MAKE) b0-level
+
+b0-check-slice: b0-slice
+	$(B0_SLICE_MAKE) b0-checks
+
+# Synthesis of the patched RTL, for the equivalence check's hints and for
+# sign-off's comparison of the final netlist with the synthesized one
+b0-synth-slice: b0-rtl
+	$(B0_SLICE_MAKE) SOURCES_FROM=$(B0_DIR)/designs/reduce_slice.json synth
+
+# Equivalence of B0's final netlist with the patched RTL, in a folder of
+# build/b0 given by its real path. The hints are A0's synthesis stages,
+# because B0's netlist keeps A0's names. The error register is a spare flop,
+# and its copy for the check takes the register's synthesized name. Under
+# its spare name the search found no relation between the registers before
+# its budget ran out, and under the synthesized name it proved the netlist
+# in under two minutes.
+b0-equiv-slice: b0-slice b0-synth-slice
+	@mkdir -p $(B0_DIR)/checks
+	@register=$$(sed -n 's/^b0: error register \([^ ]*\) .*/\1/p' $(B0_SLICE)/logs/b0_routed.log); \
+	reference=$$(grep -o 'u_match\.err_repeated_child\$$[A-Za-z_]*' $(B0_SLICE)/synth.v | sort -u); \
+	test -n "$$register" -a "$$(echo $$reference | wc -w)" -eq 1 \
+	  || { echo "b0: no error register in the stage log, or no single synthesized name for it"; exit 1; }; \
+	echo "$$register $$reference" > $(B0_SLICE)/equiv_rename.txt; \
+	echo "b0: the checked copy names $$register $$reference"
+	$(MAKE) --no-print-directory -f tools/eqcheck.mk EQUIV_LEVEL=reduce_slice B=$(B0_SLICE) \
+	  SOURCES_FROM=$(B0_DIR)/designs/reduce_slice.json EQUIV_STAGES=$(B0_A0)/stages \
+	  EQUIV_RENAME_FILE=$(B0_SLICE)/equiv_rename.txt CHECKS=$$(realpath $(B0_DIR)/checks) equiv-level
+
+else
+
+# Stages of a B0 level, in a folder of their own. The final stage and
+# everything after it are the flow's own, on the routed B0 database.
+override B = $(B0_DIR)/$(LEVEL)
+override ROUTED_DB = $(B)/b0_routed.odb
+include flow/level.mk
+
+B0_A0 ?= build/$(LEVEL)
+B0_A0_DB = $(B0_A0)/15_final.odb
+B0_ENV = CORNERS FLOW_SDC CLOCK_TREE_BUILT CLOCK_ROUTING_LAYERS MIN_ROUTING_LAYER MAX_ROUTING_LAYER RAM_MASTERS
+B0_SPARE_GATE_LIMIT ?= 30
+
+.PHONY: b0-level b0-checks
+
+# Connect the spare cells and route the touched nets on A0's routed database.
+# The script writes the database before it judges the routing, so a failed
+# run removes it.
+$(B)/b0_routed.hash: $(B0_A0_DB) $(B)/flow.sdc FORCE
+	@mkdir -p $(B)/logs
+	@$(hash) $@ --files eco/b0_slice_route.tcl eco/b0_slice_connect.tcl $(B0_A0_DB) $(LAYOUT_INPUTS) $(TREE_FILES) \
+	  $(EXTRACT_FILES) --values "THREADS=$(PNR_THREADS)" "LOOP_THROUGH=$(LOOP_THROUGH)" \
+	  $(foreach name,$(B0_ENV),"$(name)=$($(name))")
+
+$(B)/b0_routed.odb: $(B)/b0_routed.hash
+	@echo "stage b0_routed of $(TOP) from $(B0_A0_DB)"
+	@rm -f $@ $(B)/b0_routed.def
+	IN_DB=$(B0_A0_DB) STAGE=b0_routed B0_OUT=$(B) $(foreach name,$(B0_ENV),$(name)="$($(name))") \
+	  $(call run_layout,eco/b0_slice_route.tcl,$(B)/logs/b0_routed.log) \
+	  || { rm -f $@; grep -E '^(b0|figure)|rror' $(B)/logs/b0_routed.log | tail -n 30; exit 1; }
+	@grep -E '^(stage|figure|b0:)' $(B)/logs/b0_routed.log || true
+
+# Final files, views and routed timing, then the figures that decide B0
+b0-level: $(B)/final.gds $(B)/final.spef views routed-reports
+	@echo "b0: revision B0 of $(TOP) in $(B)"
+	@grep -h -E '^figure b0_(spare_gates|spare_flops|route_violations|wiring_faults|antenna_violations|cells_changed) ' \
+	  $(B)/logs/b0_routed.log
+	@for mode in $(ROUTED_MODES); do \
+	  grep -E '^figure (setup|hold)_wns_[a-z]+_ps ' $(B)/logs/routed_$$mode.log | sed "s/^figure /b0: routed $$mode /"; \
+	done
+	@grep -E '^figure loop_slack_ps ' $(B)/logs/routed_func.log | sed "s/^figure /b0: routed func /"
+	@grep -qx 'figure b0_route_violations 0' $(B)/logs/b0_routed.log \
+	  || { echo "b0: the router left violations in $(B)/b0_route_drc.rpt"; exit 1; }
+
+# Layout XOR below M1 and the count of spare cells that B0 takes
+b0-checks: $(B)/final.gds $(B)/final.def
+	python3 scripts/layout_xor.py --before $(B0_A0)/final.gds --after $(B)/final.gds --top $(TOP) \
+	  --tech $(KLAYOUT_TECH) --below M1
+	python3 scripts/check_spare_use.py --before $(B0_A0)/final.def --after $(B)/final.def \
+	  --liberty $(SLOW_LIBS) --max-gates $(B0_SPARE_GATE_LIMIT)
+
+endif

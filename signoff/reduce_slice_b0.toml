@@ -1,0 +1,76 @@
+# Reduction slice, revision B0: repeated-child drop from spare cells
+include = "signoff/reduce_slice.limits.toml"
+design = "$b0/designs/reduce_slice.json"
+
+# A0's build folder, from which B0 starts, and B0's own
+[vars]
+a0 = "build/reduce_slice"
+b0 = "build/b0"
+
+[files]
+synth = "$b0/reduce_slice/synth.v"
+def = "$b0/reduce_slice/final.def"
+gds = "$b0/reduce_slice/final.gds"
+
+# Metal-only change on A0's routed layout
+[frozen]
+start = "$a0/final.def"
+keep = ["placement", "base_layers", "ports", "pins", "outline"]
+layers = ["V0"]
+reason = "revision B0 is a metal-only respin of A0, so cells, their places and every layer below M1 stay as A0 has them"
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/reduce_slice.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/reduce_slice.shift.sdc"]
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.3]
+output_ns = [0.0, 0.3]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped after the floorplan and chained after global placement"
+
+[[allow]]
+what = "constant_output"
+names = ["out_data[296]", "out_data[297]", "out_data[298]", "out_data[299]", "out_data[300]", "out_data[301]", "out_data[302]", "out_data[303]", "out_data[304]", "out_data[305]", "out_data[306]", "out_data[307]", "out_data[308]", "out_data[309]", "out_data[310]", "out_data[311]", "out_data[320]", "out_data[321]"]
+reason = "result words always carry kind 0 and an expected mask of 0 in the link word format"
+
+# Each RAM is taken at the specification's 1.5 mW
+[power]
+macro_mw.fakeregfile_64x64 = 1.5
+macro_mw.fakeregfile_128x64 = 1.5

@@ -414,29 +414,31 @@ top. Port buffers and repair buffers on ``HB*xp67`` masters stay in their
 own kind (24 port buffers in the slice, 48 port buffers and 60 repair buffers
 at the top).
 
-The table comes from ``build/reduce_slice/final.def`` and
-``build/reduce_engine/final.def``, each with the ``synth.v`` of its own
-build. The engine column adds six slices to the top.
+The table comes from the routed slice of run 21 and the routed top of run 30
+(``final.def`` of each, with the ``synth.v`` of its own build). The engine
+column adds six slices to the top. Run 18, the layout of the top's first
+whole sign-off, had 95,660 cells without taps, fill and decap, 4,366 of them hold
+buffers from its ECO; its layout was not kept, so it is not counted by kind.
 
 ============================  ======  =======  =======
 Kind                          Slice   Top      Engine
 ============================  ======  =======  =======
-Synthesized logic             30,202  51,993   233,205
-Port buffers                  675     1,046    5,096
-Repair                        2,042   11,972   24,224
-Hold buffers                  6,537   27,391   66,613
-Clock tree                    513     1,402    4,480
+Synthesized logic             30,202  51,627   232,839
+Port buffers                  675     1,099    5,149
+Repair                        2,042   12,234   24,486
+Hold buffers                  6,537   21,112   60,334
+Clock tree                    513     1,888    4,966
 Scan                          4       4        28
 Spares                        384     2,736    5,040
 Tie cells                     587     36       3,558
 Taps                          2,774   11,280   27,924
-Total without fill and decap  43,718  107,860  370,168
-Fill and decap                27,475  217,734  382,584
+Total without fill and decap  43,718  102,016  364,324
+Fill and decap                27,475  247,499  412,349
 ============================  ======  =======  =======
 
-Repair removed 620 of the slice's synthesized cells and 207 of the top's,
+Repair removed 620 of the slice's synthesized cells and 573 of the top's,
 which is why synthesized logic falls short of the planned sizes. Without
-taps, the engine holds 342,244 routed cells (six times 40,944 plus 96,580,
-the ``cells`` figure of each level's final log). Of these, 66,613 are hold
-buffers and 4,480 belong to the clock trees, which leaves about 271,000 cells,
+taps, the engine holds 336,400 routed cells (six times 40,944 plus 90,736,
+the ``cells`` figure of each level's final log). Of these, 60,334 are hold
+buffers and 4,966 belong to the clock trees, which leaves about 271,000 cells,
 against the statement of work's about 300,000 as placed.

@@ -36,12 +36,40 @@ Run  Level          Stage         WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC  
 16   reduce_engine  routed        +2.6      0         +5.8       0         0      14,035 um2   n/a     1788747
 17   reduce_engine  routed        +7.2      0         -2.1 (SS)  0         0      13,997 um2   n/a     d44235a
 18   reduce_engine  routed, ECO   +7.1      0         +10.5      0         0      14,251 um2   n/a     244bb6f
+19   reduce_slice   routed        +12.3     0         +7.8       0         0      6,068 um2    66.1%   before
+                                                                                                       840715f
+20   reduce_engine  routed, ECO   +10.9     0         +6.3       0         0      14,015 um2   n/a     before
+                                                                                                       840715f
+21   reduce_slice   routed        +19.1     0         +4.6       0         0      6,103 um2    66.5%   840715f
+22   reduce_engine  global route  -8.6      -72.1     +3.7       1         n/a    n/a          n/a     before
+                                                                                                       840715f
+23   reduce_engine  routed, ECO   -33.1     -33.1     +6.5       0         0      14,301 um2   n/a     before
+                                                                                                       840715f
+24   reduce_engine  global route  -0.2      -0.2      +3.5       1         n/a    n/a          n/a     before
+                                                                                                       840715f
+25   reduce_engine  routed, ECO   +3.0      0         +3.9       0         0      13,831 um2   n/a     840715f
+26   reduce_engine  global route  +2.6      0         +3.4       1         n/a    n/a          n/a     before
+                                                                                                       8f0af33
+27   reduce_engine  global route  +2.6      0         +3.4       1         n/a    n/a          n/a     before
+                                                                                                       07744c5
+28   reduce_engine  global route  +2.6      0         +3.4       1         n/a    n/a          n/a     before
+                                                                                                       07744c5
+29   reduce_engine  routed, ECO   +6.8      0         +3.4       0         0      13,855 um2   n/a     07744c5
+30   reduce_engine  routed, ECO   +32.9     0         +4.6       0         0      13,944 um2   n/a     0928e12
+31   B0 slice       metal ECO     +19.1     0         +4.6       0         0      6,103 um2    66.5%   026730c
 ===  =============  ============  ========  ========  =========  ========  =====  ===========  ======  ========
 
-From run 9 on, WNS is at SS and hold at FF on the flow's own extraction after
-routing, or on the global routes where the run stopped there (WNS and TNS
-behind the tree's repair, hold on the global routes). Runs 10 to 18 are
-described in the record of the first route.
+From run 9 on, WNS is at SS and hold at FF after routing, or behind the
+tree's repair where the run stopped at global route with overflow. Up to run
+20 the routed figures come from the router's own extraction; from run 21 on
+they come from OpenROAD's extraction of the routed DEF (``logs/routed_func.log``),
+which reads as sign-off does (record of correlation). Runs 10 to 18 are
+described in the record of the first route, runs 19 to 30 in the records of
+correlation, hold, setup, port buffers and routing, and run 31, revision
+B0's change on run 21's slice, in the record of the B0 trial.
+Utilization is the row utilization of the specification's table of
+utilization figures: standard-cell area without taps, fill and decap over the
+core area that the RAMs leave free.
 
 Runs 1 to 3 and 5 to 7 were made on the RTL and flow while they were being
 written, before the commit given, and are kept because they decided

@@ -16,12 +16,12 @@ case into every element position and beat, in both BF16 halves and for all
 three operations, and follows a core reset of filling slots with chunks of
 other tags and operations that must allocate.
 
-============  ===============  ===============
-Level         Before           After
-============  ===============  ===============
-reduce_slice  22 of 30, pass   29 of 30, 20 of 20
-reduce_engine 24 of 30, pass   28 of 30, 20 of 20
-============  ===============  ===============
+=============  ===============  ===============
+Level          Before           After
+=============  ===============  ===============
+reduce_slice   22 of 30, pass   29 of 30, 20 of 20
+reduce_engine  24 of 30, pass   28 of 30, 20 of 20
+=============  ===============  ===============
 
 The remaining survivors are a missing reset of the slot-conflict error
 register in the match unit (it clears itself in the first cycle, while the

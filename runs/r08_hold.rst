@@ -1,5 +1,5 @@
 Hold at the top: the ECO's buffers and the input ports
-=====================================================
+======================================================
 
 Run 18's ECO stage inserted 4,366 hold buffers for one miss of 2.1 ps at SS,
 most of them on the ingress inputs, and one of those buffers took an input

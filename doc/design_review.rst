@@ -61,3 +61,29 @@ C4   moderate  A slot release inside a chunk gives a wrong sum or  The release i
 C5   moderate  After a core reset in mid-chunk, a resent chunk is  A core reset discards partial chunks, and   ``resets``
                taken with its beats rotated                        the crossbar must resume at beat 0
 ===  ========  ==================================================  ==========================================  ======================
+
+Reading of A0 against the late changes
+--------------------------------------
+
+A reading of revision A0's netlists and layouts against the two late
+changes of B0 found four faults.
+
+===  ========  ==================================================  ==========================================  ====================================
+Id   Severity  Failing case                                        Fix                                         Covered by
+===  ========  ==================================================  ==========================================  ====================================
+B1   serious   With the first spare mix (two-input gates, AOI21,   Spare mix chosen from the gate-level        Records r05 and r06, make
+               OAI21), the repeated-child detection alone takes    design of both changes, with AOI33, NAND4,  b0-check-slice (19 gates, 1 flop)
+               27 to 31 gates, and the whole change 38 to 42,      AOI22 and AO22, and one loop cluster
+               over the 30 allowed a slice                         beside the S2 registers: 20 gates by
+                                                                   design
+B2   serious   Spare levels with 12 to 24 um hops in the slot      Loop cluster within 10 um of the S2 logic,  Record r06, run 31: loop slack 141.7
+               loop could take 120 to 250 ps of a reserve of       and a trial of the change on A0's           ps at SS; B0's whole sign-off not
+               168.4 ps                                            placement before A0's closing runs          run
+B3   serious   B0 inherits A0's open items, which metal alone      A0 closed port buffers, hold and setup on   Run 30's whole sign-off; make
+               cannot mend (port buffers, hold buffers that cost   sign-off's extraction before B0; the IR     b0-slice starts from A0's signed-off
+               setup, a grid short of its drop share)              item is a tool row with a stand-in check    slice
+B4   moderate  A0's sign-off entries for the tied                  B0's slice configuration leaves out the     signoff/reduce_slice_b0.toml
+               err_repeated_child hide B0's new path               constant-output entry; the top's B0         (validated, quick checks only); the
+                                                                   configuration must leave out the static     top's B0 configuration not written
+                                                                   crossing
+===  ========  ==================================================  ==========================================  ====================================

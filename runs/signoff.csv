@@ -2,20 +2,20 @@ name,figure,value
 reduce_engine,bench_lanes,8
 reduce_engine,bench_latency_cycles,12
 reduce_engine,bench_throughput_beats_per_cycle,4
-reduce_engine,cell_area_um2,14250.5
+reduce_engine,cell_area_um2,13944.3
 reduce_engine,core_area_um2,132500
 reduce_engine,die_area_um2,134080
-reduce_engine,excepted_endpoints,20651
+reduce_engine,excepted_endpoints,366
 reduce_engine,exceptions,17
-reduce_engine,hold_slack_ns,0.009716
+reduce_engine,hold_slack_ns,0.004642
 reduce_engine,max_delays_ns,10.833
 reduce_engine,period_ns,0.833
-reduce_engine,power_mw,526.306
-reduce_engine,setup_slack_ns,-0.009727
-reduce_engine,synth_cells,52372
+reduce_engine,power_mw,526.665
+reduce_engine,setup_slack_ns,0.034919
+reduce_engine,synth_cells,52200
 reduce_engine,throughput_ratio,1
 reduce_engine,timed_endpoints,111199
-reduce_engine,wire_length_um,1.17667e+06
+reduce_engine,wire_length_um,1.2445e+06
 reduce_slice,bench_lanes,8
 reduce_slice,bench_latency_cycles,12
 reduce_slice,bench_throughput_beats_per_cycle,4

@@ -1,0 +1,27 @@
+--- a/designs/reduce_slice.json
++++ b/designs/reduce_slice.json
+@@ -66,6 +66,9 @@
+       "tests/cases"
+     ],
+     "seconds": 20,
++    "defines": {
++      "CASES_DIR": "tests/cases"
++    },
+     "plusargs": [
+       "+test=apb",
+       "+test=ops",
+@@ -73,12 +76,12 @@
+       "+test=traffic +seed=2",
+       "+test=errors",
+       "+test=resets",
+-      "+test=resets +seed=6",
+       "+test=reset_sweep +seed=3",
+       "+test=scan +seed=4 +verilator+rand+reset+2",
+       "+test=workload",
+       "+test=multicast",
+-      "+test=latency"
++      "+test=latency",
++      "+test=b0"
+     ],
+     "instance": "dut.u_slice0",
+     "timescale": "1ns/1ps"

@@ -31,3 +31,18 @@ reduce_slice,setup_slack_ns,0.020236
 reduce_slice,synth_cells,30822
 reduce_slice,timed_endpoints,44455
 reduce_slice,wire_length_um,259197
+reduce_slice_b0,bench_lanes,8
+reduce_slice_b0,bench_latency_cycles,12
+reduce_slice_b0,bench_throughput_beats_per_cycle,4
+reduce_slice_b0,cell_area_um2,6102.78
+reduce_slice_b0,core_area_um2,11664
+reduce_slice_b0,die_area_um2,12135.2
+reduce_slice_b0,excepted_endpoints,0
+reduce_slice_b0,exceptions,1
+reduce_slice_b0,hold_slack_ns,0.004511
+reduce_slice_b0,period_ns,0.833
+reduce_slice_b0,power_mw,83.6432
+reduce_slice_b0,setup_slack_ns,0.020236
+reduce_slice_b0,synth_cells,30889
+reduce_slice_b0,timed_endpoints,44462
+reduce_slice_b0,wire_length_um,259586

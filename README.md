@@ -20,8 +20,8 @@ south.
 Revision A0's slice is **signed off** (SIGNOFF PASS). The top is **not
 signed off**: it ends SIGNOFF OPEN, with every check passing but the static
 drop on VDD, which stands in `signoff/pending` as a tool row while the
-project's own stand-in check passes (see Open below). Revision B0 is not
-signed off. RTL freeze stands at commit `244bb6f`; an RTL change since then
+project's own stand-in check passes (see Open below). Revision B0 is
+signed off for the slice alone. RTL freeze stands at commit `244bb6f`; an RTL change since then
 needs a reason from a report, a review finding or a failing test, and none
 was made. The outlines are fixed at their RTL-freeze sizes, which the
 locked limits hold as goals on die area. The layouts come from the flow of
@@ -70,12 +70,16 @@ Open:
   nearest M7 sources. `scripts/ir_spread.py`, with each slice's current spread
   over its M6 straps, reads 0.32% (record r11). The item is a `tool:` row in
   `signoff/pending`.
-- Revision B0: the RTL and bench patches (`eco/`), the slice's metal-only
-  stage with its XOR, spare count and equivalence (`make b0-slice`,
-  `b0-check-slice`, `b0-equiv-slice`) and the slice's B0 configuration
-  exist. The whole B0 sign-off, B0 at the top (change 2's connections and
-  views from the B0 slice), the hand-off target and release 1.0 are not
-  done.
+- Revision B0: the RTL and bench patches (`eco/`) and the slice's
+  metal-only stage on A0's routed slice exist, with its layout XOR, spare
+  count and equivalence (`make b0-slice`, `b0-check-slice`,
+  `b0-equiv-slice`). The B0 slice's whole sign-off
+  (`signoff/reduce_slice_b0.toml`) ends SIGNOFF PASS, 29 checks with
+  `frozen` (setup +20.2 ps, hold +4.5 ps, loop 141.7 ps; run 31). Not done:
+  B0 at the top (change 2's connections, its stage and configuration, and
+  views from the B0 slice), the scan shift of the B0 netlists, B0 in CI,
+  the hand-off target, the integration notes and spare-cell note, and
+  release 1.0.
 
 Routed cells by kind, before and after the changes of runs 19 to 30 at the
 top: run 18 had 95,660 cells without taps, fill and decap, with 4,366 hold

@@ -192,3 +192,22 @@ Not checked
   still load ``tag_equal``, ``type_equal`` and ``~filling``.
 - The error output's 105 um wire was timed only against the port budget of
   the slice's own constraints. The top was not timed with it.
+
+The stage and its sign-off
+--------------------------
+
+The trial's scripts became the B0 stage of the slice (``make b0-slice`` in
+``eco/b0.mk``), which starts from A0's routed slice whenever its content
+changes and makes B0's final files and views with A0's flow (run 31). On
+run 21's slice it gave the same figures as the trial: no router violation,
+loop slack 141.7 ps, setup +19.1 ps at SS and hold +4.6 ps at FF. The layout
+XOR found no difference below M1 or in the instance list, the change took 19
+spare gates and one flop, and the routed netlist is proved equal to the
+patched RTL (``make b0-check-slice``, ``make b0-equiv-slice``). The B0
+slice's whole sign-off (``signoff/reduce_slice_b0.toml``, with its
+``[frozen]`` table on A0's layout) ended::
+
+  PASS  frozen       6 of 6 items passed
+  PASS  bench        15 of 15 items passed
+  figures: synth_cells=30889 die_area_um2=12135 cell_area_um2=6102.8 power_mw=83.643 setup_slack_ns=0.020236 hold_slack_ns=0.004511
+  SIGNOFF PASS reduce_slice_b0: 29 passed; not applicable: antenna, rebuilt, levels, faults, record

@@ -89,6 +89,22 @@ half its result sent). The allocator grants when every port of the group has
 room for four beats, and the four beats then arrive at fixed cycles, so grants
 to one port can follow every four cycles and a port takes a beat every cycle.
 
+Revision B0
+-----------
+
+B0 adds the two late changes as a metal-only ECO from spare cells. In the
+slice, the repeated-child drop is built from the loop cluster beside the S2
+registers (19 gates and one spare flop). A0 keeps no logic for it except the
+slice's ``err_repeated_child`` output, which is tied low and has its port
+buffer.
+
+A0 already holds the register of ``ERR_STATUS.NO_FREE_SLOT`` with its clear,
+its reset by ``presetn`` and its read-back, and the event bit that carries it
+from ``clk`` to ``pclk`` (``event_no_free_slot``). Only the event's source is
+tied low at the top. B0's change 2 supplies that source from the six slices'
+registered slot-conflict events, which takes five spare gates at the top, so
+no new crossing appears. The RTL of both changes is ``eco/b0_rtl.patch``.
+
 Latency
 -------
 

@@ -156,5 +156,5 @@ clean:
 
 # Scan shift simulation and equivalence of the placed netlists
 include tools/scan.mk tools/eqcheck.mk
-include eco/b0.mk
+include eco/b0.mk flow/handoff.mk
 include flow/flat_timing.mk flow/targets.mk

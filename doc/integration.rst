@@ -87,3 +87,52 @@ Revision A0 is the first tape-out. Revision B0 is a metal-only change of A0
 that drops repeated children and sets ``ERR_STATUS.NO_FREE_SLOT``, as the
 interface specification describes. Both revisions have the same pins, timing
 budgets and floorplan.
+
+Hand-off views
+--------------
+
+The views of both revisions are built with ``make handoff``. The target first
+brings A0's two levels and B0's slice up to date through the flow, in which
+every stage whose inputs are unchanged is skipped, and then copies the routed
+files into ``build/handoff/<revision>/<level>/``. The top level's abstract and
+timing models are written there from its routed database, because the flow
+makes views only of the slice. ``build/handoff/MANIFEST.txt`` gives the SHA-256
+and size of every file and the commit at which the hand-off was made, and
+notes whether any tracked file differed from that commit.
+
+The block that you place in the quadrant is ``A0/reduce_engine``. Its GDS
+contains the six A0 slices, so the slice files are needed only to rerun the
+top level's own timing or to build B0's top level.
+
+========  =============  =============================  ==============  =========================================
+Revision  Level          File                           Corner or mode  Use
+========  =============  =============================  ==============  =========================================
+A0        reduce_engine  ``reduce_engine.gds``                          Layout for the chip's GDS merge
+A0        reduce_engine  ``reduce_engine.lef``                          Abstract for floorplanning and routing
+A0        reduce_engine  ``reduce_engine_slow.lib``     SS              Timing model for setup at chip level
+A0        reduce_engine  ``reduce_engine_fast.lib``     FF              Timing model for hold at chip level
+A0        reduce_engine  ``reduce_engine_typical.lib``  TT              Timing model for power estimates
+A0        reduce_engine  ``reduce_engine.v``                            Netlist for LVS and gate-level simulation
+A0        reduce_engine  ``reduce_engine.spef``         SS and FF       Parasitics for timing with the netlist
+A0        reduce_engine  ``reduce_engine.func.sdc``     functional      Block constraints, for port budgets
+A0        reduce_engine  ``reduce_engine.shift.sdc``    scan shift      Block constraints in shift mode
+A0        reduce_slice   the same nine kinds of file    as above        Slice views under the A0 top level
+B0        reduce_slice   the same nine kinds of file    as above        Slice views for B0's top level
+========  =============  =============================  ==============  =========================================
+
+Each level has one SPEF, which serves both timing corners, because the
+platform has a single extraction rule set. The timing models are made from
+the functional constraints without their driving cells, with ``scan_en`` held
+low, so they have no checks at the scan inputs. The top level's models leave
+out the exceptions that name an end point or a point passed through, such as
+the setup false path to ``scan_out``, so they can be tighter than the block's
+own timing at those ports. B0's slice has the same pins and abstract as A0's,
+and its LEF is identical to A0's in the manifest.
+
+A0's top level is handed off from its best routed database. It is not signed
+off, and the open item is the static drop on VDD, which the README describes.
+
+The hand-off contains no B0 top level, because revision B0 of
+``reduce_engine`` has not been built yet. The target prints this, and the
+manifest lists ``B0/reduce_engine`` as missing. A0's top level must not be
+used in its place, since it contains A0's slices.

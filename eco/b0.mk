@@ -82,6 +82,22 @@ b0-equiv-slice: b0-slice b0-synth-slice
 	  SOURCES_FROM=$(B0_DIR)/designs/reduce_slice.json EQUIV_STAGES=$(B0_A0)/stages \
 	  EQUIV_RENAME_FILE=$(B0_SLICE)/equiv_rename.txt CHECKS=$$(realpath $(B0_DIR)/checks) equiv-level
 
+# Scan shift of B0's slice netlist through every chain. The error register
+# is a spare flop that B0 stitched into a chain, so the trace must place it
+# on one, or the shift would pass without it.
+B0_SCAN_DIR ?= $(B0_DIR)/checks/scan_reduce_slice
+
+.PHONY: b0-scan-slice
+
+b0-scan-slice: b0-slice
+	$(MAKE) --no-print-directory -f tools/scan.mk SCAN_LEVEL=reduce_slice \
+	  SCAN_NETLIST=$(B0_SLICE)/final.v SCAN_DIR=$(B0_SCAN_DIR) scan-level
+	@register=$$(sed -n 's/^b0: error register \([^ ]*\) .*/\1/p' $(B0_SLICE)/logs/b0_routed.log); \
+	test -n "$$register" || { echo "b0: no error register in the stage log"; exit 1; }; \
+	awk -F '\t' -v register="$$register" '$$4 == register { found = 1; \
+	  print "b0: error register " register " on chain " $$1 " at position " $$2 } END { exit !found }' \
+	  $(B0_SCAN_DIR)/chains.txt || { echo "b0: error register $$register is on no scan chain"; exit 1; }
+
 else
 
 # Stages of a B0 level, in a folder of their own. The final stage and

@@ -1,0 +1,167 @@
+Spare cells
+===========
+
+Both levels of the engine carry spare cells in clusters on a grid over the
+core, and the slice has one more cluster beside the match unit's S2
+registers for the slot-loop change. Each cluster has its own TIELOx1, which
+holds every spare input low until a metal change takes the cell. All spares
+are ``_ASAP7_75t_R`` cells, named ``spare_N_M`` for cluster N. The figures
+below are counted from A0's routed DEFs (``build/reduce_slice/final.def`` and
+``build/reduce_engine/final.def``) and from B0's routed slice
+(``build/b0/reduce_slice/final.def``).
+
+Inventory
+---------
+
+=============  ============  ============  ==========  ==========
+Master         Grid cluster  Loop cluster  Slice       Top
+=============  ============  ============  ==========  ==========
+NAND2x1        2             2             46          342
+NOR2x1         1             2             24          171
+NAND3xp33      1                           22          171
+NOR3xp33       1             2             24          171
+NAND4xp25                    3             3
+AND3x1                       1             1
+AOI21xp5       1                           22          171
+OAI21xp5       1                           22          171
+AO21x1         1                           22          171
+AOI22xp5       3             2             68          513
+AO22x1                       2             2
+OAI31xp33                    1             1
+AOI33xp33                    9             9
+OAI211xp5                    1             1
+INVx1          2             2             46          342
+BUFx2          1             2             24          171
+Gates          14            29            337         2,394
+SDFHx1         1             2             24          171
+TIELOx1        1             1             23          171
+=============  ============  ============  ==========  ==========
+
+The top counts its own cells only. Each of the six slice instances brings
+the slice's spares with it, so the whole engine holds 4,416 spare gates and
+315 spare flops.
+
+=================================  =====================  =====================
+Figure                             Slice                  Top
+=================================  =====================  =====================
+Grid points, step                  5 x 5, 21.60 x 21.60   15 x 17, 22.91 x 22.68
+                                   um                     um
+Clusters                           22 grid, 1 loop        171 grid
+Spare area, with tie cells         35.9 um2               251.8 um2
+Share of cell area (limit 3%)      0.59% of 6,102.8 um2   1.81% of 13,944.3 um2
+Farthest cell from a spare gate    23.3 um                21.8 um
+Farthest cell from a spare flop    24.5 um                23.4 um
+=================================  =====================  =====================
+
+Distances are Manhattan, between cell centres, and the rule is 30 um. The
+grid step is set so that it stays at or below the 24 um pitch
+(``SPARE_PITCH``). A cell then lies at most one step from the centre of its
+grid square, and the remaining 6 um covers the spread of cells inside a
+cluster and a cluster that has to move off a RAM. A grid point that falls on
+a RAM, a slice or the keep-out moves to the nearest free point and is
+dropped when another cluster already stands within half a step. This leaves
+22 of the slice's 25 points and 171 of the top's 255, and the measured
+distances show that no cell lost its spare by it. Cell area excludes the
+RAMs, taps, fill and decap, and at the top also the slices.
+
+The loop cluster is placed at the median of the 91 ``u_match.s2_*``
+registers, at (12.5, 48.2) um.
+
+Revision B0
+-----------
+
+Change 1, the repeated-child drop, is built in the slice from the loop
+cluster ``spare_22`` alone. It takes 19 gates and one flop per slice instance,
+against the limit of 30 gates.
+
+=============================  ===========  ===================================
+Instances                      Master       Function
+=============================  ===========  ===================================
+``spare_22_1`` to ``_8``       AOI33xp33    terms of the mask-bit select
+``spare_22_9``, ``_10``        NAND4xp25    halves of the mask bit
+``spare_22_13``                NAND2x1      slot held
+``spare_22_14``                NOR2x1       filling with another type
+``spare_22_16``                OAI31xp33    ``keep`` for an equal tag
+``spare_22_18``                AOI22xp5     tag differs
+``spare_22_19``                AO22x1       new ``keep``
+``spare_22_22``                NOR3xp33     ``OP_MISMATCH`` type term
+``spare_22_23``                AND3x1       repeat at beat 0
+``spare_22_24``                OAI211xp5    error register D with reset
+``spare_22_28``                BUFx2        ``err_repeated_child`` output
+``spare_22_30``                SDFHx1       error register
+=============================  ===========  ===================================
+
+The error register is on ``clknet_leaf_22_clk`` and joins scan chain 0 at
+position 1554, ahead of ``u_match.held_mask[0]``. Chain 0 grows from 2,080 to
+2,081 flops, and because the register shifts through QN the chain's output is
+now inverted. The scan shift passes on all four chains of B0's netlist.
+
+Change 2, the source of ``NO_FREE_SLOT``, is designed for the top but not
+yet built. The worked design takes 5 gates and no flop, which one grid
+cluster holds exactly:
+
+==============  =====  ==============================================
+Master          Cells  Function
+==============  =====  ==============================================
+AOI22xp5        3      pairs of the six registered conflict events
+NAND3xp33       1      OR of the three pairs
+AO21x1          1      set term into ``pending_no_free_slot``
+==============  =====  ==============================================
+
+No cluster has been chosen for it, and its taps come from a scratch
+synthesis of the top, so you must find them again in the routed top before
+it is built.
+
+Spares left for a later change
+------------------------------
+
+=========================  =====  =====  ==============================================
+Where                      Gates  Flops  Masters
+=========================  =====  =====  ==============================================
+Slice grid, 22 clusters    308    22     every grid cluster as listed above
+Slice loop, ``spare_22``   10     1      AOI33xp33, NAND4xp25, NAND2x1, NOR2x1,
+                                         AOI22xp5, AO22x1, NOR3xp33, BUFx2, 2 INVx1,
+                                         SDFHx1
+Top grid, after change 2   2,389  171    170 full clusters, and 9 gates and a flop
+                                         in the cluster that change 2 takes
+=========================  =====  =====  ==============================================
+
+The free loop cells are ``spare_22_0``, ``_11``, ``_12``, ``_15``, ``_17``,
+``_20``, ``_21``, ``_25``, ``_26``, ``_27`` and ``_29``. With the taken cells
+left out, the farthest slice cell is still 23.3 um from a free gate and
+24.5 um from a free flop, because change 1 took nothing from the grid. A
+later change in the slot loop finds one AOI33xp33 and one NAND4xp25 left
+beside it, and wider logic there must come from the grid clusters, which
+stand about one step (21.6 um) apart.
+
+Checks and commands
+-------------------
+
+You can repeat every figure of this note with these commands:
+
+======================================  ===============================================
+Command                                 Result
+======================================  ===============================================
+``make check-routed``                   area share, tie check and farthest distances of
+                                        each A0 level (``scripts/check_spares.py``)
+``scripts/spare_inventory.py``          masters per cluster, free and taken, and the
+                                        farthest cell from a free spare
+``make b0-check-slice``                 spares whose connections B0 changed, with the
+                                        limit of 30 gates
+``make b0-scan-slice``                  scan shift of B0's slice through every chain,
+                                        and the error register's place in its chain
+======================================  ===============================================
+
+The inventory script takes a routed DEF and its LEFs::
+
+  python3 scripts/spare_inventory.py --def build/b0/reduce_slice/final.def --lef LEFS
+
+LEFS are the cell and RAM LEFs of the level, and the slice's own LEF at the
+top. Note that ``scripts/check_spares.py`` treats every ``spare_*`` cell as
+unused, so on B0's DEF its tie check fails on the 87 inputs of the taken
+cells. Use ``scripts/check_spare_use.py`` (through ``make b0-check-slice``)
+for a B0 layout.
+
+The top has not been rebuilt with B0's slice, so the engine's own B0
+layout, change 2 and the top's scan chains with B0's slice were not
+checked.

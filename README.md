@@ -77,9 +77,9 @@ Open:
   (`signoff/reduce_slice_b0.toml`) ends SIGNOFF PASS, 29 checks with
   `frozen` (setup +20.2 ps, hold +4.5 ps, loop 141.7 ps; run 31). Not done:
   B0 at the top (change 2's connections, its stage and configuration, and
-  views from the B0 slice), the scan shift of the B0 netlists, B0 in CI,
-  the hand-off target, the integration notes and spare-cell note, and
-  release 1.0.
+  views from the B0 slice), B0 in CI and release 1.0. The hand-off target
+  builds A0's levels and B0's slice, and the spare-cell note is
+  `doc/spare_cells.rst`; the B0 slice's scan shift passes every chain.
 
 Routed cells by kind, before and after the changes of runs 19 to 30 at the
 top: run 18 had 95,660 cells without taps, fill and decap, with 4,366 hold
@@ -102,7 +102,8 @@ sign-off. Only SIGNOFF PASS counts as signed off.
 | `make route-slice`, `make route-engine` | One level to GDS, with its LEF and timing views for the slice |
 | `make flat-timing` | Flat timing of the top with the six slices as netlists, both modes at SS and FF |
 | `make check-routed`, `make check-clocks`, `make check-ir-share` | Floorplan, spare-cell and Vt checks of the routed levels, clock lead, and the IR share of each level (with the top's stand-in, `scripts/ir_spread.py`) |
-| `make b0-rtl`, `make b0-slice`, `make b0-check-slice`, `make b0-equiv-slice` | Revision B0: the patched sources, the slice's metal-only ECO on A0's routed slice, its layout XOR and spare count, and its equivalence with the patched RTL |
+| `make b0-rtl`, `make b0-slice`, `make b0-check-slice`, `make b0-equiv-slice`, `make b0-scan-slice` | Revision B0: the patched sources, the slice's metal-only ECO on A0's routed slice, its layout XOR and spare count, its equivalence with the patched RTL, and the scan shift of its netlist |
+| `make handoff` | The hand-off views of A0's slice and top and B0's slice in `build/handoff` (GDS, LEF, Liberty by corner, netlist, SPEF, SDC by mode, manifest); see `doc/integration.rst` |
 | `make scan-slice`, `make equiv-slice` (and `-engine`) | Scan shift through every chain, and equivalence of the routed netlist with the RTL |
 | `make model` | The Murphi models of the slot protocol (not in CI, about four minutes) |
 
@@ -125,4 +126,5 @@ is redone only when the content of its inputs changes.
 | `signoff/` | Sign-off configurations, locked limits, pending list |
 | `designs/` | Design descriptions for sign-off |
 | `doc/` | Specification, interface, integration notes, review table |
+| `eco/` | Revision B0: RTL and bench patches, the metal-only ECO scripts, its make include |
 | `runs/` | Table of runs, run records and the sign-off record |

@@ -185,8 +185,9 @@ Not checked
 - Sign-off was not run on the routed B0 slice. Only the flow's constraints
   were timed, not the functional and shift modes apart, and slew,
   capacitance and fanout limits were not reported.
-- The scan chain with the new register was not simulated, and the chain
-  check was not run on it.
+- The scan chain with the new register was not simulated in the trial.
+  The B0 stage's netlist was later flushed by ``make b0-scan-slice``: four
+  chains of four pass, and the error register is on chain 0.
 - The old ``keep`` driver ``u_match._2622_`` and the inverter
   ``u_match._2727_`` stay in place with outputs that drive nothing, and
   still load ``tag_equal``, ``type_equal`` and ``~filling``.

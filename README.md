@@ -13,7 +13,8 @@ in ASAP7 for 1.2 GHz at the SS corner: six hardened reduction slices
 The picture is the routed top level (`build/reduce_engine/routed.png`, drawn
 by `flow/picture.tcl`, scaled down). Ingress pins are on the west edge, egress
 on the east edge below the keep-out, and APB, scan, reset and clock on the
-south.
+south. `doc/images/slice_routed.png` is the routed slice, drawn the same way,
+with its buffer RAM columns against the north edge and the link band below.
 
 ## Status
 

@@ -97,7 +97,7 @@ sign-off. Only SIGNOFF PASS counts as signed off.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | The test command: installs what it needs and runs `make ci` (a clean clone with an empty HOME took 30 min 27 s, 15 of 15 steps passing, beside a whole sign-off of the top) |
+| `bash .ci/run` | The test command: installs what it needs and runs `make ci` (a clean clone of commit 04eaf03 with an empty HOME passed 15 of 15 steps in 16 min 36 s, and 30 min 27 s beside a whole sign-off of the top) |
 | `make ci` | Model tests, the lane bench, lock, design, bench, coverage and mutants at both levels, both levels routed and checked, early sign-off, scan shift and equivalence of the routed netlists, and routed slack against the pending list |
 | `make signoff` | Both levels to GDS, the whole sign-off of the slice and then the top, flat timing and the target checks (`SIGNOFF_FLAGS=--record` records the figures) |
 | `make route-slice`, `make route-engine` | One level to GDS, with its LEF and timing views for the slice |

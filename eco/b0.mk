@@ -98,6 +98,41 @@ b0-scan-slice: b0-slice
 	  print "b0: error register " register " on chain " $$1 " at position " $$2 } END { exit !found }' \
 	  $(B0_SCAN_DIR)/chains.txt || { echo "b0: error register $$register is on no scan chain"; exit 1; }
 
+# Revision B0 of the top, made on A0's routed top. It reads the views of
+# B0's slice, so that the path from each slice's err_repeated_child into the
+# top's error registers is timed, and merges B0's slice GDS.
+B0_ENGINE_A0 ?= build/reduce_engine
+B0_ENGINE_A0_FLOW ?= route-engine
+B0_ENGINE = $(B0_DIR)/reduce_engine
+B0_ENGINE_MAKE = $(MAKE) --no-print-directory -f eco/b0.mk B0_LEVEL=reduce_engine LEVEL=reduce_engine \
+  B0_A0=$(B0_ENGINE_A0) SLICE_BUILD=$(B0_SLICE)
+
+.PHONY: b0-engine b0-synth-engine b0-check-engine b0-equiv-engine b0-scan-engine
+
+b0-engine: $(B0_ENGINE_A0_FLOW) b0-slice
+	$(B0_ENGINE_MAKE) b0-level
+
+b0-check-engine: b0-engine
+	$(B0_ENGINE_MAKE) b0-checks
+
+b0-synth-engine: b0-rtl b0-slice
+	$(B0_ENGINE_MAKE) SOURCES_FROM=$(B0_DIR)/designs/reduce_engine.json synth
+
+# Equivalence of B0's final top netlist with the patched RTL. The change
+# adds no register, so no instance is renamed.
+b0-equiv-engine: b0-engine b0-synth-engine
+	@mkdir -p $(B0_DIR)/checks
+	$(MAKE) --no-print-directory -f tools/eqcheck.mk EQUIV_LEVEL=reduce_engine B=$(B0_ENGINE) \
+	  SOURCES_FROM=$(B0_DIR)/designs/reduce_engine.json EQUIV_STAGES=$(B0_ENGINE_A0)/stages \
+	  CHECKS=$$(realpath $(B0_DIR)/checks) equiv-level
+
+# Scan shift of B0's top netlist, with B0's slice netlist and its trace
+b0-scan-engine: b0-engine b0-scan-slice
+	$(MAKE) --no-print-directory -f tools/scan.mk SCAN_LEVEL=reduce_engine \
+	  SCAN_NETLIST=$(B0_ENGINE)/final.v SCAN_DIR=$(B0_DIR)/checks/scan_reduce_engine \
+	  SCAN_PARTITIONS_reduce_engine=reduce_slice=$(B0_SCAN_DIR)/chains.json \
+	  SCAN_PARTITION_NETLISTS_reduce_engine=$(B0_SLICE)/final.v scan-level
+
 else
 
 # Stages of a B0 level, in a folder of their own. The final stage and
@@ -116,17 +151,21 @@ B0_SPARE_GATE_LIMIT ?= 30
 # Connect the spare cells and route the touched nets on A0's routed database.
 # The script writes the database before it judges the routing, so a failed
 # run removes it.
+B0_CONNECT = eco/b0_$(patsubst reduce_%,%,$(LEVEL))_connect.tcl
+B0_REPORT = eco/b0_$(patsubst reduce_%,%,$(LEVEL))_report.tcl
+
 $(B)/b0_routed.hash: $(B0_A0_DB) $(B)/flow.sdc FORCE
 	@mkdir -p $(B)/logs
-	@$(hash) $@ --files eco/b0_slice_route.tcl eco/b0_slice_connect.tcl $(B0_A0_DB) $(LAYOUT_INPUTS) $(TREE_FILES) \
+	@$(hash) $@ --files eco/b0_route.tcl eco/b0_common.tcl $(B0_CONNECT) $(B0_REPORT) $(B0_A0_DB) $(LAYOUT_INPUTS) $(TREE_FILES) \
 	  $(EXTRACT_FILES) --values "THREADS=$(PNR_THREADS)" "LOOP_THROUGH=$(LOOP_THROUGH)" \
 	  $(foreach name,$(B0_ENV),"$(name)=$($(name))")
 
 $(B)/b0_routed.odb: $(B)/b0_routed.hash
 	@echo "stage b0_routed of $(TOP) from $(B0_A0_DB)"
 	@rm -f $@ $(B)/b0_routed.def
-	IN_DB=$(B0_A0_DB) STAGE=b0_routed B0_OUT=$(B) $(foreach name,$(B0_ENV),$(name)="$($(name))") \
-	  $(call run_layout,eco/b0_slice_route.tcl,$(B)/logs/b0_routed.log) \
+	IN_DB=$(B0_A0_DB) STAGE=b0_routed B0_OUT=$(B) B0_CONNECT=$(B0_CONNECT) B0_REPORT=$(B0_REPORT) \
+	  $(foreach name,$(B0_ENV),$(name)="$($(name))") \
+	  $(call run_layout,eco/b0_route.tcl,$(B)/logs/b0_routed.log) \
 	  || { rm -f $@; grep -E '^(b0|figure)|rror' $(B)/logs/b0_routed.log | tail -n 30; exit 1; }
 	@grep -E '^(stage|figure|b0:)' $(B)/logs/b0_routed.log || true
 
@@ -138,15 +177,38 @@ b0-level: $(B)/final.gds $(B)/final.spef views routed-reports
 	@for mode in $(ROUTED_MODES); do \
 	  grep -E '^figure (setup|hold)_wns_[a-z]+_ps ' $(B)/logs/routed_$$mode.log | sed "s/^figure /b0: routed $$mode /"; \
 	done
-	@grep -E '^figure loop_slack_ps ' $(B)/logs/routed_func.log | sed "s/^figure /b0: routed func /"
+	@if test -n "$(LOOP_THROUGH)"; then \
+	  grep -E '^figure loop_slack_ps ' $(B)/logs/routed_func.log | sed "s/^figure /b0: routed func /"; \
+	fi
 	@grep -qx 'figure b0_route_violations 0' $(B)/logs/b0_routed.log \
 	  || { echo "b0: the router left violations in $(B)/b0_route_drc.rpt"; exit 1; }
 
-# Layout XOR below M1 and the count of spare cells that B0 takes
+# Layout XOR below M1 and the count of spare cells that B0 takes. Each
+# check is then run on a bad input and must fail: the XOR on copies of B0's
+# GDS with one cell moved by a site in each cell named here, the count with
+# no spare gate allowed.
+B0_XOR_FAULT_CELLS_reduce_slice = reduce_slice
+B0_XOR_FAULT_CELLS_reduce_engine = reduce_slice reduce_engine
+B0_M1_GDS_LAYER = 19
+
 b0-checks: $(B)/final.gds $(B)/final.def
 	python3 scripts/layout_xor.py --before $(B0_A0)/final.gds --after $(B)/final.gds --top $(TOP) \
 	  --tech $(KLAYOUT_TECH) --below M1
 	python3 scripts/check_spare_use.py --before $(B0_A0)/final.def --after $(B)/final.def \
 	  --liberty $(SLOW_LIBS) --max-gates $(B0_SPARE_GATE_LIMIT)
+	@for cell in $(B0_XOR_FAULT_CELLS_$(LEVEL)); do \
+	  python3 scripts/move_one_cell.py --input $(B)/final.gds --output $(B)/xor_fault.gds --cell $$cell \
+	    --below $(B0_M1_GDS_LAYER) || exit 1; \
+	  if python3 scripts/layout_xor.py --before $(B0_A0)/final.gds --after $(B)/xor_fault.gds --top $(TOP) \
+	    --tech $(KLAYOUT_TECH) --below M1 > $(B)/logs/xor_fault.log 2>&1; then \
+	    echo "b0: the layout XOR passed a copy with one cell moved in $$cell"; exit 1; \
+	  fi; \
+	  grep -E 'only (before|after)|instances inside|FAIL' $(B)/logs/xor_fault.log | head -n 3; \
+	done; rm -f $(B)/xor_fault.gds
+	@if python3 scripts/check_spare_use.py --before $(B0_A0)/final.def --after $(B)/final.def \
+	  --liberty $(SLOW_LIBS) --max-gates 0 > $(B)/logs/spare_fault.log 2>&1; then \
+	  echo "b0: the spare count passed B0 with no spare gate allowed"; exit 1; \
+	fi; tail -n 1 $(B)/logs/spare_fault.log
+	@echo "b0: both checks failed on their bad inputs"
 
 endif

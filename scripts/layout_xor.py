@@ -149,7 +149,8 @@ def main():
     faults = sum(missing.values()) + sum(added.values())
 
     # Compare each placed cell's own shapes layer by layer, and the instances
-    # inside it, down to the leaves; the top is compared on its own shapes
+    # inside it that hold layers below the metal, down to the leaves; the top
+    # is compared on its own shapes
     queue = [args.top] + sorted({key[0] for key in before_placed} | {key[0] for key in after_placed})
     seen = set()
     cells = 0
@@ -177,8 +178,10 @@ def main():
                         f"({box.right * before.dbu:.3f}, {box.top * before.dbu:.3f}) um")
         if name == args.top:
             continue
-        inside_before = collections.Counter(instance_key(before, instance) for instance in first.each_inst())
-        inside_after = collections.Counter(instance_key(after, instance) for instance in second.each_inst())
+        # Inside a placed block, as at the top, vias and other metal-only
+        # cells may change; the cells with layers below the metal may not
+        inside_before = placed_instances(before, first, before_front, before_any)
+        inside_after = placed_instances(after, second, after_front, after_any)
         if inside_before != inside_after:
             shape_faults += 1
             say(f"  cell {name}: the instances inside it differ")

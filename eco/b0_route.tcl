@@ -1,11 +1,11 @@
-# Repeated-child drop, routed
+# Revision B0 of a level: spare cells connected on A0's routed database and
+# the touched nets routed again. B0_CONNECT makes the change and B0_REPORT
+# times it on the routed extraction.
 
 source flow/open.tcl
 
 set out $::env(B0_OUT)
-set loop_through $::env(LOOP_THROUGH)
 file mkdir $out/logs
-file delete -force $out/b0_routed_loop.rpt
 
 # Note every cell's master and place, to hold the ECO to metal
 set cells_before [dict create]
@@ -15,7 +15,7 @@ foreach inst [$block getInsts] {
 
 # Make the connections inside an incremental global route
 global_route -start_incremental
-source eco/b0_slice_connect.tcl
+source $::env(B0_CONNECT)
 
 # Take up the wires of every touched net, whose old wires reach pins that moved to other nets
 set destroyed 0
@@ -84,21 +84,5 @@ foreach corner $::env(CORNERS) {
   puts [format "figure b0_routed_setup_wns_%s_ps %.1f" $corner [worst_slack -max -scene $corner]]
   puts [format "figure b0_routed_hold_wns_%s_ps %.1f" $corner [worst_slack -min -scene $corner]]
 }
-set loop 1e9
-foreach pattern $loop_through {
-  set path [lindex [find_timing_paths -path_delay max -through [get_pins $pattern]] 0]
-  set loop [expr {min($loop, [get_property $path slack])}]
-  report_checks -path_delay max -through [get_pins $pattern] -fields {fanout cap slew} -digits 1 \
-    >> $out/b0_routed_loop.rpt
-}
-puts [format "figure b0_routed_loop_slack_ps %.1f" $loop]
-foreach {label nets} {mask_select {b0_mask_half_0 b0_mask_half_1} new_keep b0_keep error_d b0_repeat_d} {
-  set path [lindex [find_timing_paths -path_delay max -through [get_nets $nets]] 0]
-  puts [format "figure b0_routed_%s_slack_ps %.1f" $label [get_property $path slack]]
-}
-set path [lindex [find_timing_paths -path_delay max -to [get_ports err_repeated_child]] 0]
-puts [format "figure b0_routed_error_port_slack_ps %.1f" [get_property $path slack]]
-set path [lindex [find_timing_paths -path_delay min -through [get_nets b0_err_repeated_child]] 0]
-puts [format "figure b0_routed_error_scan_hold_ps %.1f" [get_property $path slack]]
-report_checks -path_delay max -through [get_nets b0_keep] -fields {fanout cap slew} -digits 1 > $out/b0_routed_keep.rpt
+source $::env(B0_REPORT)
 puts "stage b0 route timed $out/b0_routed.spef"

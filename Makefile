@@ -65,9 +65,10 @@ early-engine: report-engine
 # function checks in one and the layout of both levels with its checks in
 # the other, each at four threads. Each step runs whatever the others gave,
 # and the last line counts the steps that passed and failed.
-CI_LANE_function = model-tests lane-bench function-slice function-engine
+CI_LANE_function = b0-rtl model-tests lane-bench function-slice function-engine function-slice-b0 function-engine-b0
 CI_LANE_layout = route-slice check-slice early-slice scan-slice equiv-slice \
-  route-engine check-engine early-engine scan-engine equiv-engine slack
+  route-engine check-engine early-engine scan-engine equiv-engine slack \
+  b0-slice b0-check-slice b0-equiv-slice b0-engine b0-check-engine b0-equiv-engine
 CI_LOGS = build/ci
 
 ci:
@@ -108,6 +109,23 @@ ci-function-slice:
 ci-function-engine:
 	signoff run signoff/reduce_engine.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci_engine_function
 
+# Revision B0's sources, its benches on them, and its metal-only stage at
+# both levels with the XOR, the spare count and the equivalence
+ci-b0-rtl: b0-rtl
+
+ci-function-slice-b0: b0-rtl
+	signoff run signoff/reduce_slice_b0.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci_slice_b0_function
+
+ci-function-engine-b0: b0-rtl
+	signoff run signoff/reduce_engine_b0.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci_engine_b0_function
+
+ci-b0-slice: b0-slice
+ci-b0-check-slice: b0-check-slice
+ci-b0-equiv-slice: b0-equiv-slice
+ci-b0-engine: b0-engine
+ci-b0-check-engine: b0-check-engine
+ci-b0-equiv-engine: b0-equiv-engine
+
 ci-check-slice: check-slice
 ci-check-engine: check-engine
 ci-scan-slice: scan-slice
@@ -130,17 +148,32 @@ ci-slack: report-slice report-engine route-engine
 	python3 scripts/check_slack.py --pending signoff/pending --stage routed \
 	  build/reduce_slice/logs/routed_func.log build/reduce_engine/logs/routed_func.log
 
-# Whole sign-off: both levels rebuilt to GDS, the sign-off command on the
-# slice and then on the top, and the project's own checks of what it does
-# not measure. Each part runs whatever the others gave; the last line counts
-# the failures.
-SIGNOFF_CHECKS = flat-timing check-clocks check-ir-share check-routed
+# Whole sign-off: both revisions rebuilt to GDS at both levels, the sign-off
+# command on each configuration, slices before tops, and the project's own
+# checks of what it does not measure. Each part runs whatever the others
+# gave; the last line counts the failures. With SIGNOFF_RELEASE=1 each
+# configuration with no row in signoff/pending runs with the release bars,
+# and one with a pending row, which those bars fail, runs without them and
+# is named.
+SIGNOFF_CONFIGS = reduce_slice reduce_engine reduce_slice_b0 reduce_engine_b0
+SIGNOFF_CHECKS = flat-timing flat-timing-b0 check-clocks check-clocks-b0 check-ir-share check-ir-share-b0 \
+  check-routed check-routed-b0 scan-slice scan-engine b0-scan-slice b0-scan-engine \
+  equiv-slice equiv-engine b0-equiv-slice b0-equiv-engine b0-check-slice b0-check-engine
 SIGNOFF_FLAGS ?=
+SIGNOFF_RELEASE ?=
 
-signoff: route-engine
+signoff: route-engine b0-engine
 	@failed=0; \
-	for level in reduce_slice reduce_engine; do \
-	  signoff run signoff/$$level.toml --out build/signoff/$$level $(SIGNOFF_FLAGS) || failed=$$((failed + 1)); \
+	for config in $(SIGNOFF_CONFIGS); do \
+	  release=; \
+	  if test -n "$(SIGNOFF_RELEASE)"; then \
+	    if grep -q "^$$config:" signoff/pending; then \
+	      echo "signoff: $$config has pending rows, and runs without the release bars"; \
+	    else \
+	      release=--release; \
+	    fi; \
+	  fi; \
+	  signoff run signoff/$$config.toml --out build/signoff/$$config $(SIGNOFF_FLAGS) $$release || failed=$$((failed + 1)); \
 	done; \
 	for check in $(SIGNOFF_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || failed=$$((failed + 1)); \

@@ -5,10 +5,15 @@ FLAT_FLOW ?= route-engine
 
 ifndef FLAT_SESSION
 
-.PHONY: flat-timing
+.PHONY: flat-timing flat-timing-b0
 
 flat-timing: $(FLAT_FLOW)
 	$(MAKE) --no-print-directory -f flow/flat_timing.mk FLAT_SESSION=1 flat-judge
+
+# Revision B0: its top and slice netlists, each with its extraction
+flat-timing-b0: b0-engine
+	$(MAKE) --no-print-directory -f flow/flat_timing.mk FLAT_SESSION=1 FLAT_BUILD=build/b0 F=build/flat_b0 \
+	  SLICE_BUILD=build/b0/reduce_slice flat-judge
 
 else
 
@@ -16,6 +21,7 @@ include flow/platform.mk
 include tools/tools.mk
 include flow/reduce_engine.mk
 
+FLAT_BUILD = build
 F = build/flat
 FLAT_SLICE = reduce_slice
 FLAT_MODES = func shift
@@ -25,9 +31,9 @@ flat_libs_fast = $(FAST_LIBS)
 flat_sdc_func = $(FUNC_SDC)
 flat_sdc_shift = $(SHIFT_SDC)
 FLAT_RAM_MASTERS = $(basename $(notdir $(MACRO_LIBS)))
-FLAT_TOP_NETLIST = build/$(TOP)/final.v
-FLAT_TOP_SPEF = build/$(TOP)/final.spef
-FLAT_TOP_LOG = build/$(TOP)/logs/routed_func.log
+FLAT_TOP_NETLIST = $(FLAT_BUILD)/$(TOP)/final.v
+FLAT_TOP_SPEF = $(FLAT_BUILD)/$(TOP)/final.spef
+FLAT_TOP_LOG = $(FLAT_BUILD)/$(TOP)/logs/routed_func.log
 FLAT_SLICE_NETLIST = $(SLICE_BUILD)/final.v
 FLAT_SLICE_SPEF = $(SLICE_BUILD)/final.spef
 export FLAT_SLICE FLAT_TOP_NETLIST FLAT_TOP_SPEF FLAT_SLICE_NETLIST FLAT_SLICE_SPEF

@@ -7,31 +7,50 @@ TARGETS_FLOW_reduce_engine ?= route-engine
 # Sign-off reports of whole runs, which hold the IR drop of each level
 IR_REPORT_reduce_slice ?= build/signoff/reduce_slice/report.json
 IR_REPORT_reduce_engine ?= build/signoff/reduce_engine/report.json
+IR_REPORT_reduce_slice_b0 ?= build/signoff/reduce_slice_b0/report.json
+IR_REPORT_reduce_engine_b0 ?= build/signoff/reduce_engine_b0/report.json
+
+# Build folders of each revision
+REV_BUILD_a0 = build
+REV_BUILD_b0 = build/b0
 
 ifndef TARGETS_LEVEL
 
 TARGETS_MAKE = $(MAKE) --no-print-directory -f flow/targets.mk
 
-.PHONY: check-clocks check-ir-share check-routed check-routed-slice check-routed-engine
+.PHONY: check-clocks check-ir-share check-routed check-routed-slice check-routed-engine \
+  check-clocks-b0 check-ir-share-b0 check-routed-b0
 
 # Clock insertion and skew of both levels, for which there is no limit, and
 # the lead that the RAM clocks take on the slice's registers at the slow corner
+check_clocks = python3 scripts/check_clocks.py --pending signoff/pending --corners slow fast \
+  --level reduce_slice$(2) $(1)/reduce_slice/logs/routed_func.log clk \
+  --level reduce_engine$(2) $(1)/reduce_engine/logs/routed_func.log clk,pclk \
+  --ram-lead reduce_slice$(2) slow 50 70
+
 check-clocks: $(TARGETS_FLOW_reduce_slice) $(TARGETS_FLOW_reduce_engine)
-	python3 scripts/check_clocks.py --pending signoff/pending --corners slow fast \
-	  --level reduce_slice build/reduce_slice/logs/routed_func.log clk \
-	  --level reduce_engine build/reduce_engine/logs/routed_func.log clk,pclk \
-	  --ram-lead reduce_slice slow 50 70
+	$(call check_clocks,$(REV_BUILD_a0),)
+
+# Revision B0's clocks, whose trees are A0's
+check-clocks-b0: b0-engine
+	$(call check_clocks,$(REV_BUILD_b0),_b0)
 
 # Static drop of each level within its share, 1.0% in the slice and 1.5% at
 # the top, and of both added within 2.5%, on every rail
 # the top's figure taken from the project's own check with each slice's
 # current spread over its M6 straps, where sign-off's is a 'tool:' row
+check_ir_share = $(TARGETS_MAKE) TARGETS_LEVEL=reduce_engine B=$(1)/reduce_engine IR_SLICE=$(1)/reduce_slice \
+    IR_SLICE_REPORT=$(IR_REPORT_reduce_slice$(2)) IR_TOP_REPORT=$(IR_REPORT_reduce_engine$(2)) ir-spread && \
+  python3 scripts/check_ir_share.py --pending signoff/pending --total-pct 2.5 \
+    --level reduce_slice$(2) $(IR_REPORT_reduce_slice$(2)) $(1)/reduce_slice/final.def 1.0 \
+    --level reduce_engine$(2) $(IR_REPORT_reduce_engine$(2)) $(1)/reduce_engine/final.def 1.5 \
+    --stand-in reduce_engine$(2) $(1)/reduce_engine/ir_spread.log
+
 check-ir-share:
-	$(TARGETS_MAKE) TARGETS_LEVEL=reduce_engine ir-spread
-	python3 scripts/check_ir_share.py --pending signoff/pending --total-pct 2.5 \
-	  --level reduce_slice $(IR_REPORT_reduce_slice) build/reduce_slice/final.def 1.0 \
-	  --level reduce_engine $(IR_REPORT_reduce_engine) build/reduce_engine/final.def 1.5 \
-	  --stand-in reduce_engine build/reduce_engine/ir_spread.log
+	$(call check_ir_share,$(REV_BUILD_a0),)
+
+check-ir-share-b0:
+	$(call check_ir_share,$(REV_BUILD_b0),_b0)
 
 # Floorplan, scan, spare-cell and threshold-voltage checks of the routed levels
 check-routed: check-routed-slice check-routed-engine
@@ -42,32 +61,47 @@ check-routed-slice: $(TARGETS_FLOW_reduce_slice)
 check-routed-engine: $(TARGETS_FLOW_reduce_engine)
 	$(TARGETS_MAKE) TARGETS_LEVEL=reduce_engine routed-level
 
+# Revision B0's floorplan and threshold-voltage checks. The spare-cell check
+# takes every spare as free, and fails where B0 has connected some, so B0's
+# spares are counted by b0-check-slice and b0-check-engine in its place. The
+# floorplan is A0's, and so is its log.
+check-routed-b0: b0-engine
+	$(TARGETS_MAKE) TARGETS_LEVEL=reduce_slice B=$(REV_BUILD_b0)/reduce_slice ROUTED_SPARES= \
+	  FLOORPLAN_LOG=build/reduce_slice/logs/1_floorplan.log routed-level
+	$(TARGETS_MAKE) TARGETS_LEVEL=reduce_engine B=$(REV_BUILD_b0)/reduce_engine SLICE_BUILD=$(REV_BUILD_b0)/reduce_slice \
+	  ROUTED_SPARES= FLOORPLAN_LOG=build/reduce_engine/logs/1_floorplan.log routed-level
+
 else
 
 include flow/platform.mk
 include flow/$(TARGETS_LEVEL).mk
 
 B = build/$(TARGETS_LEVEL)
+IR_SLICE = build/reduce_slice
+IR_SLICE_REPORT = $(IR_REPORT_reduce_slice)
+IR_TOP_REPORT = $(IR_REPORT_reduce_engine)
+ROUTED_SPARES = 1
+FLOORPLAN_LOG = $(B)/logs/1_floorplan.log
 
 .PHONY: routed-level ir-spread
 
 # The top's static drop with each slice's current spread over its M6 straps
 ir-spread:
 	@python3 scripts/ir_spread.py --def $(B)/final.def \
-	  --slice-lef build/reduce_slice/reduce_slice.lef --slice-def build/reduce_slice/final.def \
-	  --slice-report $(IR_REPORT_reduce_slice) --report $(IR_REPORT_reduce_engine) \
-	  --ir-dir $(dir $(IR_REPORT_reduce_engine))ir --rc-tcl $(RC_TCL) --tech-lef $(TECH_LEF) \
+	  --slice-lef $(IR_SLICE)/reduce_slice.lef --slice-def $(IR_SLICE)/final.def \
+	  --slice-report $(IR_SLICE_REPORT) --report $(IR_TOP_REPORT) \
+	  --ir-dir $(dir $(IR_TOP_REPORT))ir --rc-tcl $(RC_TCL) --tech-lef $(TECH_LEF) \
 	  --supply 0.7 --limit-pct 1.5 > $(B)/ir_spread.log.part; status=$$?; \
 	  cat $(B)/ir_spread.log.part; mv $(B)/ir_spread.log.part $(B)/ir_spread.log; exit $$status
 
 # The routed layout holds fill and decap cells, which take no part in utilization
 routed-level:
 	python3 scripts/check_floorplan.py --level $(CHECK_LEVEL) --def $(B)/final.def \
-	  --lef $(CELL_LEFS) $(MACRO_LEFS) $(EXTRA_LEFS) --floorplan-log $(B)/logs/1_floorplan.log \
+	  --lef $(CELL_LEFS) $(MACRO_LEFS) $(EXTRA_LEFS) --floorplan-log $(FLOORPLAN_LOG) \
 	  --limits signoff/$(TARGETS_LEVEL).limits.toml --max-routing-layer $(MAX_ROUTING_LAYER) \
 	  $(if $(CORE_UTILIZATION),--utilization $(CORE_UTILIZATION)) --halo $(MACRO_HALO) --edge-layers $(PIN_LAYERS_EDGE) \
 	  --chains $(join $(addsuffix :,$(SCAN_CHAIN_PORTS)),$(SCAN_CHAIN_CLOCKS)) --fill-cells $(FILL_CELLS)
-	python3 scripts/check_spares.py --def $(B)/final.def --lef $(CELL_LEFS) $(MACRO_LEFS) $(EXTRA_LEFS)
+	$(if $(ROUTED_SPARES),python3 scripts/check_spares.py --def $(B)/final.def --lef $(CELL_LEFS) $(MACRO_LEFS) $(EXTRA_LEFS))
 	python3 scripts/count_vt.py $(B)/final.v --max-slvt-pct 32 --macros $(VT_EXEMPT)
 
 endif

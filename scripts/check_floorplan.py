@@ -328,8 +328,11 @@ def check_chains(checker, design, masters, args):
     for net, members in design.nets.items():
         for member in members:
             design.pin_nets[member] = net
+    # Spare flops count once a change has stitched them in, as revision B0
+    # does, and not while their scan input is still on their cluster's tie
     scan_flops = {name for name, c in design.components.items()
-                  if c["master"].startswith("SDFH") and not name.startswith("spare_")}
+                  if c["master"].startswith("SDFH") and not (name.startswith("spare_")
+                      and re.fullmatch(r"spare_\d+_low", str(pin_net(design, name, "SI"))))}
     reached = set()
     for chain, clock in args.chains:
         net = pin_net(design, "PIN", f"scan_in[{chain}]")

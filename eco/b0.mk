@@ -169,8 +169,12 @@ $(B)/b0_routed.odb: $(B)/b0_routed.hash
 	  || { rm -f $@; grep -E '^(b0|figure)|rror' $(B)/logs/b0_routed.log | tail -n 30; exit 1; }
 	@grep -E '^(stage|figure|b0:)' $(B)/logs/b0_routed.log || true
 
-# Final files, views and routed timing, then the figures that decide B0
-b0-level: $(B)/final.gds $(B)/final.spef views routed-reports
+# Final files, the slice's views and routed timing, then the figures that
+# decide B0. The flow's views serve a hardened slice; the top's own models,
+# which need the slice's, are the hand-off's (flow/handoff.mk).
+B0_VIEWS = $(if $(filter reduce_slice,$(LEVEL)),views)
+
+b0-level: $(B)/final.gds $(B)/final.spef $(B0_VIEWS) routed-reports
 	@echo "b0: revision B0 of $(TOP) in $(B)"
 	@grep -h -E '^figure b0_(spare_gates|spare_flops|route_violations|wiring_faults|antenna_violations|cells_changed) ' \
 	  $(B)/logs/b0_routed.log

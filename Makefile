@@ -154,7 +154,8 @@ ci-slack: report-slice report-engine route-engine
 # gave; the last line counts the failures. With SIGNOFF_RELEASE=1 each
 # configuration with no row in signoff/pending runs with the release bars,
 # and one with a pending row, which those bars fail, runs without them and
-# is named.
+# is named. A release run compares its figures with runs/signoff.csv and
+# may not write them, so it leaves out --record.
 SIGNOFF_CONFIGS = reduce_slice reduce_engine reduce_slice_b0 reduce_engine_b0
 SIGNOFF_CHECKS = flat-timing flat-timing-b0 check-clocks check-clocks-b0 check-ir-share check-ir-share-b0 \
   check-routed check-routed-b0 scan-slice scan-engine b0-scan-slice b0-scan-engine \
@@ -165,15 +166,15 @@ SIGNOFF_RELEASE ?=
 signoff: route-engine b0-engine
 	@failed=0; \
 	for config in $(SIGNOFF_CONFIGS); do \
-	  release=; \
+	  flags="$(SIGNOFF_FLAGS)"; \
 	  if test -n "$(SIGNOFF_RELEASE)"; then \
 	    if grep -q "^$$config:" signoff/pending; then \
 	      echo "signoff: $$config has pending rows, and runs without the release bars"; \
 	    else \
-	      release=--release; \
+	      flags="$$(echo $$flags | sed 's/--record//') --release"; \
 	    fi; \
 	  fi; \
-	  signoff run signoff/$$config.toml --out build/signoff/$$config $(SIGNOFF_FLAGS) $$release || failed=$$((failed + 1)); \
+	  signoff run signoff/$$config.toml --out build/signoff/$$config $$flags || failed=$$((failed + 1)); \
 	done; \
 	for check in $(SIGNOFF_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || failed=$$((failed + 1)); \

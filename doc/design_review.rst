@@ -77,13 +77,13 @@ B1   serious   With the first spare mix (two-input gates, AOI21,   Spare mix cho
                over the 30 allowed a slice                         beside the S2 registers: 20 gates by
                                                                    design
 B2   serious   Spare levels with 12 to 24 um hops in the slot      Loop cluster within 10 um of the S2 logic,  Record r06, run 31: loop slack 141.7
-               loop could take 120 to 250 ps of a reserve of       and a trial of the change on A0's           ps at SS; B0's whole sign-off not
-               168.4 ps                                            placement before A0's closing runs          run
+               loop could take 120 to 250 ps of a reserve of       and a trial of the change on A0's           ps at SS; the B0 slice's whole
+               168.4 ps                                            placement before A0's closing runs          sign-off passes
 B3   serious   B0 inherits A0's open items, which metal alone      A0 closed port buffers, hold and setup on   Run 30's whole sign-off; make
-               cannot mend (port buffers, hold buffers that cost   sign-off's extraction before B0; the IR     b0-slice starts from A0's signed-off
-               setup, a grid short of its drop share)              item is a tool row with a stand-in check    slice
-B4   moderate  A0's sign-off entries for the tied                  B0's slice configuration leaves out the     signoff/reduce_slice_b0.toml
-               err_repeated_child hide B0's new path               constant-output entry; the top's B0         (validated, quick checks only); the
-                                                                   configuration must leave out the static     top's B0 configuration not written
-                                                                   crossing
+               cannot mend (port buffers, hold buffers that cost   sign-off's extraction before B0; the IR     b0-slice and b0-engine start from
+               setup, a grid short of its drop share)              item is a tool row with a stand-in check    A0's routed databases
+B4   moderate  A0's sign-off entries for the tied                  B0's slice configuration leaves out the     Whole sign-off of
+               err_repeated_child hide B0's new path               constant-output entry, and the top's B0     reduce_slice_b0 and reduce_engine_b0;
+                                                                   configuration the static crossing           the top's worst setup path (+21.8
+                                                                                                               ps) starts at that pin (record r16)
 ===  ========  ==================================================  ==========================================  ====================================

@@ -92,7 +92,7 @@ Hand-off views
 --------------
 
 The views of both revisions are built with ``make handoff``. The target first
-brings A0's two levels and B0's slice up to date through the flow, in which
+brings both revisions' two levels up to date through the flow, in which
 every stage whose inputs are unchanged is skipped, and then copies the routed
 files into ``build/handoff/<revision>/<level>/``. The top level's abstract and
 timing models are written there from its routed database, because the flow
@@ -100,9 +100,10 @@ makes views only of the slice. ``build/handoff/MANIFEST.txt`` gives the SHA-256
 and size of every file and the commit at which the hand-off was made, and
 notes whether any tracked file differed from that commit.
 
-The block that you place in the quadrant is ``A0/reduce_engine``. Its GDS
-contains the six A0 slices, so the slice files are needed only to rerun the
-top level's own timing or to build B0's top level.
+The block that you place in the quadrant is ``A0/reduce_engine`` for the
+first tape-out and ``B0/reduce_engine`` for the respin. Each top's GDS
+contains its own revision's six slices, so the slice files are needed only
+to rerun the top level's own timing.
 
 ========  =============  =============================  ==============  =========================================
 Revision  Level          File                           Corner or mode  Use
@@ -117,7 +118,8 @@ A0        reduce_engine  ``reduce_engine.spef``         SS and FF       Parasiti
 A0        reduce_engine  ``reduce_engine.func.sdc``     functional      Block constraints, for port budgets
 A0        reduce_engine  ``reduce_engine.shift.sdc``    scan shift      Block constraints in shift mode
 A0        reduce_slice   the same nine kinds of file    as above        Slice views under the A0 top level
-B0        reduce_slice   the same nine kinds of file    as above        Slice views for B0's top level
+B0        reduce_engine  the same nine kinds of file    as above        Revision B0 of the block
+B0        reduce_slice   the same nine kinds of file    as above        Slice views under the B0 top level
 ========  =============  =============================  ==============  =========================================
 
 Each level has one SPEF, which serves both timing corners, because the
@@ -129,10 +131,9 @@ the setup false path to ``scan_out``, so they can be tighter than the block's
 own timing at those ports. B0's slice has the same pins and abstract as A0's,
 and its LEF is identical to A0's in the manifest.
 
-A0's top level is handed off from its best routed database. It is not signed
-off, and the open item is the static drop on VDD, which the README describes.
-
-The hand-off contains no B0 top level, because revision B0 of
-``reduce_engine`` has not been built yet. The target prints this, and the
-manifest lists ``B0/reduce_engine`` as missing. A0's top level must not be
-used in its place, since it contains A0's slices.
+Both top levels are handed off from their best routed databases. They are
+not signed off, and the open item of each is the static drop on VDD, which
+the README describes. B0's top timing models are written with B0's slice
+models, whose arc from ``err_repeated_child`` A0's slice models lack. Never
+mix the revisions: B0's top must be used with B0's slice files, and A0's
+with A0's.

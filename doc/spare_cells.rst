@@ -96,21 +96,23 @@ position 1554, ahead of ``u_match.held_mask[0]``. Chain 0 grows from 2,080 to
 2,081 flops, and because the register shifts through QN the chain's output is
 now inverted. The scan shift passes on all four chains of B0's netlist.
 
-Change 2, the source of ``NO_FREE_SLOT``, is designed for the top but not
-yet built. The worked design takes 5 gates and no flop, which one grid
-cluster holds exactly:
+Change 2, the source of ``NO_FREE_SLOT``, is built at the top from the
+grid cluster ``spare_18`` beside ``pending_no_free_slot``. It takes 5 gates
+and no flop:
 
-==============  =====  ==============================================
-Master          Cells  Function
-==============  =====  ==============================================
-AOI22xp5        3      pairs of the six registered conflict events
-NAND3xp33       1      OR of the three pairs
-AO21x1          1      set term into ``pending_no_free_slot``
-==============  =====  ==============================================
+==================  ===========  ==============================================
+Instances           Master       Function
+==================  ===========  ==============================================
+``spare_18_5``      AOI22xp5     conflicts of slices 4 and 5
+``spare_18_6``      AOI22xp5     conflicts of slices 2 and 3
+``spare_18_7``      AOI22xp5     conflicts of slices 0 and 1
+``spare_18_8``      NAND3xp33    OR of the three pairs
+``spare_18_10``     AO21x1       set term into ``pending_no_free_slot``
+==================  ===========  ==============================================
 
-No cluster has been chosen for it, and its taps come from a scratch
-synthesis of the top, so you must find them again in the routed top before
-it is built.
+The taps are the registered slice events, found again in A0's routed top
+(record r16). All five gates stand in one cluster, so that the long wires
+from the taps are driven by the design's own cells.
 
 Spares left for a later change
 ------------------------------
@@ -123,7 +125,7 @@ Slice loop, ``spare_22``   10     1      AOI33xp33, NAND4xp25, NAND2x1, NOR2x1,
                                          AOI22xp5, AO22x1, NOR3xp33, BUFx2, 2 INVx1,
                                          SDFHx1
 Top grid, after change 2   2,389  171    170 full clusters, and 9 gates and a flop
-                                         in the cluster that change 2 takes
+                                         in ``spare_18``
 =========================  =====  =====  ==============================================
 
 The free loop cells are ``spare_22_0``, ``_11``, ``_12``, ``_15``, ``_17``,
@@ -146,7 +148,7 @@ Command                                 Result
                                         each A0 level (``scripts/check_spares.py``)
 ``scripts/spare_inventory.py``          masters per cluster, free and taken, and the
                                         farthest cell from a free spare
-``make b0-check-slice``                 spares whose connections B0 changed, with the
+``make b0-check-slice``, ``-engine``     spares whose connections B0 changed, with the
                                         limit of 30 gates
 ``make b0-scan-slice``                  scan shift of B0's slice through every chain,
                                         and the error register's place in its chain
@@ -162,6 +164,8 @@ unused, so on B0's DEF its tie check fails on the 87 inputs of the taken
 cells. Use ``scripts/check_spare_use.py`` (through ``make b0-check-slice``)
 for a B0 layout.
 
-The top has not been rebuilt with B0's slice, so the engine's own B0
-layout, change 2 and the top's scan chains with B0's slice were not
-checked.
+At the top, ``scripts/spare_inventory.py`` on B0's routed top
+(``build/b0/reduce_engine/final.def``) counts 2,389 free gates and 171 free
+flops, and the farthest cell stays 21.8 um from a free gate and 23.4 um
+from a free flop. ``make b0-scan-engine`` shifts all 29 chains of B0's top
+with B0's slice netlist.

@@ -57,6 +57,7 @@ Run  Level          Stage         WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC  
 29   reduce_engine  routed, ECO   +6.8      0         +3.4       0         0      13,855 um2   n/a     07744c5
 30   reduce_engine  routed, ECO   +32.9     0         +4.6       0         0      13,944 um2   n/a     0928e12
 31   B0 slice       metal ECO     +19.1     0         +4.6       0         0      6,103 um2    66.5%   026730c
+32   B0 top         metal ECO     +21.7     0         +4.6       0         0      13,944 um2   n/a     ffce52b
 ===  =============  ============  ========  ========  =========  ========  =====  ===========  ======  ========
 
 From run 9 on, WNS is at SS and hold at FF after routing, or behind the
@@ -65,8 +66,9 @@ tree's repair where the run stopped at global route with overflow. Up to run
 they come from OpenROAD's extraction of the routed DEF (``logs/routed_func.log``),
 which reads as sign-off does (record of correlation). Runs 10 to 18 are
 described in the record of the first route, runs 19 to 30 in the records of
-correlation, hold, setup, port buffers and routing, and run 31, revision
-B0's change on run 21's slice, in the record of the B0 trial.
+correlation, hold, setup, port buffers and routing, run 31, revision
+B0's change on run 21's slice, in the record of the B0 trial, and run 32,
+B0's change on run 30's top, in the record of B0 at the top.
 Utilization is the row utilization of the specification's table of
 utilization figures: standard-cell area without taps, fill and decap over the
 core area that the RAMs leave free.

@@ -16,6 +16,23 @@ reduce_engine,synth_cells,52200
 reduce_engine,throughput_ratio,1
 reduce_engine,timed_endpoints,111199
 reduce_engine,wire_length_um,1.2445e+06
+reduce_engine_b0,bench_lanes,8
+reduce_engine_b0,bench_latency_cycles,12
+reduce_engine_b0,bench_throughput_beats_per_cycle,4
+reduce_engine_b0,cell_area_um2,13944.3
+reduce_engine_b0,core_area_um2,132500
+reduce_engine_b0,die_area_um2,134080
+reduce_engine_b0,excepted_endpoints,366
+reduce_engine_b0,exceptions,17
+reduce_engine_b0,hold_slack_ns,0.004642
+reduce_engine_b0,max_delays_ns,10.833
+reduce_engine_b0,period_ns,0.833
+reduce_engine_b0,power_mw,526.684
+reduce_engine_b0,setup_slack_ns,0.021798
+reduce_engine_b0,synth_cells,52361
+reduce_engine_b0,throughput_ratio,1
+reduce_engine_b0,timed_endpoints,111199
+reduce_engine_b0,wire_length_um,1.24492e+06
 reduce_slice,bench_lanes,8
 reduce_slice,bench_latency_cycles,12
 reduce_slice,bench_throughput_beats_per_cycle,4

@@ -18,25 +18,30 @@ with its buffer RAM columns against the north edge and the link band below.
 
 ## Status
 
-Revision A0's slice is **signed off** (SIGNOFF PASS). The top is **not
-signed off**: it ends SIGNOFF OPEN, with every check passing but the static
-drop on VDD, which stands in `signoff/pending` as a tool row while the
-project's own stand-in check passes (see Open below). Revision B0 is
-signed off for the slice alone. RTL freeze stands at commit `244bb6f`; an RTL change since then
-needs a reason from a report, a review finding or a failing test, and none
-was made. The outlines are fixed at their RTL-freeze sizes, which the
-locked limits hold as goals on die area. The layouts come from the flow of
-commit `0928e12` (runs 21 and 30 of `runs/runs.rst`), and the whole sign-off
-of both levels (`make signoff SIGNOFF_FLAGS=--record`) ran at commit
-`0aeff1a`; its figures are in `runs/signoff.csv` and excerpts in record r14.
-Later commits change no RTL, constraint or layout stage. A clean clone
-rebuilt both levels' `final.def` byte for byte. `signoff/pending` lists
-every known miss.
+Release 1.0 is this commit. It holds both revisions, A0 and the metal-only
+B0, at both levels. What is signed off:
+
+| Configuration | Verdict | Run |
+|---|---|---|
+| `reduce_slice` (A0 slice) | SIGNOFF PASS with the release bars, 29 checks | commit `571092a` |
+| `reduce_slice_b0` (B0 slice) | SIGNOFF PASS with the release bars, 30 checks with `frozen` | commit `571092a` |
+| `reduce_engine` (A0 top) | SIGNOFF OPEN, 28 checks pass, ir open on a `tool:` row | commit `0aeff1a`, recorded |
+| `reduce_engine_b0` (B0 top) | SIGNOFF OPEN, 29 checks pass with `frozen`, ir open on the same `tool:` row | commit `571092a`, recorded |
+
+The two tops are **not signed off**, and `signoff run --release` cannot pass
+on them while their drop on VDD stays a tool row (see Open below). The
+project's stand-in check of that drop passes for both revisions. The
+layouts of A0 come from the flow of commit `0928e12` (runs 21 and 30 of
+`runs/runs.rst`) and B0's from its stage on them (runs 31 and 32). RTL freeze
+stands at commit `244bb6f`; B0's changes are patches in `eco/` that make
+applies to a copy. Figures are in `runs/signoff.csv`, with excerpts in
+records r14 (A0) and r16 (B0's top). `signoff/pending` lists every known
+miss.
 
 | Target | Limit | Measured | From |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | setup slack >= 0 | slice +20.2 ps, top +34.9 ps (sign-off), flat +13.5 ps | sign-off of runs 21 and 30, `make flat-timing` |
-| Hold at FF | >= 0 | slice +4.5 ps, top +4.6 ps (sign-off), flat +4.6 ps | sign-off of runs 21 and 30, `make flat-timing` |
+| Core clock at SS, 0.63 V, 100 C | setup slack >= 0 | A0: slice +20.2 ps, top +34.9 ps, flat +13.5 ps; B0: slice +20.2 ps, top +21.8 ps, flat +13.5 ps | sign-off of runs 21, 30, 31 and 32, `make flat-timing`, `make flat-timing-b0` |
+| Hold at FF | >= 0 | A0: slice +4.5 ps, top +4.6 ps, flat +4.6 ps; B0: slice +4.5 ps, top +4.6 ps, flat +4.6 ps | sign-off of runs 21, 30, 31 and 32, `make flat-timing`, `make flat-timing-b0` |
 | Slot loop reserve for B0 | >= 120 ps | 213.1 ps in A0, 141.7 ps with B0's change | runs 21 and 31 |
 | Sustained rate | >= 0.975 x min(4, 0.75 x LANES) = 3.90 beats per cycle | 4.000 | bench `+test=workload` |
 | Latency, last ingress beat to first egress beat | <= 14 cycles | 12 | bench `+test=latency` |
@@ -47,8 +52,9 @@ every known miss.
 | Channels between slices | <= 12 um | 10.8 um | `make check-routed` |
 | Keep-out 60 x 60 um, north-east | no cells, no routing | placement blockage and obstructions on every layer | `make check-routed` |
 | Spare cells | <= 3% of area, within 30 um | slice 0.59%, 24.5 um; top 1.81%, 23.4 um | `make check-routed` |
-| B0 spare gates | <= 30 per instance | change 1: 19 gates and 1 flop a slice; change 2: 5 gates (worked design) | `make b0-check-slice`, record r05 |
-| Static IR drop | 1.0% slice, 1.5% top, 2.5% together | slice 0.83% VDD, 0.84% VSS (sign-off); top VSS 1.33% (sign-off), VDD 1.63% by sign-off (tool row) and 0.32% by the stand-in; together 1.15% VDD, 2.17% VSS | sign-off, `make check-ir-share` |
+| B0 spare gates | <= 30 per instance | change 1: 19 gates and 1 flop a slice; change 2: 5 gates at the top | `make b0-check-slice`, `make b0-check-engine` |
+| B0 layout XOR below M1 | no difference | none at either level | `make b0-check-slice`, `make b0-check-engine` |
+| Static IR drop | 1.0% slice, 1.5% top, 2.5% together | slice 0.83% VDD, 0.84% VSS (sign-off); top VSS 1.33% (sign-off), VDD 1.63% by sign-off (tool row) and 0.32% by the stand-in; together 1.15% VDD, 2.17% VSS; the same in B0 | sign-off, `make check-ir-share`, `make check-ir-share-b0` |
 | RAM clock lead | 50 to 70 ps early at SS | 62.4 to 63.9 ps | `make check-clocks` |
 | Coverage | 90% of lines and branches | passes at both levels | sign-off `coverage` |
 | Mutants caught | 26 of 30, 14 of 20 in control | slice and engine pass | sign-off `mutants` |
@@ -61,26 +67,32 @@ RTL at full size, the testbench (12 runs a level), the constraints by mode
 with every exception counted and explained (record r13), synthesis, scan,
 clock trees, routing, the ECO stage timed from sign-off's extraction (record
 r07), both levels' GDS, flat timing, the project's own target checks, and
-CI. The slice is SIGNOFF PASS. The top's whole sign-off passes 28 checks
-and leaves ir open (record r14).
+CI. Revision B0 at both levels: the patches, the metal-only stage on A0's
+routed databases, the layout XOR and spare count (each also run on a bad
+input that must fail), equivalence with the patched RTL, scan shift through
+every chain, flat timing, the configurations with `[frozen]`, the hand-off
+views of both revisions (`make handoff`) and the spare-cell note
+(`doc/spare_cells.rst`). CI runs B0's benches and B0's stage at both levels
+with its checks.
 
 Open:
-- The top's static drop on VDD: sign-off reads 1.63% against 1.5% because it
-  draws each slice's 83.6 mW at the slice's centre column, and its profile
-  puts the whole drop in the 2.5 to 2.9 um of M6 between that column and the
-  nearest M7 sources. `scripts/ir_spread.py`, with each slice's current spread
-  over its M6 straps, reads 0.32% (record r11). The item is a `tool:` row in
-  `signoff/pending`.
-- Revision B0: the RTL and bench patches (`eco/`) and the slice's
-  metal-only stage on A0's routed slice exist, with its layout XOR, spare
-  count and equivalence (`make b0-slice`, `b0-check-slice`,
-  `b0-equiv-slice`). The B0 slice's whole sign-off
-  (`signoff/reduce_slice_b0.toml`) ends SIGNOFF PASS, 29 checks with
-  `frozen` (setup +20.2 ps, hold +4.5 ps, loop 141.7 ps; run 31). Not done:
-  B0 at the top (change 2's connections, its stage and configuration, and
-  views from the B0 slice), B0 in CI and release 1.0. The hand-off target
-  builds A0's levels and B0's slice, and the spare-cell note is
-  `doc/spare_cells.rst`; the B0 slice's scan shift passes every chain.
+- The tops' static drop on VDD, in A0 and B0 alike: sign-off reads 1.63%
+  against 1.5% because it draws each slice's 83.6 mW at the slice's centre
+  column, and its profile puts the whole drop in the 2.5 to 2.9 um of M6
+  between that column and the nearest M7 sources. `scripts/ir_spread.py`,
+  with each slice's current spread over its M6 straps, reads 0.32% (record
+  r11). The items are `tool:` rows in `signoff/pending`, and a new run of
+  sign-off 1.6d in this release read the same 1.63%.
+- The A0 top's whole sign-off was last completed at commit `0aeff1a`. Its run
+  in this release's `make signoff` printed SIGNOFF OPEN with 28 checks
+  passing, but a second sign-off sequence was started by mistake beside it
+  and wrote into the same folder, so that run left no report and is not
+  counted. Its inputs have not changed since `0aeff1a`.
+- `make check-ir-share` needs the A0 top's report, and failed in this
+  release's run for that reason. It passed on the `0aeff1a` reports.
+  `make check-ir-share-b0` passes.
+- CI's B0 steps were added in this release and have not yet run on a clean
+  clone.
 
 Routed cells by kind, before and after the changes of runs 19 to 30 at the
 top: run 18 had 95,660 cells without taps, fill and decap, with 4,366 hold
@@ -99,12 +111,13 @@ sign-off. Only SIGNOFF PASS counts as signed off.
 |---|---|
 | `bash .ci/run` | The test command: installs what it needs and runs `make ci` (a clean clone of commit 04eaf03 with an empty HOME passed 15 of 15 steps in 16 min 36 s, and 30 min 27 s beside a whole sign-off of the top) |
 | `make ci` | Model tests, the lane bench, lock, design, bench, coverage and mutants at both levels, both levels routed and checked, early sign-off, scan shift and equivalence of the routed netlists, and routed slack against the pending list |
-| `make signoff` | Both levels to GDS, the whole sign-off of the slice and then the top, flat timing and the target checks (`SIGNOFF_FLAGS=--record` records the figures) |
+| `make signoff` | Both revisions at both levels to GDS, the whole sign-off of the four configurations (slices first), then flat timing, clocks, IR share, floorplan and Vt, scan shift, equivalence, and B0's XOR and spare count. `SIGNOFF_FLAGS=--record` records the figures, and `SIGNOFF_RELEASE=1` applies the release bars to each configuration without a pending row |
 | `make route-slice`, `make route-engine` | One level to GDS, with its LEF and timing views for the slice |
 | `make flat-timing` | Flat timing of the top with the six slices as netlists, both modes at SS and FF |
 | `make check-routed`, `make check-clocks`, `make check-ir-share` | Floorplan, spare-cell and Vt checks of the routed levels, clock lead, and the IR share of each level (with the top's stand-in, `scripts/ir_spread.py`) |
-| `make b0-rtl`, `make b0-slice`, `make b0-check-slice`, `make b0-equiv-slice`, `make b0-scan-slice` | Revision B0: the patched sources, the slice's metal-only ECO on A0's routed slice, its layout XOR and spare count, its equivalence with the patched RTL, and the scan shift of its netlist |
-| `make handoff` | The hand-off views of A0's slice and top and B0's slice in `build/handoff` (GDS, LEF, Liberty by corner, netlist, SPEF, SDC by mode, manifest); see `doc/integration.rst` |
+| `make b0-rtl`, `make b0-slice`, `make b0-check-slice`, `make b0-equiv-slice`, `make b0-scan-slice` (and `-engine`) | Revision B0: the patched sources, each level's metal-only ECO on A0's routed database, its layout XOR and spare count, its equivalence with the patched RTL, and the scan shift of its netlist |
+| `make flat-timing-b0`, `make check-clocks-b0`, `make check-ir-share-b0`, `make check-routed-b0` | B0's flat timing and target checks |
+| `make handoff` | The hand-off views of both revisions at both levels in `build/handoff` (GDS, LEF, Liberty by corner, netlist, SPEF, SDC by mode, manifest); see `doc/integration.rst` |
 | `make scan-slice`, `make equiv-slice` (and `-engine`) | Scan shift through every chain, and equivalence of the routed netlist with the RTL |
 | `make model` | The Murphi models of the slot protocol (not in CI, about four minutes) |
 

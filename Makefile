@@ -148,7 +148,8 @@ ci-slack: report-slice report-engine route-engine
 	python3 scripts/check_slack.py --pending signoff/pending --stage routed \
 	  build/reduce_slice/logs/routed_func.log build/reduce_engine/logs/routed_func.log
 
-# Whole sign-off: both revisions rebuilt to GDS at both levels, the sign-off
+# Whole sign-off: both revisions rebuilt to GDS at both levels, B0's patched
+# sources and their synthesis, which B0's configurations read, the sign-off
 # command on each configuration, slices before tops, and the project's own
 # checks of what it does not measure. Each part runs whatever the others
 # gave; the last line counts the failures. With SIGNOFF_RELEASE=1 each
@@ -163,7 +164,7 @@ SIGNOFF_CHECKS = flat-timing flat-timing-b0 check-clocks check-clocks-b0 check-i
 SIGNOFF_FLAGS ?=
 SIGNOFF_RELEASE ?=
 
-signoff: route-engine b0-engine
+signoff: route-engine b0-engine b0-synth-slice b0-synth-engine
 	@failed=0; \
 	for config in $(SIGNOFF_CONFIGS); do \
 	  flags="$(SIGNOFF_FLAGS)"; \

@@ -286,6 +286,10 @@ other, then those of ``s + 1``, with consecutive sequences in consecutive
 slices and every egress port ready. With random traffic the rate is lower,
 because the four channels' chunks then often map to the same slice.
 
+While one result of a slice waits for an egress port that is not ready, the
+slice still takes chunks that complete no result at one beat every
+``8 / LANES`` cycles.
+
 Errors and interrupt
 --------------------
 

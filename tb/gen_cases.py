@@ -1068,45 +1068,52 @@ def build_traffic():
     return finish(s)
 
 
-def waiting_result(s, busy=5):
-    """Chunks that make no result go on through a slice at full rate while a result there waits."""
+def waiting_result(s):
+    """Chunks that make no result go on through each slice at full rate while a result there waits."""
 
     # Draw from a generator of its own and place the windows by hand, so that later sections stay as they were.
     rng = random.Random(21)
-    s.note("slice rate beside a held result")
-    s.policy(ready=[0, 100, 100, 100])
     blocker = Group(s, 15, [7], 0b0001, 1, window_log2=6, base=0)
     partial = [Group(s, 16 + k, [3, 11], 0b0010, 4, window_log2=6, base=64 * (k + 1)) for k in range(3)]
+    for busy in range(m.SLICES):
+        s.note(f"slice {busy} beside a held result")
+        s.policy(ready=[0, 100, 100, 100])
 
-    # Fill egress port 0 and the other slices' result entries, then leave one result waiting in the busy slice.
-    held = [sequence for sequence in range(64) if blocker.slot(sequence)[0] != busy][:10]
-    held.append(next(sequence for sequence in range(64) if blocker.slot(sequence)[0] == busy))
-    for k, sequence in enumerate(held):
-        if k == len(held) - 1:
-            s.wait_clk(200)
-        s.chunk(k % 4, blocker.header(sequence, 7, m.OP_ADD, m.TYPE_INT32), random_chunks(rng, m.TYPE_INT32, 1)[0],
-                no_idle=True)
-    blocker.take(64)
-    s.wait_clk(100)
+        # Fill egress port 0 and the other slices' result entries, then leave one result waiting in the busy slice.
+        window = [(blocker.sequence + k) & 0xFFFF for k in range(64)]
+        held = [sequence for sequence in window if blocker.slot(sequence)[0] != busy][:10]
+        held.append(next(sequence for sequence in window if blocker.slot(sequence)[0] == busy))
+        for k, sequence in enumerate(held):
+            if k == len(held) - 1:
+                s.wait_clk(200)
+            s.chunk(k % 4, blocker.header(sequence, 7, m.OP_ADD, m.TYPE_INT32),
+                    random_chunks(rng, m.TYPE_INT32, 1)[0], no_idle=True)
+        blocker.take(64)
+        s.wait_clk(100)
 
-    # Send first chunks only, so that each one claims a result entry and gives it back in S2.
-    firsts = [(group, sequence) for group in partial for sequence in range(64) if group.slot(sequence)[0] == busy]
-    values = {(group.index, sequence): random_chunks(rng, m.TYPE_INT32, 2) for group, sequence in firsts}
-    s.emit(MEASURE, arg=3, b=4 * len(firsts))
-    for k, (group, sequence) in enumerate(firsts):
-        s.chunk(k % 4, group.header(sequence, 3, m.OP_ADD, m.TYPE_INT32), values[(group.index, sequence)][0],
-                no_idle=True)
-    s.wait_clk(4 * len(firsts) + 40)
-    s.emit(MEASURE, arg=1 << 2)
+        # Send first chunks only, so that each one claims a result entry and gives it back in S2.
+        firsts = []
+        for group in partial:
+            for k in range(64):
+                sequence = (group.sequence + k) & 0xFFFF
+                if group.slot(sequence)[0] == busy:
+                    firsts.append((group, sequence))
+        values = {(group.index, sequence): random_chunks(rng, m.TYPE_INT32, 2) for group, sequence in firsts}
+        s.emit(MEASURE, arg=3, b=4 * len(firsts))
+        for k, (group, sequence) in enumerate(firsts):
+            s.chunk(k % 4, group.header(sequence, 3, m.OP_ADD, m.TYPE_INT32), values[(group.index, sequence)][0],
+                    no_idle=True)
+        s.wait_clk(4 * len(firsts) + 40)
+        s.emit(MEASURE, arg=1 << 2)
 
-    # Release port 0 and complete the partial results.
-    s.policy(ready=100)
-    for k, (group, sequence) in enumerate(firsts):
-        s.chunk(k % 4, group.header(sequence, 11, m.OP_ADD, m.TYPE_INT32), values[(group.index, sequence)][1])
-    for group in partial:
-        group.take(64)
-    s.sync()
-    s.check_errors()
+        # Release port 0 and complete the partial results.
+        s.policy(ready=100)
+        for k, (group, sequence) in enumerate(firsts):
+            s.chunk(k % 4, group.header(sequence, 11, m.OP_ADD, m.TYPE_INT32), values[(group.index, sequence)][1])
+        for group in partial:
+            group.take(64)
+        s.sync()
+        s.check_errors()
 
 
 def build_errors():

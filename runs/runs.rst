@@ -77,3 +77,7 @@ Runs 1 to 3 and 5 to 7 were made on the RTL and flow while they were being
 written, before the commit given, and are kept because they decided
 something. Records: the first synthesis, the first placement, and the mutants
 on the first bench.
+
+The release run from a clean checkout (record of the release run) rebuilt
+runs 21, 30, 31 and 32 from an empty build folder at commit 2e83177, and
+gave the same ``final.def`` files and the same sign-off figures.

@@ -19,29 +19,36 @@ with its buffer RAM columns against the north edge and the link band below.
 ## Status
 
 Release 1.0 is this commit. It holds both revisions, A0 and the metal-only
-B0, at both levels. What is signed off:
+B0, at both levels. Its figures come from one `make signoff
+SIGNOFF_RELEASE=1 SIGNOFF_FLAGS=--record` in a fresh clone of commit
+`2e83177` with an empty build folder (record r17); the commits after it
+change only documents. What is signed off:
 
 | Configuration | Verdict | Run |
 |---|---|---|
-| `reduce_slice` (A0 slice) | SIGNOFF PASS with the release bars, 29 checks | commit `571092a` |
-| `reduce_slice_b0` (B0 slice) | SIGNOFF PASS with the release bars, 30 checks with `frozen` | commit `571092a` |
-| `reduce_engine` (A0 top) | SIGNOFF OPEN, 28 checks pass, ir open on a `tool:` row | commit `0aeff1a`, recorded |
-| `reduce_engine_b0` (B0 top) | SIGNOFF OPEN, 29 checks pass with `frozen`, ir open on the same `tool:` row | commit `571092a`, recorded |
+| `reduce_slice` (A0 slice) | SIGNOFF PASS with the release bars, 29 checks | commit `2e83177`, clean |
+| `reduce_slice_b0` (B0 slice) | SIGNOFF PASS with the release bars, 30 checks with `frozen` | commit `2e83177`, clean |
+| `reduce_engine` (A0 top) | SIGNOFF OPEN, 28 checks pass, ir open on a `tool:` row | commit `2e83177`, clean, recorded |
+| `reduce_engine_b0` (B0 top) | SIGNOFF OPEN, 29 checks pass with `frozen`, ir open on the same `tool:` row | commit `2e83177`, clean, recorded |
 
 The two tops are **not signed off**, and `signoff run --release` cannot pass
 on them while their drop on VDD stays a tool row (see Open below). The
 project's stand-in check of that drop passes for both revisions. The
-layouts of A0 come from the flow of commit `0928e12` (runs 21 and 30 of
-`runs/runs.rst`) and B0's from its stage on them (runs 31 and 32). RTL freeze
-stands at commit `244bb6f`; B0's changes are patches in `eco/` that make
-applies to a copy. Figures are in `runs/signoff.csv`, with excerpts in
-records r14 (A0) and r16 (B0's top). `signoff/pending` lists every known
-miss.
+project's own checks in the same run all passed (`signoff: 0 parts failed`,
+2 h 45 min in all): flat timing, clocks, IR share, floorplan and Vt, scan
+shift, equivalence, and B0's XOR and spare count, the last two also failing
+as they should on their bad inputs. The layouts of A0 come from the flow of
+commit `0928e12` (runs 21 and 30 of `runs/runs.rst`) and B0's from its stage
+on them (runs 31 and 32); the clean build reproduced every `final.def` byte
+for byte. RTL freeze stands at commit `244bb6f`; B0's changes are patches in
+`eco/` that make applies to a copy. Figures are in `runs/signoff.csv`, with
+excerpts in records r14 (A0), r16 (B0's top) and r17 (this release's run).
+`signoff/pending` lists every known miss.
 
 | Target | Limit | Measured | From |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | setup slack >= 0 | A0: slice +20.2 ps, top +34.9 ps, flat +13.5 ps; B0: slice +20.2 ps, top +21.8 ps, flat +13.5 ps | sign-off of runs 21, 30, 31 and 32, `make flat-timing`, `make flat-timing-b0` |
-| Hold at FF | >= 0 | A0: slice +4.5 ps, top +4.6 ps, flat +4.6 ps; B0: slice +4.5 ps, top +4.6 ps, flat +4.6 ps | sign-off of runs 21, 30, 31 and 32, `make flat-timing`, `make flat-timing-b0` |
+| Core clock at SS, 0.63 V, 100 C | setup slack >= 0 | A0: slice +20.2 ps, top +34.9 ps, flat +13.5 ps; B0: slice +20.2 ps, top +21.8 ps, flat +13.5 ps | sign-off of runs 21, 30, 31 and 32 (again in the release run), `make flat-timing`, `make flat-timing-b0` |
+| Hold at FF | >= 0 | A0: slice +4.5 ps, top +4.6 ps, flat +4.6 ps; B0: slice +4.5 ps, top +4.6 ps, flat +4.6 ps | sign-off of runs 21, 30, 31 and 32 (again in the release run), `make flat-timing`, `make flat-timing-b0` |
 | Slot loop reserve for B0 | >= 120 ps | 213.1 ps in A0, 141.7 ps with B0's change | runs 21 and 31 |
 | Sustained rate | >= 0.975 x min(4, 0.75 x LANES) = 3.90 beats per cycle | 4.000 | bench `+test=workload` |
 | Latency, last ingress beat to first egress beat | <= 14 cycles | 12 | bench `+test=latency` |
@@ -57,7 +64,7 @@ miss.
 | Static IR drop | 1.0% slice, 1.5% top, 2.5% together | slice 0.83% VDD, 0.84% VSS (sign-off); top VSS 1.33% (sign-off), VDD 1.63% by sign-off (tool row) and 0.32% by the stand-in; together 1.15% VDD, 2.17% VSS; the same in B0 | sign-off, `make check-ir-share`, `make check-ir-share-b0` |
 | RAM clock lead | 50 to 70 ps early at SS | 62.4 to 63.9 ps | `make check-clocks` |
 | Coverage | 90% of lines and branches | passes at both levels | sign-off `coverage` |
-| Mutants caught | 26 of 30, 14 of 20 in control | slice and engine pass | sign-off `mutants` |
+| Mutants caught | 26 of 30, 14 of 20 in control | slice 29 of 30 (one survivor that no legal reset shows, record r17) and 20 of 20; top 30 of 30 and 20 of 20; B0 the same, slice 30 of 30 | sign-off `mutants` |
 
 Closed: the specification (`doc/interface.rst`, `doc/specification.rst`,
 with the built outlines, the planned sizes from synthesis and the
@@ -81,18 +88,18 @@ Open:
   column, and its profile puts the whole drop in the 2.5 to 2.9 um of M6
   between that column and the nearest M7 sources. `scripts/ir_spread.py`,
   with each slice's current spread over its M6 straps, reads 0.32% (record
-  r11). The items are `tool:` rows in `signoff/pending`, and a new run of
-  sign-off 1.6d in this release read the same 1.63%.
-- The A0 top's whole sign-off was last completed at commit `0aeff1a`. Its run
-  in this release's `make signoff` printed SIGNOFF OPEN with 28 checks
-  passing, but a second sign-off sequence was started by mistake beside it
-  and wrote into the same folder, so that run left no report and is not
-  counted. Its inputs have not changed since `0aeff1a`.
-- `make check-ir-share` needs the A0 top's report, and failed in this
-  release's run for that reason. It passed on the `0aeff1a` reports.
-  `make check-ir-share-b0` passes.
-- CI's B0 steps were added in this release and have not yet run on a clean
-  clone.
+  r11). The items are `tool:` rows in `signoff/pending`; sign-off 1.6d read
+  the same 1.63% again in this release's run.
+- One mutant of the slice's draw survives: the match unit's drop-error
+  register block left out of reset. It differs for one cycle at the start
+  of a reset, while the top's event registers are still in reset, so no
+  test at the engine's ports can show it (record r17). It stays below the
+  bar, and no test claims to catch it.
+- One branch stays uncovered at both levels (`slice_input_buffer.sv`, the
+  part count's increment), which only a slice of fewer than eight lanes
+  reaches.
+- CI of the landing of commit `da73aea`, with B0's steps, passed in
+  2,160 s, over the 30 minutes it aims at.
 
 Routed cells by kind, before and after the changes of runs 19 to 30 at the
 top: run 18 had 95,660 cells without taps, fill and decap, with 4,366 hold
@@ -109,7 +116,7 @@ sign-off. Only SIGNOFF PASS counts as signed off.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | The test command: installs what it needs and runs `make ci` (a clean clone of commit 04eaf03 with an empty HOME passed 15 of 15 steps in 16 min 36 s, and 30 min 27 s beside a whole sign-off of the top) |
+| `bash .ci/run` | The test command: installs what it needs and runs `make ci` (CI of the landing of commit da73aea, which adds B0's steps, passed in 36 min; a clean clone of commit 04eaf03 with an empty HOME passed its 15 steps in 16 min 36 s) |
 | `make ci` | Model tests, the lane bench, lock, design, bench, coverage and mutants at both levels, both levels routed and checked, early sign-off, scan shift and equivalence of the routed netlists, and routed slack against the pending list |
 | `make signoff` | Both revisions at both levels to GDS, the whole sign-off of the four configurations (slices first), then flat timing, clocks, IR share, floorplan and Vt, scan shift, equivalence, and B0's XOR and spare count. `SIGNOFF_FLAGS=--record` records the figures, and `SIGNOFF_RELEASE=1` applies the release bars to each configuration without a pending row |
 | `make route-slice`, `make route-engine` | One level to GDS, with its LEF and timing views for the slice |

@@ -113,8 +113,10 @@ Project checks
 Not run
 -------
 
-- ``make handoff`` is not part of ``make signoff`` and was not run in this
-  clone.
-- CI ran on its own landing, not on this clone.
+- ``make handoff`` is not part of ``make signoff``. It ran afterwards in the
+  same build folder, at commit 0046d22, which changes only documents, and
+  wrote its 36 files (``handoff: 36 files in build/handoff``).
+- CI was not part of this run. ``bash .ci/run`` on a separate clean clone of
+  commit 0046d22, with an empty HOME, passed 24 of 24 steps in 1,862 s.
 - ``check_spares`` is not run on B0's levels, since it takes every spare as
   free; ``check_spare_use`` counts what B0 took.

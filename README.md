@@ -98,8 +98,9 @@ Open:
 - One branch stays uncovered at both levels (`slice_input_buffer.sv`, the
   part count's increment), which only a slice of fewer than eight lanes
   reaches.
-- CI of the landing of commit `da73aea`, with B0's steps, passed in
-  2,160 s, over the 30 minutes it aims at.
+- CI takes a little over the 30 minutes it aims at: `bash .ci/run` on a
+  clean clone of commit `0046d22` with an empty HOME passed 24 of 24 steps
+  in 1,862 s, and CI of the landing of commit `da73aea` passed in 2,160 s.
 
 Routed cells by kind, before and after the changes of runs 19 to 30 at the
 top: run 18 had 95,660 cells without taps, fill and decap, with 4,366 hold
@@ -116,7 +117,7 @@ sign-off. Only SIGNOFF PASS counts as signed off.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | The test command: installs what it needs and runs `make ci` (CI of the landing of commit da73aea, which adds B0's steps, passed in 36 min; a clean clone of commit 04eaf03 with an empty HOME passed its 15 steps in 16 min 36 s) |
+| `bash .ci/run` | The test command: installs what it needs and runs `make ci` (a clean clone of commit 0046d22 with an empty HOME passed 24 of 24 steps in 31 min 2 s) |
 | `make ci` | Model tests, the lane bench, lock, design, bench, coverage and mutants at both levels, both levels routed and checked, early sign-off, scan shift and equivalence of the routed netlists, and routed slack against the pending list |
 | `make signoff` | Both revisions at both levels to GDS, the whole sign-off of the four configurations (slices first), then flat timing, clocks, IR share, floorplan and Vt, scan shift, equivalence, and B0's XOR and spare count. `SIGNOFF_FLAGS=--record` records the figures, and `SIGNOFF_RELEASE=1` applies the release bars to each configuration without a pending row |
 | `make route-slice`, `make route-engine` | One level to GDS, with its LEF and timing views for the slice |

@@ -94,7 +94,7 @@ ci-lane-%:
 	done
 
 ci-model-tests:
-	python3 -m pytest -q tests/model
+	python3 -m pytest -q tests/model tests/checks
 
 ci-lane-bench:
 	mkdir -p build/lanes/ci

@@ -307,9 +307,16 @@ Power
 -----
 
 Slices route M1 to M6 and put their supply pins on M6 straps. The top routes
-to M7, and its M7 straps cross the slices' M6 pins. The static drop limit of
-2.5% per rail is shared as 1.0% in the slice and 1.5% at the top, because the
-drops of the two levels add. Each RAM is taken at 1.5 mW.
+to M7, and its M7 straps cross the slices' M6 pins. Each RAM is taken at
+1.5 mW.
+
+The static drop limit is 2.5% per rail for both levels together, because the
+drops of the two levels add. The slice closed at 0.830% on VDD and 0.838% on
+VSS in its own sign-off, so its share is 0.85% and the top's is the remaining
+1.65%. Sign-off judges each level against its share. Both shares now have
+little margin, so a change that raises a slice's power or its local drop must
+be checked against the 2.5% sum as well (``make check-ir-share`` adds both
+levels' sign-off figures by rail).
 
 Spare cells
 -----------
@@ -330,7 +337,7 @@ Item           Budget
 =============  =========================================================
 Clock          833 ps, less 25 ps uncertainty and 5% OCV on cells and nets
 RAM paths      read data 240 ps with the derate, setup and hold 50 ps
-IR drop        slice 1.0%, top 1.5%
+IR drop        2.5% per rail over both levels, shared as under Power
 SLVT cells     at most 32% of cells
 =============  =========================================================
 

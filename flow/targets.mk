@@ -35,16 +35,11 @@ check-clocks: $(TARGETS_FLOW_reduce_slice) $(TARGETS_FLOW_reduce_engine)
 check-clocks-b0: b0-engine
 	$(call check_clocks,$(REV_BUILD_b0),_b0)
 
-# Static drop of each level within its share, 1.0% in the slice and 1.5% at
-# the top, and of both added within 2.5%, on every rail
-# the top's figure taken from the project's own check with each slice's
-# current spread over its M6 straps, where sign-off's is a 'tool:' row
-check_ir_share = $(TARGETS_MAKE) TARGETS_LEVEL=reduce_engine B=$(1)/reduce_engine IR_SLICE=$(1)/reduce_slice \
-    IR_SLICE_REPORT=$(IR_REPORT_reduce_slice$(2)) IR_TOP_REPORT=$(IR_REPORT_reduce_engine$(2)) ir-spread && \
-  python3 scripts/check_ir_share.py --pending signoff/pending --total-pct 2.5 \
-    --level reduce_slice$(2) $(IR_REPORT_reduce_slice$(2)) $(1)/reduce_slice/final.def 1.0 \
-    --level reduce_engine$(2) $(IR_REPORT_reduce_engine$(2)) $(1)/reduce_engine/final.def 1.5 \
-    --stand-in reduce_engine$(2) $(1)/reduce_engine/ir_spread.log
+# Static drop of both levels added within 2.5% on every rail, from sign-off's
+# reports alone, since sign-off judges each level against its own share
+check_ir_share = python3 scripts/check_ir_share.py --total-pct 2.5 \
+  --level reduce_slice$(2) $(IR_REPORT_reduce_slice$(2)) $(1)/reduce_slice/final.def \
+  --level reduce_engine$(2) $(IR_REPORT_reduce_engine$(2)) $(1)/reduce_engine/final.def
 
 check-ir-share:
 	$(call check_ir_share,$(REV_BUILD_a0),)
@@ -77,22 +72,10 @@ include flow/platform.mk
 include flow/$(TARGETS_LEVEL).mk
 
 B = build/$(TARGETS_LEVEL)
-IR_SLICE = build/reduce_slice
-IR_SLICE_REPORT = $(IR_REPORT_reduce_slice)
-IR_TOP_REPORT = $(IR_REPORT_reduce_engine)
 ROUTED_SPARES = 1
 FLOORPLAN_LOG = $(B)/logs/1_floorplan.log
 
-.PHONY: routed-level ir-spread
-
-# The top's static drop with each slice's current spread over its M6 straps
-ir-spread:
-	@python3 scripts/ir_spread.py --def $(B)/final.def \
-	  --slice-lef $(IR_SLICE)/reduce_slice.lef --slice-def $(IR_SLICE)/final.def \
-	  --slice-report $(IR_SLICE_REPORT) --report $(IR_TOP_REPORT) \
-	  --ir-dir $(dir $(IR_TOP_REPORT))ir --rc-tcl $(RC_TCL) --tech-lef $(TECH_LEF) \
-	  --supply 0.7 --limit-pct 1.5 > $(B)/ir_spread.log.part; status=$$?; \
-	  cat $(B)/ir_spread.log.part; mv $(B)/ir_spread.log.part $(B)/ir_spread.log; exit $$status
+.PHONY: routed-level
 
 # The routed layout holds fill and decap cells, which take no part in utilization
 routed-level:

@@ -36,18 +36,27 @@ The figure therefore comes from how the check draws a hardened block's
 current, at one column, not from the top's grid. In the slice, the current
 is drawn by about 41,000 cells spread over its whole area through the
 slice's own grid, and the slice's own sign-off already counts that drop
-(within its 1.0% share, run 21's whole run). The item stays open in
-``signoff/pending`` under a row whose reason begins with ``tool:``.
+(within its 1.0% share, run 21's whole run). The item stayed open in
+``signoff/pending`` under a row whose reason began with ``tool:`` up to
+release 1.0.
 
 Stand-in check
 --------------
 
-``scripts/ir_spread.py`` recomputes the top's figure with each slice's
-current spread evenly over its M6 supply straps, as the cells draw it, with
-the same ideal M7 sources, the platform's resistances (M6 and V6 from the
-platform's RC settings and the technology LEF's widths) and the top's own
-cells' worst drop from sign-off's profile. Its result is given in the README
-and in the check's output of ``make check-ir-share``.
+Up to release 1.0 (commit ``7bfeb18``), ``scripts/ir_spread.py`` recomputed the top's figure with
+each slice's current spread evenly over its M6 supply straps, as the cells draw
+it, with the same ideal M7 sources, the platform's resistances (M6 and V6 from
+the platform's RC settings and the technology LEF's widths) and the top's own
+cells' worst drop from sign-off's profile. It read 0.32% on VDD in the release
+run (record r17).
+
+Shares since release 1.1
+------------------------
+
+The shares were then set from the slice's measured figure, 0.85% in the slice
+and 1.65% at the top, so sign-off's own 1.63% meets the top's share and the
+tool rows were removed. The stand-in left the checks with them, and
+``make check-ir-share`` now adds only sign-off's figures of both levels.
 
 Not done
 --------

@@ -3,8 +3,9 @@ kind = "block"
 kit = "asap7"
 cells = 66000
 
+# Static drop: 2.5% per rail over both levels, shared as 0.85% in the slice and 1.65% at the top
 [limits]
-ir_drop_pct = 1.5
+ir_drop_pct = 1.65
 
 [routing]
 top_layer = "M7"

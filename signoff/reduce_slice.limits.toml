@@ -3,8 +3,9 @@ kind = "block"
 kit = "asap7"
 cells = 88000
 
+# Static drop: 2.5% per rail over both levels, shared as 0.85% in the slice and 1.65% at the top
 [limits]
-ir_drop_pct = 1.0
+ir_drop_pct = 0.85
 
 [routing]
 top_layer = "M6"

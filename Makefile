@@ -190,6 +190,6 @@ clean:
 	rm -rf build/reduce_slice build/reduce_engine
 
 # Scan shift simulation and equivalence of the placed netlists
-include tools/scan.mk tools/eqcheck.mk
+include tools/scan.mk tools/equiv.mk
 include eco/b0.mk flow/handoff.mk
 include flow/flat_timing.mk flow/targets.mk

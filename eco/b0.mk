@@ -78,7 +78,7 @@ b0-equiv-slice: b0-slice b0-synth-slice
 	  || { echo "b0: no error register in the stage log, or no single synthesized name for it"; exit 1; }; \
 	echo "$$register $$reference" > $(B0_SLICE)/equiv_rename.txt; \
 	echo "b0: the checked copy names $$register $$reference"
-	$(MAKE) --no-print-directory -f tools/eqcheck.mk EQUIV_LEVEL=reduce_slice B=$(B0_SLICE) \
+	$(MAKE) --no-print-directory -f tools/equiv.mk EQUIV_LEVEL=reduce_slice B=$(B0_SLICE) \
 	  SOURCES_FROM=$(B0_DIR)/designs/reduce_slice.json EQUIV_STAGES=$(B0_A0)/stages \
 	  EQUIV_RENAME_FILE=$(B0_SLICE)/equiv_rename.txt CHECKS=$$(realpath $(B0_DIR)/checks) equiv-level
 
@@ -122,7 +122,7 @@ b0-synth-engine: b0-rtl b0-slice
 # adds no register, so no instance is renamed.
 b0-equiv-engine: b0-engine b0-synth-engine
 	@mkdir -p $(B0_DIR)/checks
-	$(MAKE) --no-print-directory -f tools/eqcheck.mk EQUIV_LEVEL=reduce_engine B=$(B0_ENGINE) \
+	$(MAKE) --no-print-directory -f tools/equiv.mk EQUIV_LEVEL=reduce_engine B=$(B0_ENGINE) \
 	  SOURCES_FROM=$(B0_DIR)/designs/reduce_engine.json EQUIV_STAGES=$(B0_ENGINE_A0)/stages \
 	  CHECKS=$$(realpath $(B0_DIR)/checks) equiv-level
 

@@ -10,8 +10,8 @@ Cause of the buffer count
 
 Two faults added up. The routed repair timed from its own extraction, which
 read the routed top differently from its SPEF (record of correlation). And
-laypnr's hold repair pads every end that meets the margin by little, not only
-the ends that miss it. The new ECO stage showed the second fault alone on
+the router's hold repair pads every end that meets the margin by little, not
+only the ends that miss it. The new ECO stage showed the second fault alone on
 run 23: timed from the open timer's extraction, with one end missing a hold
 margin of 2 ps by 0.1 ps, ``repair_timing -hold`` inserted 5,213 buffers::
 
@@ -23,8 +23,8 @@ Fix
 ---
 
 The ECO stage's repair (``tools/eco_repair.tcl``) mends only the ends that
-miss the margin, with laypnr's ``-hold_missed_only``, on the open timer's
-extraction, read for each corner with the constraints read again behind the
+miss the margin, with the repair's option for missed ends alone (named in
+``tools/README.rst``), on the open timer's extraction, read for each corner with the constraints read again behind the
 SPEF. Run 25's ECO then found no end under the margin and added no buffer,
 and run 29's added 2 for 2 ends.
 
@@ -57,7 +57,8 @@ hold buffers, 2,619 stand on the paths of 1,091 inputs.
 
 The cause was attacked at the clock: the registers that take core-clock
 inputs were given a latency of -15 ps before the tree, and the tree was asked
-to build that latency as skew (laypnr's ``-latency_as_skew``). The tree built
+to build that latency as skew, with the tree builder's own option for that.
+The tree built
 leads from 2.4 to 317 ps, because the input registers behind the ingress
 clock gates took the gates' lead, and setup fell to -84.5 ps behind the
 tree's repair. That attempt was dropped. A lead of this kind needs a tree of

@@ -61,37 +61,59 @@ route-engine: route-slice
 early-engine: report-engine
 	signoff run signoff/reduce_engine.toml --early build/reduce_engine/placed.def --out build/signoff/reduce_engine.early
 
-# Continuous integration: two lanes side by side, the benches and sign-off's
-# function checks in one and the layout of both levels with its checks in
-# the other, each at four threads. Each step runs whatever the others gave,
-# and the last line counts the steps that passed and failed.
-CI_LANE_function = b0-rtl model-tests lane-bench function-slice function-engine function-slice-b0 function-engine-b0
-CI_LANE_layout = route-slice check-slice early-slice scan-slice equiv-slice \
-  route-engine check-engine early-engine scan-engine equiv-engine slack \
-  b0-slice b0-check-slice b0-equiv-slice b0-engine b0-check-engine b0-equiv-engine
+# Continuous integration: the benches with sign-off's function checks, and
+# the layout of both levels and both revisions with their checks. Each step
+# waits for the steps whose results it reads, and up to three run side by
+# side at four threads each. A step whose prerequisite failed does not run,
+# and the last line counts the steps that passed, failed and did not run.
+CI_STEPS = route-slice route-engine b0-rtl b0-slice b0-engine b0-equiv-engine b0-check-engine \
+  function-engine function-engine-b0 early-engine equiv-engine function-slice function-slice-b0 \
+  b0-equiv-slice early-slice check-engine b0-check-slice scan-slice scan-engine slack \
+  equiv-slice check-slice lane-bench model-tests
+CI_JOBS = 3
 CI_LOGS = build/ci
+
+# Steps that read what earlier steps build
+CI_AFTER_route-engine = route-slice
+CI_AFTER_check-slice = route-slice
+CI_AFTER_early-slice = route-slice
+CI_AFTER_scan-slice = route-slice
+CI_AFTER_equiv-slice = route-slice
+CI_AFTER_check-engine = route-engine
+CI_AFTER_early-engine = route-engine
+CI_AFTER_scan-engine = route-engine scan-slice
+CI_AFTER_equiv-engine = route-engine
+CI_AFTER_slack = route-engine
+CI_AFTER_function-slice-b0 = b0-rtl
+CI_AFTER_function-engine-b0 = b0-rtl
+CI_AFTER_b0-slice = route-slice b0-rtl
+CI_AFTER_b0-check-slice = b0-slice
+CI_AFTER_b0-equiv-slice = b0-slice
+CI_AFTER_b0-engine = route-engine b0-slice
+CI_AFTER_b0-check-engine = b0-engine
+CI_AFTER_b0-equiv-engine = b0-engine
 
 ci:
 	@mkdir -p $(CI_LOGS); rm -f $(CI_LOGS)/*.result; start=$$(date +%s); \
-	$(MAKE) --no-print-directory -j 2 ci-lane-function ci-lane-layout; \
+	$(MAKE) --no-print-directory -k -O -j $(CI_JOBS) $(foreach step,$(CI_STEPS),$(CI_LOGS)/$(step).result); \
 	passed=$$(cat $(CI_LOGS)/*.result 2>/dev/null | grep -c passed); \
 	failed=$$(cat $(CI_LOGS)/*.result 2>/dev/null | grep -c failed); \
-	expected=$$(echo $(CI_LANE_function) $(CI_LANE_layout) | wc -w); \
+	expected=$$(echo $(CI_STEPS) | wc -w); \
 	missing=$$((expected - passed - failed)); \
 	echo "$$passed passed, $$failed failed, $$missing not run, in $$(( $$(date +%s) - start )) s"; \
 	test $$failed -eq 0 -a $$missing -eq 0
 
-ci-lane-%:
-	@for step in $(CI_LANE_$*); do \
-	  echo "ci: $$step"; start=$$(date +%s); \
-	  if $(MAKE) --no-print-directory ci-$$step > $(CI_LOGS)/$$step.log 2>&1; then \
-	    echo passed > $(CI_LOGS)/$$step.result; \
-	    echo "ci: $$step passed in $$(( $$(date +%s) - start )) s"; tail -n 3 $(CI_LOGS)/$$step.log; \
-	  else \
-	    echo failed > $(CI_LOGS)/$$step.result; \
-	    echo "ci: $$step FAILED in $$(( $$(date +%s) - start )) s"; tail -n 40 $(CI_LOGS)/$$step.log; \
-	  fi; \
-	done
+$(foreach step,$(CI_STEPS),$(eval $(CI_LOGS)/$(step).result: $(foreach after,$(CI_AFTER_$(step)),$(CI_LOGS)/$(after).result)))
+
+$(CI_LOGS)/%.result:
+	@echo "ci: $* started"; start=$$(date +%s); \
+	if $(MAKE) --no-print-directory ci-$* > $(CI_LOGS)/$*.log 2>&1; then \
+	  echo passed > $@; \
+	  echo "ci: $* passed in $$(( $$(date +%s) - start )) s"; tail -n 3 $(CI_LOGS)/$*.log; \
+	else \
+	  echo failed > $@; \
+	  echo "ci: $* FAILED in $$(( $$(date +%s) - start )) s"; tail -n 40 $(CI_LOGS)/$*.log; exit 1; \
+	fi
 
 ci-model-tests:
 	python3 -m pytest -q tests/model tests/checks
@@ -139,8 +161,8 @@ ci-early-slice: report-slice
 ci-early-engine: report-engine
 	signoff run signoff/reduce_engine.toml --early build/reduce_engine/placed.def --out build/signoff/ci_engine_early
 
-ci-route-slice: route-slice
-ci-route-engine: route-engine
+ci-route-slice: route-slice report-slice
+ci-route-engine: route-engine report-engine
 
 ci-slack: report-slice report-engine route-engine
 	python3 scripts/check_slack.py --pending signoff/pending --stage placed \

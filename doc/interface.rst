@@ -393,6 +393,14 @@ straight to a register and every
 output comes straight from one, so each hop between the top and a slice, or
 between two slices, is one register to register path.
 
+While the slice is in reset, ``in_credit``, ``ft_out_valid``,
+``ft_credit_out``, ``out_valid``, ``mc_request`` and the three error outputs
+are low. They go low at the second rising edge of ``clk`` at which ``rst_n``
+is low, and they stay low up to the second rising edge at which ``rst_n`` is
+high again. Any result, feedthrough word or drop that was under way when the
+reset came is lost. ``ft_out_data``, ``out_data``, ``mc_group`` and
+``scan_out`` are free during reset and have no defined value.
+
 ==================  ===  =====  ============================================
 Port                Dir  Width  Description
 ==================  ===  =====  ============================================

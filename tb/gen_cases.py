@@ -30,6 +30,7 @@ OP_NAMES = {m.OP_ADD: "add", m.OP_MAX: "max", m.OP_MIN: "min"}
 TYPE_NAMES = {m.TYPE_INT32: "int32", m.TYPE_FP32: "fp32", m.TYPE_BF16: "bf16"}
 
 RESET_MIN_NS = 40
+SLICE_DROPS = ("OP_MISMATCH", "SLOT_CONFLICT", "REPEATED_CHILD")
 RELEASE_GAP = 200
 SCRIPT_WORDS = 1 << 17
 
@@ -181,12 +182,15 @@ class Script:
 
     # traffic
 
-    def beats(self, channel, header, payloads, count=4, gaps=None, mark=False, no_idle=False, reserved=False):
+    def beats(self, channel, header, payloads, count=4, gaps=None, mark=False, no_idle=False, reserved=False,
+              drop_slice=None):
         for beat in range(count):
             noise = self.rng.getrandbits(24) << 40 if reserved else 0
             gap = gaps[beat] if gaps else 0
             final = beat == count - 1
             arg = channel | final << 2 | (mark and final) << 3 | no_idle << 4 | min(gap, 255) << 8
+            if drop_slice is not None:
+                arg |= drop_slice << 16 | 1 << 19
             self.emit(BEAT, arg=arg, b=header | noise, p=payloads[beat])
 
     def expect(self, outcomes, maybe=False):
@@ -203,6 +207,13 @@ class Script:
     def chunk(self, channel, header, payloads, gaps=None, mark=False, no_idle=False, maybe=False, reserved=False):
         self.beats(channel, header, payloads, 4, gaps, mark, no_idle, reserved)
         self.expect(self.each(lambda engine: engine.chunk(channel, header, payloads)), maybe)
+
+    def marked_chunk(self, channel, header, payloads):
+        """Chunk whose beats tell the bench which slice drops it, if its slice does."""
+        check = self.engine.ingress_check(channel, header)
+        dropped = not check.cause and self.engine.classify(header) in SLICE_DROPS
+        self.beats(channel, header, payloads, no_idle=True, drop_slice=check.slice_index if dropped else None)
+        self.expect(self.each(lambda engine: engine.chunk(channel, header, payloads)))
 
     def accept(self, channel, header, payloads):
         """Model and expected results of a chunk whose beats are already in the script."""
@@ -228,8 +239,8 @@ class Script:
 
     # resets
 
-    def reset(self, core=False, apb=False, length_ns=0, trigger_beats=None, probe=False):
-        arg = core | apb << 1 | probe << 2 | (trigger_beats is not None) << 3
+    def reset(self, core=False, apb=False, length_ns=0, trigger_beats=None, probe=False, in_drops=False):
+        arg = core | apb << 1 | probe << 2 | (trigger_beats is not None) << 3 | in_drops << 4
         self.emit(RESET, arg=arg, b=length_ns << 32 | (trigger_beats or 0))
         self.model_reset(core, apb)
 
@@ -1088,6 +1099,7 @@ def waiting_result(s):
                 s.wait_clk(200)
             s.chunk(k % 4, blocker.header(sequence, 7, m.OP_ADD, m.TYPE_INT32),
                     random_chunks(rng, m.TYPE_INT32, 1)[0], no_idle=True)
+        held_tag = blocker.header(held[-1], 7, m.OP_ADD, m.TYPE_INT32) & 0xFFFFFFFF
         blocker.take(64)
         s.wait_clk(100)
 
@@ -1099,7 +1111,7 @@ def waiting_result(s):
                 if group.slot(sequence)[0] == busy:
                     firsts.append((group, sequence))
         values = {(group.index, sequence): random_chunks(rng, m.TYPE_INT32, 2) for group, sequence in firsts}
-        s.emit(MEASURE, arg=3, b=4 * len(firsts))
+        s.emit(MEASURE, arg=3 | busy << 8 | 1 << 11, b=4 * len(firsts), p=held_tag)
         for k, (group, sequence) in enumerate(firsts):
             s.chunk(k % 4, group.header(sequence, 3, m.OP_ADD, m.TYPE_INT32), values[(group.index, sequence)][0],
                     no_idle=True)
@@ -1592,7 +1604,55 @@ def build_resets():
                     no_idle=True)
     s.sync()
     s.check_errors()
+    drop_resets(s, 44, 8, 23)
     return finish(s)
+
+
+def drop_resets(s, index, rounds, seed):
+    """Core resets that come while the slices drop chunks, each at another point of the stream."""
+    rng = random.Random(seed)
+    group = Group(s, index, [0, 1], 0b0001, 6, window_log2=4, base=16 * (index % 8))
+    for round_index in range(rounds):
+        s.note(f"core reset in drops, round {round_index}")
+        s.policy(ready=100)
+
+        # Leave every slot of the window filling with child 0.
+        first = group.take(16)
+        sequences = [(first + k) & 0xFFFF for k in range(16)]
+        values = {sequence: random_chunks(rng, m.TYPE_INT32, 2) for sequence in sequences}
+        for k, sequence in enumerate(sequences):
+            s.chunk(k % 4, group.header(sequence, 0, m.OP_ADD, m.TYPE_INT32), values[sequence][0], no_idle=True)
+        s.sync(8)
+
+        # Stream mismatched ops, other tags and repeats of child 0, which B0 drops too.
+        for k in range(24):
+            sequence = rng.choice(sequences)
+            kind = k % 3
+            if kind == 0:
+                head = group.header(sequence, 1, rng.choice((m.OP_MAX, m.OP_MIN)), m.TYPE_INT32)
+            elif kind == 1:
+                head = group.header((sequence + 16) & 0xFFFF, rng.randrange(2), m.OP_ADD, m.TYPE_INT32)
+            else:
+                head = group.header(sequence, 0, m.OP_ADD, m.TYPE_INT32)
+            s.marked_chunk(k % 4, head, random_chunks(rng, m.TYPE_INT32, 1)[0])
+        s.reset(core=True, length_ns=RESET_MIN_NS + rng.randrange(30), trigger_beats=rng.randrange(8, 80),
+                in_drops=True)
+        s.core_ready()
+        group.write()
+
+        # Drops under way in the reset may or may not have reached the error registers, so clear them unread.
+        s.write(m.ADDR_ERR_STATUS, 0xFFFFFFFF)
+        s.write(m.ADDR_ERR_FIRST, 1 << 31)
+        s.read(m.ADDR_ERR_STATUS)
+        s.read(m.ADDR_ERR_FIRST)
+        s.check_irq()
+
+        # Complete two of the slots that were filling, which the reset left free.
+        for sequence in sequences[:2]:
+            for child in range(2):
+                s.chunk(child, group.header(sequence, child, m.OP_MAX, m.TYPE_INT32), values[sequence][child])
+        s.sync()
+        s.check_errors()
 
 
 def lost_events(s):
@@ -1688,6 +1748,7 @@ def build_reset_sweep():
                         s.join(1)
                         s.check_errors()
                     s.flag(0)
+    drop_resets(s, 45, 3, 24)
     return finish(s)
 
 

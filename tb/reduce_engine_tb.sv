@@ -36,6 +36,10 @@ module reduce_engine_tb;
   localparam real RESET_MIN_NS = 40.0;
   localparam int RESET_TAKE_CYCLES = 3;
   localparam int LATENCY_LIMIT = 14;
+  localparam int SLICES = 6;
+
+  // Take a dropped chunk as under way in its slice for as long as a chunk may take from ingress to egress.
+  localparam int DROP_FLIGHT_CYCLES = LATENCY_LIMIT;
   localparam real THROUGHPUT_MARGIN = 0.975;
 
   // A write into a gap must start well before the channel resumes, so that its request has
@@ -137,6 +141,7 @@ module reduce_engine_tb;
     logic [255:0] payload;
     int gap;
     bit mark;
+    int drop_slice;
   } beat_t;
 
   typedef struct {
@@ -227,6 +232,17 @@ module reduce_engine_tb;
   longint window_start_out [4];
   longint window_end_out [4];
 
+  bit held_check = 1'b0;
+  int held_slice = 0;
+  logic [31:0] held_tag = 32'd0;
+  longint held_cycles [SLICES];
+  bit held_measured [SLICES];
+
+  longint drop_edge [SLICES];
+  int core_resets = 0;
+  int drop_resets = 0;
+  int drop_hits [SLICES];
+
   bit latency_armed = 1'b0;
   bit latency_started = 1'b0;
   int latency_ports = 0;
@@ -274,6 +290,12 @@ module reduce_engine_tb;
       window_start_out[c] = 0;
       window_end_out[c] = 0;
       for (int k = 0; k < 4; k++) got_beats[c][k] = 256'd0;
+    end
+    for (int s = 0; s < SLICES; s++) begin
+      held_cycles[s] = 0;
+      held_measured[s] = 1'b0;
+      drop_edge[s] = -1;
+      drop_hits[s] = 0;
     end
   end
 
@@ -413,6 +435,7 @@ module reduce_engine_tb;
           in_channel_beats[c]++;
           fired++;
           if (gap_watch && c == gap_channel) note_gap_beat(c);
+          if (in_queue[c].size() > 0 && in_queue[c][0].drop_slice >= 0) drop_edge[in_queue[c][0].drop_slice] = clk_edges;
           if (in_queue[c].size() > 0 && in_queue[c][0].mark && latency_armed) begin
             latency_started = 1'b1;
             latency_armed = 1'b0;
@@ -466,6 +489,8 @@ module reduce_engine_tb;
   endfunction
 
   function automatic void measure_edge(input int fired);
+    if (held_check && window_open && !window_closed && fired > 0 && !out_ready[0] && held_waiting())
+      held_cycles[held_slice]++;
     measure_beats += fired;
     for (int p = 0; p < 4; p++) if (out_valid[p] && out_ready[p]) measure_out[p]++;
     if (!window_open && measure_beats >= measure_total / 4) begin
@@ -480,6 +505,33 @@ module reduce_engine_tb;
       window_end_beats = measure_beats;
       for (int p = 0; p < 4; p++) window_end_out[p] = measure_out[p];
       measure_active = 1'b0;
+    end
+  endfunction
+
+  function automatic bit held_waiting();
+    foreach (expected_list[k]) if (expected_list[k].port == 0 && expected_list[k].header[31:0] == held_tag) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // count the slices with a drop under way at a core reset
+  function automatic void note_reset_drops(input bit meant);
+    string slices;
+    int hit;
+    core_resets++;
+    slices = "";
+    hit = 0;
+    for (int s = 0; s < SLICES; s++) begin
+      if (drop_edge[s] >= 0 && clk_edges - drop_edge[s] <= DROP_FLIGHT_CYCLES) begin
+        drop_hits[s]++;
+        hit++;
+        slices = {slices, $sformatf(" %0d", s)};
+      end
+    end
+    if (hit > 0) begin
+      drop_resets++;
+      $display("core reset %0d with drops under way in slices%s", core_resets, slices);
+    end else if (meant) begin
+      fail($sformatf("core reset %0d was meant to meet a drop, but no dropped chunk was under way", core_resets));
     end
   endfunction
 
@@ -832,6 +884,7 @@ module reduce_engine_tb;
     repeat (armed_pclk_delay) @(posedge pclk);
     repeat (armed_clk_delay) @(posedge clk);
     assert_resets(armed_core, armed_apb);
+    if (armed_core) note_reset_drops(1'b0);
     #(real'(armed_length_ns));
     release_resets(armed_core, armed_apb);
     armed_active = 1'b0;
@@ -907,6 +960,7 @@ module reduce_engine_tb;
     beat.payload = payload;
     beat.gap = gap;
     beat.mark = arg[3];
+    beat.drop_slice = arg[19] ? int'(arg[18:16]) : -1;
     in_queue[c].push_back(beat);
     in_chunk_open[c] = !arg[2];
   endfunction
@@ -1011,6 +1065,14 @@ module reduce_engine_tb;
     where = (measure_kind == 3) ? "into one slice" : "at ingress";
     $display("%0.3f beats per cycle %s over %0d cycles, goal %0.3f", rate, where, cycles, goal);
     if (rate < goal) fail($sformatf("throughput %s %0.3f below %0.3f", where, rate, goal));
+    if (held_check) begin
+      held_check = 1'b0;
+      $display("slice %0d took beats beside its held result in %0d of %0d window cycles", held_slice,
+               held_cycles[held_slice], cycles);
+      if (held_cycles[held_slice] == 0)
+        fail($sformatf("slice %0d never took a beat while its result waited for egress0, so its rate beside a held result went unmeasured",
+                       held_slice));
+    end
     if (measure_kind == 2) begin
       for (int p = 0; p < 4; p++) begin
         real port_rate;
@@ -1097,6 +1159,7 @@ module reduce_engine_tb;
             if (in_beats < target) fail("traffic ended before the reset trigger");
           end
           assert_resets(arg[0], arg[1]);
+          if (arg[0]) note_reset_drops(arg[4]);
           if (arg[2]) fork apb_probe(); join_none
           if (b[47:32] != 0) begin
             #(real'(b[47:32]));
@@ -1132,6 +1195,10 @@ module reduce_engine_tb;
         CMD_MEASURE: if (arg[2]) report_measure(); else begin
           measure_kind = arg[1:0];
           measure_total = b[31:0];
+          held_check = arg[11];
+          held_slice = arg[10:8];
+          held_tag = p[31:0];
+          if (held_check) held_measured[held_slice] = 1'b1;
           measure_beats = 0;
           window_open = 1'b0;
           window_closed = 1'b0;
@@ -1226,6 +1293,11 @@ module reduce_engine_tb;
     $display("%0d results checked, %0d ingress beats, %0d egress beats, %0d APB accesses, %0d clk cycles",
              results_checked, in_beats, out_beats, apb_accesses, clk_edges);
     $display("%0d beats offered at ingress and held back by ready", in_stalls);
+    $display("%0d core resets, %0d of them with a drop under way", core_resets, drop_resets);
+    for (int s = 0; s < SLICES; s++) begin
+      if (drop_hits[s] > 0) $display("  slice %0d dropping at %0d core resets", s, drop_hits[s]);
+      if (held_measured[s]) $display("  slice %0d took beats beside its held result in %0d cycles", s, held_cycles[s]);
+    end
     if (design_checks_held) fail("design assertions still off at the end, because no core reset followed their hold");
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL");

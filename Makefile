@@ -214,4 +214,4 @@ clean:
 # Scan shift simulation and equivalence of the placed netlists
 include tools/scan.mk tools/equiv.mk
 include eco/b0.mk flow/handoff.mk
-include flow/flat_timing.mk flow/targets.mk
+include flow/flat_timing.mk flow/targets.mk flow/hold_table.mk

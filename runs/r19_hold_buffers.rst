@@ -2,10 +2,11 @@ Hold buffers by path
 ====================
 
 This record counts the hold buffers of both levels in the routed layouts of
-the clean build of commit 7bfeb18 (release 1.0), A0 and B0, sorts them by
-the path that each sits on, and gives the clock skew of those paths at FF.
-The layouts of the coming release are expected to be byte-identical to
-these, and that is checked separately, not here.
+release 1.1, A0 and B0, sorts them by the path that each sits on, and gives
+the clock skew of those paths at FF. The run read the clean build of release
+1.0 (commit 7bfeb18). Release 1.1's clean build (record r18) has the same
+``final.def`` and ``final.v`` files byte for byte, and the same FF
+extraction but for its date line, so the figures hold for both releases.
 
 You run it with ``make hold-table`` (``flow/hold_table.mk``). This run read
 the release build folder as it stands, without building it again::
@@ -193,4 +194,4 @@ SS and TT were not timed. The count of wires left without parasitics, which
 the flat timing makes, was not made here. The skew keeps the derates'
 pessimism on the shared part of the tree, which the timer takes back in the
 slack (4.7 to 9.5 ps on the few slice paths looked at, 28.2 ps on the top's
-worst shift path). The coming release's layouts were not compared with these.
+worst shift path).

@@ -81,3 +81,9 @@ on the first bench.
 The release run from a clean checkout (record of the release run) rebuilt
 runs 21, 30, 31 and 32 from an empty build folder at commit 2e83177, and
 gave the same ``final.def`` files and the same sign-off figures.
+
+Release 1.1's clean run (record of release 1.1) rebuilt the same runs from an
+empty build folder at commit 914d7ce, with the same ``final.def`` files and
+the same sign-off figures, and every configuration passed with the release
+bars. The record of hold buffers by path counts the hold buffers of these
+layouts.

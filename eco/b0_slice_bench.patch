@@ -25,3 +25,14 @@
      ],
      "instance": "dut.u_slice0",
      "timescale": "1ns/1ps"
+--- a/tb/reduce_slice_tb.sv
++++ b/tb/reduce_slice_tb.sv
+@@ -4,7 +4,7 @@
+ 
+ module reduce_slice_tb;
+ 
+-  localparam string REVISION = "A0";
++  localparam string REVISION = "B0";
+ 
+   // link word and slice sizes
+   localparam int LINK_BITS = 322;

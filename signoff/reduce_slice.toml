@@ -7,6 +7,22 @@ synth = "build/reduce_slice/synth.v"
 def = "build/reduce_slice/final.def"
 gds = "build/reduce_slice/final.gds"
 
+# Slice bench, with the slice as dut, for what the engine's ports can't show
+[[extra_bench]]
+top = "reduce_slice_tb"
+files = ["tb/reduce_slice_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = [
+  "+test=classes",
+  "+test=random +seed=1",
+  "+test=random +seed=2",
+  "+test=drops +seed=1",
+  "+test=drops +seed=2",
+  "+test=readout",
+  "+test=credits",
+  "+test=lengths",
+]
+
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["models/fakeregfile_64x64.sv"]

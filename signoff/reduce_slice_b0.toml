@@ -27,6 +27,22 @@ max = 0
 figure = "cells_moved"
 max = 0
 
+# Slice bench, with the slice as dut, for what the engine's ports can't show
+[[extra_bench]]
+top = "reduce_slice_tb"
+files = ["$b0/src/tb/reduce_slice_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = [
+  "+test=classes",
+  "+test=random +seed=1",
+  "+test=random +seed=2",
+  "+test=drops +seed=1",
+  "+test=drops +seed=2",
+  "+test=readout",
+  "+test=credits",
+  "+test=lengths",
+]
+
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["models/fakeregfile_64x64.sv"]

@@ -118,3 +118,18 @@ extraction of each configuration but for its date line. The GDS files have
 the same sizes as release 1.0's, and a one-off walk over their records found
 differences only in the library's and the structures' date records (241 in
 the slice, 299 at the top, in each revision).
+
+After the release
+-----------------
+
+Commit 04a0011 adds a testbench of the slice itself as an extra bench of
+both slice configurations, which checks the slice's outputs in reset at its
+own ports. A release run does not count it. ``signoff run --only
+lock,design,bench,coverage,mutants`` at that commit, each configuration in
+its own folder::
+
+  reduce_slice     mutants all: 30 of 30 caught; control 20 of 20
+                   33,all,caught,"reduce_slice_tb.test=drops,seed=1","rtl/slice/match_unit.sv:341: reset_n stuck at 1 ..."
+                   note: all: 96.7% by the design's own bench alone, which is what binds at a release
+  reduce_slice_b0  mutants all: 30 of 30 caught; control 20 of 20
+  bench check 455 s (A0) and 287 s (B0), against 96 s and 116 s in the release run

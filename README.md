@@ -23,7 +23,10 @@ are signed off at every level: one `make signoff SIGNOFF_RELEASE=1` in a
 fresh clone of that commit with an empty build folder ended with all four
 configurations SIGNOFF PASS under the release bars and every project check
 passing (`signoff: 0 parts failed`, 2 h 44 min, record r18). The commits
-after it change only documents. What is signed off:
+after it change only documents, but for commit `04a0011`, which adds a slice
+testbench as an extra bench of both slice configurations (see Open). A
+release run does not count an extra bench, so the verdicts below stand for
+it too, but no whole sign-off has run on it. What is signed off:
 
 | Configuration | Verdict | Run |
 |---|---|---|
@@ -96,18 +99,19 @@ Open:
 - Mutant 33 of the slice's draw survives in the release run: the match
   unit's drop-error register block left out of reset. It shows only at the
   slice's own ports, where an error output can be high in the first cycle of
-  the slice's reset while a drop is under way. The interface specification
-  now states what each slice output does in reset, but the engine bench
-  cannot check it at the slice instances' ports, because sign-off's design
-  check fails a bench that reaches inside the design (`bench/inside`). A
-  bench with the slice itself as the design under test is the way to check
-  it, and sign-off counts such an extra bench for mutants but not at a
-  release. A first version of that bench, run outside this repository with
-  `--only lock,design,bench,coverage,mutants`, caught 30 of 30 in the A0
-  slice's draw, mutant 33 included, and 30 of 30 in B0's. It is not part of
-  this release. It was still being finished when the release run began, and
-  its build took the slice's bench check from 96 s to 424 s, which CI would
-  carry twice.
+  the slice's reset while a drop is under way. The engine bench cannot check
+  the slice instances' ports, because sign-off's design check fails a bench
+  that reaches inside the design (`bench/inside`). Commit `04a0011` adds
+  `tb/reduce_slice_tb.sv`, with the slice as the design under test, as an
+  extra bench of both slice configurations. It checks the interface
+  specification's reset behaviour on every edge of its eight runs. With it,
+  `signoff run --only lock,design,bench,coverage,mutants` at that commit
+  caught 30 of 30 in the A0 slice's draw, mutant 33 in run `drops +seed=1`,
+  and 30 of 30 in B0's, with 20 of 20 in control for both. Sign-off does not
+  count an extra bench at a release, so a release run still reads 29 of 30
+  for the A0 slice. The extra bench took the slice's bench check from 96 s
+  to 455 s in that run. CI was not run on that commit, so its time there is
+  not measured.
 - One branch stays uncovered at both levels (`slice_input_buffer.sv`, the
   part count's increment), which only a slice of fewer than eight lanes
   reaches.
@@ -158,8 +162,8 @@ is redone only when the content of its inputs changes.
 |---|---|
 | `rtl/` | SystemVerilog: package, wrappers, slice and top |
 | `models/` | Simulation models of the RAM macros and the clock-gate cell |
-| `tb/` | Engine testbench, its case generator and the four-state check |
-| `tests/` | Unit benches, generated cases, model tests, scan-shift bench |
+| `tb/` | Engine testbench, its case generator, the slice testbench and the four-state check |
+| `tests/` | Unit benches, generated cases, model and check-script tests, scan-shift bench |
 | `model/` | Python reference model and Murphi models |
 | `constraints/` | SDC by level and mode |
 | `flow/` | Layout stages and settings by level |

@@ -441,7 +441,8 @@ Bits     Field       Meaning
 293:292  op          Operation
 295:294  type        Data type
 311:296  expected    Expected child mask of the group
-317:312  slot        Slot in the slice
+317:312  slot        Slot in the slice. In a result beat, the slot that
+                     the result's last chunk completed.
 319:318  beat        Beat number in the chunk
 321:320  kind        0 data beat, 1 abort, 2 release, 3 not used
 =======  ==========  ===================================================

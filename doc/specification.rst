@@ -159,6 +159,19 @@ reset synchronizers use asynchronous clears. The synchronizer's output also
 gates ``ingress*_ready`` and ``egress*_valid``, which therefore fall as soon as
 ``rst_n`` is asserted.
 
+A slice must see its ``rst_n`` low at two or more rising edges of ``clk``. It
+registers ``rst_n`` at the first edge and clears every register that has a
+reset, the state flops of all 64 slots among them, at the second. Nothing in
+the slice is cleared over several cycles. The RAMs are not cleared at all,
+because a free slot never uses its match word or buffer words. What a pulse of
+a single edge leaves in the slice is not specified.
+
+The reset tree gives each slice far more than two edges. A slice's ``rst_n``
+falls with the engine's ``rst_n``, through the asynchronous clear of the reset
+synchronizer, and rises at the fourth edge after the engine's ``rst_n`` rises.
+It can fall too close to an edge for that edge to see it, so the engine's
+minimum of 48 cycles holds each slice's ``rst_n`` low for at least 51 edges.
+
 Group-table writes and slot releases cross from ``pclk`` to ``clk`` by a
 request and acknowledge handshake with the data held stable. Error events cross
 back the same way in a bundle that is collected on the ``clk`` side. Every

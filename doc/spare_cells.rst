@@ -7,8 +7,8 @@ registers for the slot-loop change. Each cluster has its own TIELOx1, which
 holds every spare input low until a metal change takes the cell. All spares
 are ``_ASAP7_75t_R`` cells, named ``spare_N_M`` for cluster N. The figures
 below are counted from A0's routed DEFs (``build/reduce_slice/final.def`` and
-``build/reduce_engine/final.def``) and from B0's routed slice
-(``build/b0/reduce_slice/final.def``).
+``build/reduce_engine/final.def``) and from B0's
+(``build/b0/reduce_slice/final.def`` and ``build/b0/reduce_engine/final.def``).
 
 Inventory
 ---------
@@ -136,6 +136,35 @@ later change in the slot loop finds one AOI33xp33 and one NAND4xp25 left
 beside it, and wider logic there must come from the grid clusters, which
 stand about one step (21.6 um) apart.
 
+A spare is used (taken by a change) when one of its inputs is on a net other
+than its own cluster's tie net, or when its output drives a load. A tie cell
+is used when its net reaches anything but the inputs of free spares. In a
+revision that has used spares, both rules are held on the free spares,
+because only they are left for a further change. A used spare is counted with
+the design's cells, so it needs a free gate and a free flop within 30 um as
+well. The area share is the area of the free spares with their tie cells over
+the cell area defined above, which includes the used spares. On A0 no spare
+is used, and the figures are those of the table above. On B0 they are:
+
+=====================================  =====================  =====================
+Figure                                 Slice                  Top
+=====================================  =====================  =====================
+Spares used                            19 gates, 1 flop       5 gates
+Free gates, flops and tie cells        318, 23 and 23         2,389, 171 and 171
+Free spare area, with tie cells        33.6 um2               251.4 um2
+Share of cell area (limit 3%)          0.55% of 6,102.8 um2   1.80% of 13,944.3 um2
+Farthest cell from a free spare gate   23.3 um                21.8 um
+Farthest cell from a free spare flop   24.5 um                23.4 um
+=====================================  =====================  =====================
+
+The change scripts take a spare only when every input is on its tie net and
+its output is on no net. The spare-cell check therefore fails on a free spare
+with an open input or with its output on a net, so that its free spares are
+always those that a change script can take. ``scripts/check_spare_use.py``
+counts instead the spares whose connections changed from A0, which is the
+same set while A0 uses none. On B0 both scripts name the same 20 spares in
+the slice and 5 at the top.
+
 Checks and commands
 -------------------
 
@@ -144,8 +173,10 @@ You can repeat every figure of this note with these commands:
 ======================================  ===============================================
 Command                                 Result
 ======================================  ===============================================
-``make check-routed``                   area share, tie check and farthest distances of
+``make check-routed``                   spares used and free, area share of the free
+                                        spares, tie check and farthest distances of
                                         each A0 level (``scripts/check_spares.py``)
+``make check-routed-b0``                the same for each B0 level
 ``scripts/spare_inventory.py``          masters per cluster, free and taken, and the
                                         farthest cell from a free spare
 ``make b0-check-slice``, ``-engine``     spares whose connections B0 changed, with the
@@ -159,10 +190,7 @@ The inventory script takes a routed DEF and its LEFs::
   python3 scripts/spare_inventory.py --def build/b0/reduce_slice/final.def --lef LEFS
 
 LEFS are the cell and RAM LEFs of the level, and the slice's own LEF at the
-top. Note that ``scripts/check_spares.py`` treats every ``spare_*`` cell as
-unused, so on B0's DEF its tie check fails on the 87 inputs of the taken
-cells. Use ``scripts/check_spare_use.py`` (through ``make b0-check-slice``)
-for a B0 layout.
+top. ``scripts/check_spares.py`` takes the same arguments.
 
 At the top, ``scripts/spare_inventory.py`` on B0's routed top
 (``build/b0/reduce_engine/final.def``) counts 2,389 free gates and 171 free

@@ -208,7 +208,7 @@ check: $(B)/placed.def
 	  --limits signoff/$(LEVEL).limits.toml --max-routing-layer $(MAX_ROUTING_LAYER) \
 	  $(if $(CORE_UTILIZATION),--utilization $(CORE_UTILIZATION)) --halo $(MACRO_HALO) --edge-layers $(PIN_LAYERS_EDGE) \
 	  --chains $(join $(addsuffix :,$(SCAN_CHAIN_PORTS)),$(SCAN_CHAIN_CLOCKS))
-	python3 scripts/check_spares.py --def $(B)/placed.def --lef $(CELL_LEFS) $(MACRO_LEFS) $(EXTRA_LEFS)
+	python3 scripts/check_spares.py --def $(B)/placed.def --lef $(CELL_LEFS) $(MACRO_LEFS) $(EXTRA_LEFS) --max-used 0
 	python3 scripts/count_vt.py $(B)/placed.v --max-slvt-pct 32 --macros $(VT_EXEMPT)
 
 # Views of a hardened level from its routed layout: the abstract and a

@@ -56,15 +56,14 @@ check-routed-slice: $(TARGETS_FLOW_reduce_slice)
 check-routed-engine: $(TARGETS_FLOW_reduce_engine)
 	$(TARGETS_MAKE) TARGETS_LEVEL=reduce_engine routed-level
 
-# Revision B0's floorplan and threshold-voltage checks. The spare-cell check
-# takes every spare as free, and fails where B0 has connected some, so B0's
-# spares are counted by b0-check-slice and b0-check-engine in its place. The
-# floorplan is A0's, and so is its log.
+# Revision B0's floorplan, spare-cell and threshold-voltage checks. The
+# spare-cell rules are held on the spares that B0 left free. The floorplan is
+# A0's, and so is its log.
 check-routed-b0: b0-engine
-	$(TARGETS_MAKE) TARGETS_LEVEL=reduce_slice B=$(REV_BUILD_b0)/reduce_slice ROUTED_SPARES= \
+	$(TARGETS_MAKE) TARGETS_LEVEL=reduce_slice B=$(REV_BUILD_b0)/reduce_slice SPARES_MAX_USED= \
 	  FLOORPLAN_LOG=build/reduce_slice/logs/1_floorplan.log routed-level
 	$(TARGETS_MAKE) TARGETS_LEVEL=reduce_engine B=$(REV_BUILD_b0)/reduce_engine SLICE_BUILD=$(REV_BUILD_b0)/reduce_slice \
-	  ROUTED_SPARES= FLOORPLAN_LOG=build/reduce_engine/logs/1_floorplan.log routed-level
+	  SPARES_MAX_USED= FLOORPLAN_LOG=build/reduce_engine/logs/1_floorplan.log routed-level
 
 else
 
@@ -72,8 +71,8 @@ include flow/platform.mk
 include flow/$(TARGETS_LEVEL).mk
 
 B = build/$(TARGETS_LEVEL)
-ROUTED_SPARES = 1
 FLOORPLAN_LOG = $(B)/logs/1_floorplan.log
+SPARES_MAX_USED = 0
 
 .PHONY: routed-level
 
@@ -84,7 +83,8 @@ routed-level:
 	  --limits signoff/$(TARGETS_LEVEL).limits.toml --max-routing-layer $(MAX_ROUTING_LAYER) \
 	  $(if $(CORE_UTILIZATION),--utilization $(CORE_UTILIZATION)) --halo $(MACRO_HALO) --edge-layers $(PIN_LAYERS_EDGE) \
 	  --chains $(join $(addsuffix :,$(SCAN_CHAIN_PORTS)),$(SCAN_CHAIN_CLOCKS)) --fill-cells $(FILL_CELLS)
-	$(if $(ROUTED_SPARES),python3 scripts/check_spares.py --def $(B)/final.def --lef $(CELL_LEFS) $(MACRO_LEFS) $(EXTRA_LEFS))
+	python3 scripts/check_spares.py --def $(B)/final.def --lef $(CELL_LEFS) $(MACRO_LEFS) $(EXTRA_LEFS) \
+	  $(if $(SPARES_MAX_USED),--max-used $(SPARES_MAX_USED))
 	python3 scripts/count_vt.py $(B)/final.v --max-slvt-pct 32 --macros $(VT_EXEMPT)
 
 endif

@@ -195,3 +195,67 @@ def read_lef_masters(paths):
                              "class": kind.group(1) if kind else "CORE", "pins": pins,
                              "directions": directions}
     return masters
+
+
+def spare_cells(design, masters, prefix="spare_"):
+    """Kind, cluster and use of every spare cell, by instance name.
+
+    A gate or flop is used when an input is on a net other than its cluster's
+    tie net, or when its output drives a load. A tie cell is used when its net
+    reaches anything but the inputs of free spares. An input on no net is no
+    use, and is listed in floating for the caller to judge.
+    """
+    net_of = {}
+    for net, members in design.nets.items():
+        for member in members:
+            net_of[member] = net
+
+    def is_load(member):
+        instance, pin = member
+        if instance == "PIN":
+            return True
+        return masters[design.components[instance]["master"]]["directions"].get(pin) != "OUTPUT"
+
+    # Sort the spares by kind and cluster
+    spares = {}
+    for name, component in design.components.items():
+        if not name.startswith(prefix):
+            continue
+        master = component["master"]
+        kind = "tie" if master.startswith("TIE") else "flop" if master.startswith("SDFH") else "gate"
+        directions = masters[master]["directions"]
+        spares[name] = {"master": master, "kind": kind, "cluster": name.rsplit("_", 1)[0], "used": False,
+                        "inputs": [pin for pin, direction in directions.items() if direction == "INPUT"],
+                        "outputs": [pin for pin, direction in directions.items() if direction != "INPUT"]}
+
+    # Find each cluster's tie net at its tie cell
+    tie_nets = {}
+    for name, spare in spares.items():
+        if spare["kind"] == "tie":
+            for pin in spare["outputs"]:
+                if (name, pin) in net_of:
+                    tie_nets[spare["cluster"]] = net_of[(name, pin)]
+
+    # Judge the gates and flops, then the tie cells on what is left free
+    free_inputs = set()
+    for name, spare in spares.items():
+        if spare["kind"] == "tie":
+            continue
+        tie_net = tie_nets.get(spare["cluster"])
+        input_nets = [net_of.get((name, pin)) for pin in spare["inputs"]]
+        spare["floating"] = [pin for pin, net in zip(spare["inputs"], input_nets) if net is None]
+        spare["output_nets"] = [net_of[(name, pin)] for pin in spare["outputs"] if (name, pin) in net_of]
+        off_tie = any(net is not None and net != tie_net for net in input_nets)
+        driving = any(is_load(member) for net in spare["output_nets"]
+                      for member in design.nets[net] if member[0] != name)
+        spare["used"] = off_tie or driving
+        if not spare["used"]:
+            free_inputs.update((name, pin) for pin in spare["inputs"])
+    for name, spare in spares.items():
+        if spare["kind"] != "tie":
+            continue
+        spare["floating"] = []
+        spare["output_nets"] = [net_of[(name, pin)] for pin in spare["outputs"] if (name, pin) in net_of]
+        spare["used"] = any(member[0] != name and member not in free_inputs
+                            for net in spare["output_nets"] for member in design.nets[net])
+    return spares

@@ -6,7 +6,7 @@ import collections
 import re
 import sys
 
-from def_reader import Design, ReadError, read_lef_masters
+from def_reader import Design, ReadError, read_lef_masters, spare_cells
 
 PHYSICAL = ("TAPCELL", "FILLER", "DECAP")
 SPARE = re.compile(r"(spare_\d+)_(\d+|tie)")
@@ -30,10 +30,11 @@ def main():
         say(f"reading {args.def_path}")
         design = Design(args.def_path)
         masters = read_lef_masters(args.lef)
+        spares = spare_cells(design, masters)
     except (ReadError, OSError, KeyError, ValueError) as error:
         sys.exit(f"spare inventory: FAIL, {type(error).__name__}: {error}")
 
-    # Sort the spares into clusters, and every other cell into the area and distance sets
+    # Sort the spares into clusters, and every other cell and each taken spare into the area and distance sets
     clusters = collections.defaultdict(list)
     cells = []
     cell_area = 0.0
@@ -47,16 +48,10 @@ def main():
         match = SPARE.fullmatch(name)
         if match:
             clusters[match.group(1)].append((name, component["master"], centre))
-        else:
+        if not match or spares[name]["used"]:
             cells.append(centre)
     if not clusters:
         sys.exit(f"spare inventory: FAIL, no spare cell in {args.def_path}")
-
-    # A spare is taken when any of its pins is on a net other than its own tie net
-    nets_of = collections.defaultdict(set)
-    for net, members in design.nets.items():
-        for instance, _ in members:
-            nets_of[instance].add(net)
 
     kinds = collections.defaultdict(lambda: {"clusters": 0, "free": collections.Counter(),
                                              "taken": collections.Counter(), "area": 0.0})
@@ -69,7 +64,7 @@ def main():
             entry["area"] += masters[master]["width"] * masters[master]["height"]
             if master.startswith("TIE"):
                 continue
-            taken = bool(nets_of[name] - {f"{cluster}_low"})
+            taken = spares[name]["used"]
             entry["taken" if taken else "free"][short(master)] += 1
             if taken:
                 say(f"taken {name} {short(master)}")

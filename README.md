@@ -65,7 +65,7 @@ and 1.5%.
 | Outline | slice <= 12,140 um2, top <= 134,100 um2 | 12,135 and 134,080 um2 | sign-off goals |
 | Channels between slices | <= 12 um | 10.8 um | `make check-routed` |
 | Keep-out 60 x 60 um, north-east | no cells, no routing | placement blockage and obstructions on every layer | `make check-routed` |
-| Spare cells | <= 3% of area, within 30 um | slice 0.59%, 24.5 um; top 1.81%, 23.4 um | `make check-routed` |
+| Spare cells | <= 3% of area, within 30 um | slice 0.59%, 24.5 um; top 1.81%, 23.4 um; B0's free spares 0.55% and 1.80%, at the same distances | `make check-routed`, `make check-routed-b0` |
 | B0 spare gates | <= 30 per instance | change 1: 19 gates and 1 flop a slice; change 2: 5 gates at the top | `make b0-check-slice`, `make b0-check-engine` |
 | B0 layout XOR below M1 | no difference | none at either level | `make b0-check-slice`, `make b0-check-engine` |
 | Static IR drop | 0.85% slice, 1.65% top, 2.5% together | slice 0.830% VDD, 0.838% VSS; top 1.630% VDD, 1.331% VSS; together 2.460% VDD, 2.168% VSS; the same in B0 | sign-off, `make check-ir-share`, `make check-ir-share-b0` |

@@ -148,8 +148,8 @@ ci-b0-engine: b0-engine
 ci-b0-check-engine: b0-check-engine
 ci-b0-equiv-engine: b0-equiv-engine
 
-ci-check-slice: check-slice
-ci-check-engine: check-engine
+ci-check-slice: check-slice check-routed-slice
+ci-check-engine: check-engine check-routed-engine
 ci-scan-slice: scan-slice
 ci-scan-engine: scan-engine
 ci-equiv-slice: equiv-slice
@@ -214,4 +214,4 @@ clean:
 # Scan shift simulation and equivalence of the placed netlists
 include tools/scan.mk tools/equiv.mk
 include eco/b0.mk flow/handoff.mk
-include flow/flat_timing.mk flow/targets.mk flow/hold_table.mk
+include flow/flat_timing.mk flow/targets.mk flow/hold_table.mk flow/hold_correlation.mk

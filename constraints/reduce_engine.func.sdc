@@ -53,9 +53,10 @@ set apb_outputs [get_ports {apb_prdata[*] apb_pready apb_pslverr irq}]
 set_output_delay {*}$apb -max 5000 $apb_outputs
 set_output_delay {*}$apb -min 0 $apb_outputs
 
-# Scan ports, at the budgets of their clocks' channels. With scan_en held low
-# the SI pins are not timed, so only the paths from each chain's last flop to
-# scan_out count here. Chains 0 to 27 shift on clk and chain 28 on pclk.
+# Scan ports, at the budgets of their clocks' channels. The scan flop's SI
+# hold check holds whatever scan_en is, so with scan_en held low the chain
+# links and scan_in are still timed for hold here. Chains 0 to 27 shift on
+# clk and chain 28 on pclk.
 set core_scan_in {}
 set core_scan_out {}
 for {set chain 0} {$chain < 28} {incr chain} {

@@ -36,10 +36,18 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set port_budget 300
 
-# Input link and feedthrough
-set link_inputs [get_ports {in_valid in_data[*] ft_in_valid ft_in_data[*] ft_credit_in}]
+# Input link and feedthrough. Each input comes from a register of the top
+# or of the west slice, whose clock arrival, clock-to-output and wire give
+# the least arrival that the flat timing of release 1.1 measured at FF, less
+# 10 ps (specification, section Slice port budgets). The flat timing of each
+# build must still meet these minimum delays.
+set link_inputs [get_ports {in_valid in_data[*]}]
 set_input_delay {*}$core -max $port_budget $link_inputs
-set_input_delay {*}$core -min 0 $link_inputs
+set_input_delay {*}$core -min 26 $link_inputs
+
+set feedthrough_inputs [get_ports {ft_in_valid ft_in_data[*] ft_credit_in}]
+set_input_delay {*}$core -max $port_budget $feedthrough_inputs
+set_input_delay {*}$core -min 29 $feedthrough_inputs
 
 set link_outputs [get_ports {in_credit ft_out_valid ft_out_data[*] ft_credit_out}]
 set_output_delay {*}$core -max $port_budget $link_outputs
@@ -48,7 +56,7 @@ set_output_delay {*}$core -min 0 $link_outputs
 # Results, multicast and errors
 set result_inputs [get_ports {mc_grant}]
 set_input_delay {*}$core -max $port_budget $result_inputs
-set_input_delay {*}$core -min 0 $result_inputs
+set_input_delay {*}$core -min 50 $result_inputs
 
 set result_outputs [get_ports {out_valid out_data[*] mc_request mc_group[*] err_op_mismatch err_slot_conflict err_repeated_child}]
 set_output_delay {*}$core -max $port_budget $result_outputs
@@ -56,10 +64,12 @@ set_output_delay {*}$core -min 0 $result_outputs
 
 # Reset from the top's registered reset tree
 set_input_delay {*}$core -max $port_budget [get_ports rst_n]
-set_input_delay {*}$core -min 0 [get_ports rst_n]
+set_input_delay {*}$core -min 27 [get_ports rst_n]
 
-# Scan ports, at the link budget. With scan_en held low the SI pins are not
-# timed, so only the path from each chain's last flop to scan_out counts here.
+# Scan ports, at the link budget. scan_in comes from the top's own scan
+# ports, so its minimum delay stays 0. The scan flop's SI hold check holds
+# whatever scan_en is, so with scan_en held low the chain links and scan_in
+# are still timed for hold in this mode.
 set_input_delay {*}$core -max $port_budget [get_ports {scan_in[*]}]
 set_input_delay {*}$core -min 0 [get_ports {scan_in[*]}]
 set_output_delay {*}$core -max $port_budget [get_ports {scan_out[*]}]

@@ -25,5 +25,14 @@ set core [at_mean_arrival clk]
 set shift_inputs [all_inputs -no_clocks]
 set_input_delay {*}$core -max 5000 $shift_inputs
 set_input_delay {*}$core -min 0 $shift_inputs
+
+# Minimum delays from the registers that drive the inputs in every mode, as
+# in the functional mode (specification, section Slice port budgets)
+set link_inputs [get_ports {in_valid in_data[*]}]
+set_input_delay {*}$core -min 26 $link_inputs
+set feedthrough_inputs [get_ports {ft_in_valid ft_in_data[*] ft_credit_in}]
+set_input_delay {*}$core -min 29 $feedthrough_inputs
+set_input_delay {*}$core -min 50 [get_ports mc_grant]
+set_input_delay {*}$core -min 27 [get_ports rst_n]
 set_output_delay {*}$core -max 5000 [all_outputs]
 set_output_delay {*}$core -min 0 [all_outputs]

@@ -143,7 +143,7 @@ include flow/level.mk
 
 B0_A0 ?= build/$(LEVEL)
 B0_A0_DB = $(B0_A0)/15_final.odb
-B0_ENV = CORNERS FLOW_SDC CLOCK_TREE_BUILT CLOCK_ROUTING_LAYERS MIN_ROUTING_LAYER MAX_ROUTING_LAYER RAM_MASTERS
+B0_ENV = CORNERS FLOW_MODES CLOCK_TREE_BUILT CLOCK_ROUTING_LAYERS MIN_ROUTING_LAYER MAX_ROUTING_LAYER RAM_MASTERS
 B0_SPARE_GATE_LIMIT ?= 30
 
 .PHONY: b0-level b0-checks
@@ -154,7 +154,7 @@ B0_SPARE_GATE_LIMIT ?= 30
 B0_CONNECT = eco/b0_$(patsubst reduce_%,%,$(LEVEL))_connect.tcl
 B0_REPORT = eco/b0_$(patsubst reduce_%,%,$(LEVEL))_report.tcl
 
-$(B)/b0_routed.hash: $(B0_A0_DB) $(B)/flow.sdc FORCE
+$(B)/b0_routed.hash: $(B0_A0_DB) FORCE
 	@mkdir -p $(B)/logs
 	@$(hash) $@ --files eco/b0_route.tcl eco/b0_common.tcl $(B0_CONNECT) $(B0_REPORT) $(B0_A0_DB) $(LAYOUT_INPUTS) $(TREE_FILES) \
 	  $(EXTRACT_FILES) --values "THREADS=$(PNR_THREADS)" "LOOP_THROUGH=$(LOOP_THROUGH)" \

@@ -49,6 +49,77 @@ proc distance_um {inst_a inst_b} {
   return [expr {double(abs($xa - $xb) + abs($ya - $yb)) / $::dbu}]
 }
 
+# Of a net and its copies behind buffers and inverters, take the one with
+# the given parity of inversions (0 for the net's value, 1 for its
+# complement) whose driver stands nearest to a cell. Port buffers are left
+# out, since they are held as they are.
+proc nearest_copy_of {net parity near} {
+  set best {}
+  set best_distance 0
+  set front [list $net 0]
+  for {set depth 0} {$depth < 8 && [llength $front]} {incr depth} {
+    set next {}
+    foreach {current inversions} $front {
+      if {$inversions % 2 == $parity} {
+        set distance [distance_um [[driver_of $current] getInst] $near]
+        if {$best eq "" || $distance < $best_distance} {
+          set best $current
+          set best_distance $distance
+        }
+      }
+      foreach iterm [$current getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        set out [$inst findITerm Y]
+        if {$out eq "NULL" || [$out getNet] eq "NULL" || [$inst isDoNotTouch]} {
+          continue
+        }
+        if {[regexp {^(INV|CKINV)} $master]} {
+          lappend next [$out getNet] [expr {$inversions + 1}]
+        } elseif {[regexp {^(BUF|HB)} $master]} {
+          lappend next [$out getNet] $inversions
+        }
+      }
+    }
+    set front $next
+  }
+  if {$best eq ""} {
+    error "no copy of [$net getName] with $parity inversions within 8 cells"
+  }
+  return $best
+}
+
+# Find an instance by its name without the database's escapes
+proc find_plain {name} {
+  set inst [$::block findInst $name]
+  if {$inst ne "NULL"} {
+    return $inst
+  }
+  foreach inst [$::block getInsts] {
+    if {[string map {\\ {}} [$inst getName]] eq $name} {
+      return $inst
+    }
+  }
+  return NULL
+}
+
+# The net that carries a register's value, its QN through an odd number of
+# inversions, nearest to a cell
+proc register_value_near {name near} {
+  set register [find_plain $name]
+  if {$register eq "NULL"} {
+    error "no register $name"
+  }
+  set qn [$register findITerm QN]
+  if {$qn eq "NULL" || [$qn getNet] eq "NULL"} {
+    error "register $name has no QN net"
+  }
+  return [nearest_copy_of [$qn getNet] 1 $near]
+}
+
 proc tap_cells {nets} {
   return [lmap net $nets {[driver_of $net] getInst}]
 }

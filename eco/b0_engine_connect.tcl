@@ -16,15 +16,55 @@ set dbu [$block getDbUnitsPerMicron]
 set spare_gate_limit 30
 set slices 6
 
-# Name the taps in A0's routed netlist: the true value of each slice_error
-# register (an inverter behind its QN), the QN of each cause register's bit 0,
-# and at the pending register the old D and the unit's reset, active low
-set tap_names [dict create \
-  error {u_regs._160_ u_regs._162_ u_regs._164_ u_regs._166_ u_regs._168_ u_regs._170_} \
-  pending_d u_regs._292_ \
-  reset_n net19905]
-
+# Find the taps in A0's routed netlist by the registers behind them, since
+# their nets' names follow the top's synthesis: the true value of each
+# slice_error register, and at the pending register the old D and the
+# unit's reset, active low
 source eco/b0_common.tcl
+set pending [find_plain "u_regs.u_event.pending_no_free_slot\$_DFF_P_"]
+if {$pending eq "NULL"} {
+  error "no register u_regs.u_event.pending_no_free_slot"
+}
+set pending_d_net [[$pending findITerm D] getNet]
+set error_nets {}
+for {set k 0} {$k < $slices} {incr k} {
+  lappend error_nets [[register_value_near "slice_error\[$k\]\$_DFF_P_" $pending] getName]
+}
+
+# Registers in a net's fan-in cone, through up to eight cells
+proc registers_behind {net {depth 0}} {
+  set driver [driver_of $net]
+  set inst [$driver getInst]
+  if {[[$inst getMaster] isSequential]} {
+    return [list [string map {\\ {}} [$inst getName]]]
+  }
+  if {$depth >= 8} {
+    return {}
+  }
+  set found {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend found {*}[registers_behind [$iterm getNet] [expr {$depth + 1}]]
+    }
+  }
+  return [lsort -unique $found]
+}
+
+# The unit's reset is the input of the D gate whose cone holds the core
+# reset stage
+set reset_inputs {}
+foreach iterm [[[driver_of $pending_d_net] getInst] getITerms] {
+  if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" &&
+      "u_reset.regs_stage\$_DFF_P_" in [registers_behind [$iterm getNet]]} {
+    lappend reset_inputs [[$iterm getNet] getName]
+  }
+}
+if {[llength $reset_inputs] != 1} {
+  error "expected one input of the pending register's D gate behind u_reset.regs_stage, found [llength $reset_inputs]"
+}
+
+set tap_names [dict create error $error_nets pending_d [$pending_d_net getName] reset_n [lindex $reset_inputs 0]]
+puts "b0: taps $tap_names"
 check_taps
 
 # Follow a net back through buffers and inverters to a register's QN, and
@@ -62,10 +102,6 @@ for {set k 0} {$k < $slices} {incr k} {
 }
 
 # The pending register, its D and the reset at the D's gate
-set pending [$block findInst "u_regs.u_event.pending_no_free_slot\$_DFF_P_"]
-if {$pending eq "NULL"} {
-  error "no register u_regs.u_event.pending_no_free_slot"
-}
 if {[[$pending findITerm D] getNet] ne [tap pending_d]} {
   error "the pending register's D is [[[$pending findITerm D] getNet] getName], not [[tap pending_d] getName]"
 }

@@ -4,24 +4,8 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set spare_gate_limit 30
 
-# Name the taps in A0's routed netlist
-set tap_names [dict create \
-  view_mask {
-    u_match._0610_ u_match._0614_ u_match._0617_ u_match._0620_ u_match._0623_ u_match._0626_
-    u_match._0629_ u_match._0632_ u_match._0635_ u_match._0638_ u_match._0641_ u_match._0644_
-    u_match._0647_ u_match._0650_ u_match._0653_ u_match._0656_
-  } \
-  child_low {u_match._0579_ u_match._0569_ u_match._0584_ u_match._0576_} \
-  child_high {u_match._0566_ u_match._0580_ u_match._0590_ u_match._0599_} \
-  tag_equal u_match._1338_ \
-  type_equal u_match._1409_ \
-  not_filling u_match._1293_ \
-  view_state_n {u_match._0239_ u_match._0240_} \
-  first u_match._0611_ \
-  reset_n net493 \
-  keep u_match._1410_ \
-  mismatch_d u_match._1516_ \
-  mismatch_type u_match._1515_]
+# Name the taps in A0's netlist
+source eco/b0_slice_taps.tcl
 
 source eco/b0_common.tcl
 
@@ -53,13 +37,14 @@ if {$mismatch_pin eq ""} {
   error "OP_MISMATCH gate [$mismatch_and getName] does not take [[tap mismatch_type] getName]"
 }
 
-# Find the tag compare's inputs at the driver of tag_equal
+# Find the tag compare's inputs at the driver of tag_equal, the AO32 that
+# synthesis made and the A0 flow holds
 set tag_driver [[driver_of [tap tag_equal]] getInst]
-if {![string match AO22* [[$tag_driver getMaster] getName]]} {
-  error "tag_equal driver [$tag_driver getName] is [[$tag_driver getMaster] getName], not an AO22"
+if {![string match AO32* [[$tag_driver getMaster] getName]]} {
+  error "tag_equal driver [$tag_driver getName] is [[$tag_driver getMaster] getName], not an AO32"
 }
 set tag_inputs [dict create]
-foreach pin {A1 A2 B1 B2} {
+foreach pin {A1 A2 A3 B1 B2} {
   dict set tag_inputs $pin [[$tag_driver findITerm $pin] getNet]
 }
 
@@ -143,10 +128,11 @@ attach $keep_if_tag B $held_net
 set keep_if_tag_net [new_net b0_keep_if_tag]
 attach $keep_if_tag Y $keep_if_tag_net
 
-# Take the tag complement from the compare's own inputs
-set tag_differs [take_spare AOI22xp5 $loop_cluster [list $tag_driver]]
-foreach pin {A1 A2 B1 B2} {
-  attach $tag_differs $pin [dict get $tag_inputs $pin]
+# Take the tag complement from the compare's own inputs, in an AOI33 whose
+# second product takes B2 twice
+set tag_differs [take_spare AOI33xp33 $loop_cluster [list $tag_driver]]
+foreach pin {A1 A2 A3 B1 B2 B3} input {A1 A2 A3 B1 B2 B2} {
+  attach $tag_differs $pin [dict get $tag_inputs $input]
 }
 set tag_differs_net [new_net b0_tag_differs]
 attach $tag_differs Y $tag_differs_net
@@ -194,7 +180,9 @@ set error_d [take_spare OAI211xp5 $loop_cluster [list $repeat_first]]
 attach $error_d A1 [lindex $halves 0]
 attach $error_d A2 [lindex $halves 1]
 attach $error_d B $repeat_first_net
-attach $error_d C [tap reset_n]
+set reset_n [register_value_near "reset_n\$_DFF_P_" $error_d]
+puts "b0: reset tap [$reset_n getName], [format %.1f [distance_um [[driver_of $reset_n] getInst] $error_d]] um from the D gate"
+attach $error_d C $reset_n
 set error_d_net [new_net b0_repeat_d]
 attach $error_d Y $error_d_net
 

@@ -159,10 +159,10 @@ puts "figure clock_gates_on_scan_en $gates"
 
 # Time the built tree: the port budgets now count from the mean arrival
 estimate_parasitics -placement
-read_sdc $::env(FLOW_SDC)
+read_modes
 report_clock_skew
-puts [format "figure setup_wns_ps %.1f" [worst_slack -max]]
-puts [format "figure hold_wns_ps %.1f" [worst_slack -min]]
+puts [format "figure setup_wns_ps %.1f" [worst_timed_slack -max]]
+puts [format "figure hold_wns_ps %.1f" [worst_timed_slack -min]]
 source scripts/clock_report.tcl
 
 # Hold the RAMs' lead to its window at the first corner

@@ -65,9 +65,33 @@ $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(eval $(call flat
 
 FLAT_LOGS = $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(F)/$(mode)_$(corner).log))
 
-# Judge every session against the pending list, beside the top's own final figures
-flat-judge: $(FLAT_LOGS)
+# Arrivals at every slice input against its copy's mean clock arrival, one
+# corner a session, for the check of the slice's minimum input delays
+define budget_session
+$(F)/budgets_$(1).hash: FORCE
+	@mkdir -p $(F)
+	@$(hash) $$@ --files scripts/port_budgets.tcl $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) \
+	  $(FLAT_SLICE_NETLIST) $(FLAT_SLICE_SPEF) $(flat_sdc_func) $(flat_libs_$(1)) \
+	  --values "THREADS=$(PNR_THREADS)" "SLICE=$(FLAT_SLICE)"
+
+$(F)/budgets_$(1).tsv: $(F)/budgets_$(1).hash
+	@echo "slice input arrivals of $(TOP), corner $(1)"
+	FLAT_CORNER=$(1) FLAT_LIBS="$(flat_libs_$(1))" FLAT_SDC=$(flat_sdc_func) BUDGET_OUT=$$@ CORNERS=$(1) \
+	  $$(call run_layout,scripts/port_budgets.tcl,$(F)/budgets_$(1).log) || { tail -n 20 $(F)/budgets_$(1).log; exit 1; }
+	@test -s $$@ || { echo "no arrivals in $$@"; exit 1; }
+endef
+
+$(foreach corner,$(FLAT_CORNERS),$(eval $(call budget_session,$(corner))))
+
+BUDGET_FILES = $(foreach corner,$(FLAT_CORNERS),$(F)/budgets_$(corner).tsv)
+SLICE_MODE_SDCS = constraints/reduce_slice.func.sdc constraints/reduce_slice.shift.sdc
+
+# Judge every session against the pending list, beside the top's own final
+# figures, and every slice input against the minimum input delays of the
+# slice's constraints in both modes
+flat-judge: $(FLAT_LOGS) $(BUDGET_FILES)
 	python3 scripts/flat_timing.py --pending signoff/pending --top-log $(FLAT_TOP_LOG) \
 	  $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),--session $(mode) $(corner) $(F)/$(mode)_$(corner).log))
+	$(foreach sdc,$(SLICE_MODE_SDCS),python3 scripts/port_budgets.py check --sdc $(sdc) --corners $(FLAT_CORNERS) $(BUDGET_FILES) &&) true
 
 endif

@@ -27,13 +27,13 @@ if {$overflow} {
 
 # Time the global routes
 estimate_parasitics -global_routing
-foreach corner $::env(CORNERS) {
-  puts [format "figure routed_estimate_setup_wns_%s_ps %.1f" $corner [worst_slack -max -scene $corner]]
-  puts [format "figure routed_estimate_hold_wns_%s_ps %.1f" $corner [worst_slack -min -scene $corner]]
+foreach scene [timed_scenes] {
+  puts [format "figure routed_estimate_setup_wns_%s_ps %.1f" $scene [worst_slack -max -scene $scene]]
+  puts [format "figure routed_estimate_hold_wns_%s_ps %.1f" $scene [worst_slack -min -scene $scene]]
 }
 
 # Repair what the wires broke, and route the changed nets again
-if {[worst_slack -max] < $::env(SETUP_MARGIN) || [worst_slack -min] < $::env(HOLD_MARGIN)} {
+if {[worst_timed_slack -max] < $::env(SETUP_MARGIN) || [worst_timed_slack -min] < $::env(HOLD_MARGIN)} {
   source $::env(REPAIR_HOOK)
   source $::env(REPAIR_SETTINGS)
   global_route -start_incremental
@@ -57,9 +57,9 @@ if {$antennas} {
 }
 
 # Report timing on the global routes
-foreach corner $::env(CORNERS) {
-  puts [format "figure setup_wns_%s_ps %.1f" $corner [worst_slack -max -scene $corner]]
-  puts [format "figure hold_wns_%s_ps %.1f" $corner [worst_slack -min -scene $corner]]
+foreach scene [timed_scenes] {
+  puts [format "figure setup_wns_%s_ps %.1f" $scene [worst_slack -max -scene $scene]]
+  puts [format "figure hold_wns_%s_ps %.1f" $scene [worst_slack -min -scene $scene]]
 }
 puts [format "figure setup_tns_ps %.1f" [total_negative_slack -max]]
 puts [format "figure hold_tns_ps %.1f" [total_negative_slack -min]]

@@ -13,9 +13,17 @@ ifndef HOLD_SESSION
 hold-table: $(HOLD_FLOW)
 	$(MAKE) --no-print-directory -f flow/hold_table.mk HOLD_SESSION=1 HOLD_BUILD=$(HOLD_BUILD) hold-table-run
 
+# Hold slack of a direct scan link between two flops on one leaf of the tree,
+# at both levels and at FF and SS, on the routed levels of HOLD_BUILD
+.PHONY: link-slack
+
+link-slack:
+	$(MAKE) --no-print-directory -f flow/hold_table.mk HOLD_SESSION=1 HOLD_BUILD=$(HOLD_BUILD) link-slack-run
+
 else
 
 include flow/platform.mk
+include tools/tools.mk
 
 HOLD_OUT = build/hold_table
 HOLD_THREADS = 4
@@ -44,5 +52,22 @@ hold-table-run:
 	  $(call hold_config,reduce_engine_b0,B0,top,b0/reduce_engine,$(HOLD_BUILD)/reduce_engine/logs $(HOLD_BUILD)/b0/reduce_engine/logs) \
 	    $(hold_engine) slice_netlist=$(HOLD_BUILD)/b0/reduce_slice/final.v \
 	    slice_spef=$(HOLD_BUILD)/signoff/reduce_slice_b0/parasitics/$(HOLD_CORNER).spef
+
+# Links of each level at each corner, one session at a time
+LINK_OUT = build/link_slack
+link_session = LINK_CORNER=$(2) LINK_LIBS="$(3)" LINK_DB=$(HOLD_BUILD)/$(1)/15_final.odb \
+  LINK_SDC=constraints/$(1).shift.sdc LINK_LAYERS=$(4) LINK_CLOCK_LAYERS=$(5) LINK_OUT=$(LINK_OUT)/$(1)_$(2).tsv \
+  $(call run_layout,scripts/link_slack.tcl,$(LINK_OUT)/$(1)_$(2).log) || { tail -n 20 $(LINK_OUT)/$(1)_$(2).log; exit 1; }; \
+  grep '^figure' $(LINK_OUT)/$(1)_$(2).log | sed 's/^/$(1) $(2): /'
+link_slice_libs = $(HOLD_BUILD)/reduce_slice/reduce_slice_$(1).lib
+
+.PHONY: link-slack-run
+
+link-slack-run:
+	@mkdir -p $(LINK_OUT)
+	@$(call link_session,reduce_slice,fast,$(FAST_LIBS),M2-M6,M4-M6)
+	@$(call link_session,reduce_slice,slow,$(SLOW_LIBS),M2-M6,M4-M6)
+	@$(call link_session,reduce_engine,fast,$(FAST_LIBS) $(call link_slice_libs,fast),M2-M7,M4-M7)
+	@$(call link_session,reduce_engine,slow,$(SLOW_LIBS) $(call link_slice_libs,slow),M2-M7,M4-M7)
 
 endif

@@ -69,33 +69,28 @@ $(eval $(call layout_stage,10_detail_place,flow/detail_place.tcl,$(B)/9_spares.o
 
 place: $(B)/10_detail_place.odb
 
-# Constraints of the flow from the clock tree on: the functional ones with
-# scan_en left free and given the shift mode's hold, so that repair also
-# mends the shift paths
-$(B)/flow.sdc: $(FUNC_SDC) flow/scan.sdc flow/level.mk
-	@mkdir -p $(B)
-	grep -v -x 'set_case_analysis 0 \[get_ports scan_en\]' $(FUNC_SDC) > $@.part || true
-	@test $$(($$(wc -l < $(FUNC_SDC)) - $$(wc -l < $@.part))) -eq 1 \
-	  || { echo "expected one case analysis on scan_en in $(FUNC_SDC)"; rm -f $@.part; exit 1; }
-	cat flow/scan.sdc >> $@.part
-	mv $@.part $@
-
-# Clock tree and repair behind it, at the slow and fast corners
-TREE_ENV = CORNERS FLOW_SDC CLOCK_ROUTING_LAYERS MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_PADDING
+# Clock tree and repair behind it, at the slow and fast corners, in the
+# functional and the shift mode with sign-off's own constraints, so that
+# hold repair mends the shift paths too
+TREE_ENV = CORNERS FLOW_MODES CLOCK_ROUTING_LAYERS MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_PADDING
 TIMED_ENV = $(TREE_ENV) CLOCK_TREE_BUILT RAM_MASTERS
 CORNERS = slow fast
-FLOW_SDC = $(B)/flow.sdc
+FLOW_MODES = func shift
 CLOCK_TREE_BUILT = 1
 ROUTE_CALLS = 3
-TREE_FILES = $(B)/flow.sdc scripts/clock_report.tcl
+TREE_FILES = $(FUNC_SDC) $(SHIFT_SDC) scripts/clock_report.tcl
 
 $(eval $(call layout_stage,11_clock_tree,flow/clock_tree.tcl,$(B)/10_detail_place.odb,,\
   $(TREE_ENV) CTS_BUFFERS CTS_ROOT_BUFFER CTS_MAX_SKEW CTS_MAX_SLEW RAM_MASTERS RAM_CLOCK_LEAD RAM_ROOT_BUFFER \
   RAM_TREE_SKEW RAM_DELAY_BUFFERS RAM_DELAY_STAGES,$(TREE_FILES) flow/clock_trace.tcl))
 
-$(eval $(call layout_stage,12_tree_repair,flow/tree_repair.tcl,$(B)/11_clock_tree.odb,,\
-  $(TIMED_ENV) SETUP_MARGIN HOLD_MARGIN PORT_HOLD_MARGIN PORT_BUFFER LOOP_THROUGH LOOP_MARGIN REPAIR_SETTINGS,\
-  $(TREE_FILES) $(REPAIR_SETTINGS)))
+# Chains reordered on the built tree, each leaf's flops linked together
+$(eval $(call layout_stage,11_scan_order,flow/scan_order.tcl,$(B)/11_clock_tree.odb,SCAN_CHAIN_PORTS,\
+  PLACE_PADDING SCAN_LEAF_BAND))
+
+$(eval $(call layout_stage,12_tree_repair,flow/tree_repair.tcl,$(B)/11_scan_order.odb,,\
+  $(TIMED_ENV) SETUP_MARGIN HOLD_MARGIN PORT_HOLD_MARGIN PORT_BUFFER LOOP_THROUGH LOOP_MARGIN REPAIR_SETTINGS ECO_TAPS,\
+  $(TREE_FILES) $(REPAIR_SETTINGS) $(ECO_TAPS)))
 
 tree: $(B)/12_tree_repair.odb
 
@@ -146,11 +141,9 @@ $(B)/%.spef: $(B)/%.spef.hash
 	  || { tail -n 20 $(B)/logs/extract_$*.log; exit 1; }
 	@test -s $@ || { echo "the extraction wrote no $@"; exit 1; }
 
-# Routed timing in each mode from that extraction: the flow's own
-# constraints, which the checks of slack and clocks read, and sign-off's two
-# modes, for the comparison with sign-off
-ROUTED_MODES = flow func shift
-routed_sdc_flow = $(B)/flow.sdc
+# Routed timing in each of sign-off's modes from that extraction, one mode a
+# session, which the checks of slack and clocks read
+ROUTED_MODES = func shift
 routed_sdc_func = $(FUNC_SDC)
 routed_sdc_shift = $(SHIFT_SDC)
 
@@ -214,8 +207,9 @@ check: $(B)/placed.def
 # Views of a hardened level from its routed layout: the abstract and a
 # timing model for each corner, each corner in a session of its own and from
 # the functional constraints without driving cells, which the model would
-# count into every arc. scan_en stays held low there, so that the model has
-# no checks at the scan inputs, which the functional mode does not time.
+# count into every arc. scan_en stays held low there. The SI hold check of
+# the scan flop holds whatever scan_en is, so the model keeps checks at
+# scan_in.
 views: $(B)/$(TOP).lef $(B)/$(TOP)_fast.lib $(B)/$(TOP)_typical.lib
 
 $(B)/views.sdc: $(FUNC_SDC) flow/level.mk
@@ -242,6 +236,6 @@ $(B)/$(TOP)_typical.lib: $(B)/$(TOP)_fast.lib
 # congestion: make -f flow/level.mk LEVEL=... look LOOK_DB=... LOOK_TCL=...
 .PHONY: look
 look:
-	IN_DB=$(LOOK_DB) STAGE=look CORNERS="$(CORNERS)" FLOW_SDC=$(FLOW_SDC) CLOCK_TREE_BUILT=1 \
+	IN_DB=$(LOOK_DB) STAGE=look CORNERS="$(CORNERS)" FLOW_MODES="$(FLOW_MODES)" CLOCK_TREE_BUILT=1 \
 	  CLOCK_ROUTING_LAYERS=$(CLOCK_ROUTING_LAYERS) MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) \
 	  MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) $(call run_look,$(LOOK_TCL))

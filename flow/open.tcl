@@ -51,10 +51,65 @@ if {[info exists ::env(CLOCK_TREE_BUILT)]} {
   estimate_parasitics -placement
 }
 
-# Read the functional constraints up to placement, and from the clock tree on
-# the flow's copy of them, which leaves scan_en free so that shift paths get
-# hold repair
-if {[info exists ::env(FLOW_SDC)]} {
+# Constraint files by mode, as sign-off reads them
+set mode_sdc [dict create func $::env(FUNC_SDC)]
+if {[info exists ::env(SHIFT_SDC)]} {
+  dict set mode_sdc shift $::env(SHIFT_SDC)
+}
+
+# Scenes of the timed modes: the first mode's scenes are the corners, each
+# further mode's scenes are named mode_corner
+proc timed_scenes {} {
+  if {![info exists ::env(FLOW_MODES)]} {
+    return $::corners
+  }
+  set scenes $::corners
+  foreach mode [lrange $::env(FLOW_MODES) 1 end] {
+    foreach corner $::corners {
+      lappend scenes ${mode}_$corner
+    }
+  }
+  return $scenes
+}
+
+# Read each timed mode's constraints, and make the later modes' scenes at
+# every corner first, so that the port budgets of each mode count from the
+# mean arrival on its own wires
+proc read_modes {} {
+  set first [lindex $::env(FLOW_MODES) 0]
+  set_mode $first
+  read_sdc [dict get $::mode_sdc $first]
+  foreach mode [lrange $::env(FLOW_MODES) 1 end] {
+    set_mode $mode
+    if {$mode ni $::modes_made} {
+      foreach corner $::corners {
+        define_scene ${mode}_$corner -mode $mode -liberty [dict get $::corner_libs $corner]
+      }
+      lappend ::modes_made $mode
+      if {[info exists ::env(CLOCK_TREE_BUILT)]} {
+        estimate_parasitics -placement
+      }
+    }
+    read_sdc [dict get $::mode_sdc $mode]
+  }
+  set_mode $first
+}
+
+# Worst slack over every timed scene
+proc worst_timed_slack {side} {
+  return [tcl::mathfunc::min {*}[lmap scene [timed_scenes] {worst_slack $side -scene $scene}]]
+}
+
+# Read the functional constraints up to placement, one mode's file where a
+# report names it, and from the clock tree on every timed mode's, so that
+# hold repair mends the shift paths with the constraints that sign-off times
+set modes_made {}
+if {[info exists ::env(FLOW_MODES)]} {
+  if {[llength $corners] < 2} {
+    error "timed modes need two corners, not $corners"
+  }
+  read_modes
+} elseif {[info exists ::env(FLOW_SDC)]} {
   read_sdc $::env(FLOW_SDC)
 } else {
   read_sdc $::env(FUNC_SDC)
@@ -104,8 +159,12 @@ proc save_stage {} {
 # again, so that the port budgets count from the registers' mean arrival on
 # the extracted wires, as sign-off counts them
 proc read_routed_spef {spef} {
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $spef
+  foreach scene [timed_scenes] {
+    read_spef -corner $scene $spef
   }
-  read_sdc $::env(FLOW_SDC)
+  if {[info exists ::env(FLOW_MODES)]} {
+    read_modes
+  } else {
+    read_sdc $::env(FLOW_SDC)
+  }
 }

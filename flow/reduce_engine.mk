@@ -62,6 +62,7 @@ PIN_LAYERS_SOUTH = M5
 # Scan: four core chains and one APB chain
 SCAN_CHAIN_PORTS = 24 25 26 27 28
 SCAN_CHAIN_CLOCKS = clk clk clk clk pclk
+SCAN_LEAF_BAND = 20
 
 # Placement, spread so that hold repair finds room beside the ingress inputs
 PLACE_DENSITY = 0.45
@@ -96,6 +97,7 @@ SETUP_MARGIN = 5
 HOLD_MARGIN = 3
 PORT_HOLD_MARGIN = 0
 PORT_BUFFER = BUFx4_ASAP7_75t_R
+ECO_TAPS =
 
 # Global routing keeps a tenth of M2 and M3 for the detailed router, where
 # the cells' pins are reached, and all of M4 to M7 for itself, and runs up to

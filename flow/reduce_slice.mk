@@ -50,6 +50,8 @@ PIN_DEPTH = 0.132
 # Scan: four chains on clk
 SCAN_CHAIN_PORTS = 0 1 2 3
 SCAN_CHAIN_CLOCKS = clk clk clk clk
+# Chains follow the built tree leaf by leaf, with leaves in bands of 20 rows
+SCAN_LEAF_BAND = 20
 
 # Placement
 PLACE_DENSITY = 0.70
@@ -65,9 +67,10 @@ SPARE_PITCH = 24
 SPARE_LOOP_REGISTERS = u_match.s2_*
 
 # Slot loop: the match macro's read data and the bypass registers, which the
-# first late change enters, keep 120 ps through repair
+# first late change enters, keep 190 ps through repair. The change took 65
+# to 71 ps of the loop's slack on two layouts, and must leave 120 ps.
 LOOP_THROUGH = u_match.u_ram.u_macro/rdata_out* u_match.s2_bypass*/QN
-LOOP_MARGIN = 120
+LOOP_MARGIN = 190
 
 # Clock tree on M4 to M6, skew and slew bounded for the port registers
 CLOCK_ROUTING_LAYERS = M4-M6
@@ -85,20 +88,33 @@ RAM_TREE_SKEW = 10
 RAM_DELAY_BUFFERS = BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R
 RAM_DELAY_STAGES = 4
 
-# Repair behind the tree: hold keeps 10 ps in hand, because flat timing of
-# the engine reads hold inside a slice a few picoseconds worse than alone,
-# and 15 ps more on the paths from the inputs, which routing takes most from
+# Repair behind the tree keeps 8 ps of hold on estimated wires, where the
+# global routes read the extraction's hold within 8 ps on 99% of the ends
+# under 30 ps at FF, and the ECO on the routed layout mends the ends that
+# miss 8 ps on the extraction. That covers the 4 to 6 ps by which flat timing
+# of the engine reads hold inside a slice worse than alone, and the timer's
+# gap to sign-off on port paths (about 1 ps). The input ports get no extra
+# margin: their minimum delays already leave 10 ps of the top's arrivals.
 SETUP_MARGIN = 5
-HOLD_MARGIN = 10
-PORT_HOLD_MARGIN = 15
+HOLD_MARGIN = 8
+PORT_HOLD_MARGIN = 0
 PORT_BUFFER = BUFx4_ASAP7_75t_R
+
+# Drivers of revision B0's taps held as synthesis made them
+ECO_TAPS = eco/b0_slice_taps.tcl
 
 # Global routing keeps a fifth of each layer for the detailed router, and
 # runs up to 100 rounds against overflow, so that no round that gains little
 # ends it early. At a quarter, one gcell at the west edge of a buffer RAM
 # column overflowed by a track.
-ROUTING_ADJUSTMENT = M2-M6 0.20
+ROUTING_ADJUSTMENT = M2-M6 0.18
 ROUTING_ITERATIONS = 100
+
+# ECO on the routed layout, timed from the open timer's extraction, for the
+# hold ends that miss 8 ps and the setup ends that miss 3 ps
+ROUTE_ECO = 1
+ECO_HOLD_MARGIN = 8
+ECO_SETUP_MARGIN = 3
 
 # Picture: wide enough that single cells show
 PICTURE_WIDTH = 1200

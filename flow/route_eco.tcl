@@ -6,9 +6,9 @@ set out $::env(BUILD_DIR)
 
 # Time the routed wires from the open timer's extraction, as sign-off does
 read_routed_spef $::env(ECO_SPEF)
-foreach corner $::env(CORNERS) {
-  puts [format "figure eco_start_setup_wns_%s_ps %.1f" $corner [worst_slack -max -scene $corner]]
-  puts [format "figure eco_start_hold_wns_%s_ps %.1f" $corner [worst_slack -min -scene $corner]]
+foreach scene [timed_scenes] {
+  puts [format "figure eco_start_setup_wns_%s_ps %.1f" $scene [worst_slack -max -scene $scene]]
+  puts [format "figure eco_start_hold_wns_%s_ps %.1f" $scene [worst_slack -min -scene $scene]]
 }
 
 # Note each cell's master, place and status, and each net's pins

@@ -2,6 +2,26 @@
 
 source flow/open.tcl
 
+# Hold the cells that drive revision B0's taps as synthesis made them, so
+# that the metal-only change on this layout finds each net and its cell
+if {$::env(ECO_TAPS) ne ""} {
+  source $::env(ECO_TAPS)
+  set held 0
+  foreach name [concat {*}[dict values $tap_names]] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "B0 tap $name is not in the design"
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        [$iterm getInst] setDoNotTouch 1
+        incr held
+      }
+    }
+  }
+  puts "figure eco_tap_drivers_held $held"
+}
+
 # Keep the net between a port and its buffer as it is, so that no repair
 # removes the buffer or splits the net; the buffer may still be sized
 proc keep_port_buffer {port_net} {
@@ -84,9 +104,9 @@ check_placement
 
 # Report timing after repair
 estimate_parasitics -placement
-foreach corner $::env(CORNERS) {
-  puts [format "figure setup_wns_%s_ps %.1f" $corner [worst_slack -max -scene $corner]]
-  puts [format "figure hold_wns_%s_ps %.1f" $corner [worst_slack -min -scene $corner]]
+foreach scene [timed_scenes] {
+  puts [format "figure setup_wns_%s_ps %.1f" $scene [worst_slack -max -scene $scene]]
+  puts [format "figure hold_wns_%s_ps %.1f" $scene [worst_slack -min -scene $scene]]
 }
 puts [format "figure setup_tns_ps %.1f" [total_negative_slack -max]]
 source scripts/clock_report.tcl

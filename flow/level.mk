@@ -72,7 +72,7 @@ place: $(B)/10_detail_place.odb
 # Clock tree and repair behind it, at the slow and fast corners, in the
 # functional and the shift mode with sign-off's own constraints, so that
 # hold repair mends the shift paths too
-TREE_ENV = CORNERS FLOW_MODES CLOCK_ROUTING_LAYERS MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_PADDING
+TREE_ENV = CORNERS FLOW_MODES REVISION_PATHS CLOCK_ROUTING_LAYERS MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_PADDING
 TIMED_ENV = $(TREE_ENV) CLOCK_TREE_BUILT RAM_MASTERS
 CORNERS = slow fast
 FLOW_MODES = func shift
@@ -207,13 +207,18 @@ check: $(B)/placed.def
 # Views of a hardened level from its routed layout: the abstract and a
 # timing model for each corner, each corner in a session of its own and from
 # the functional constraints without driving cells, which the model would
-# count into every arc. scan_en stays held low there. The SI hold check of
-# the scan flop holds whatever scan_en is, so the model keeps checks at
-# scan_in.
+# count into every arc. scan_en is left free there, so that the model has
+# checks at scan_en and the top's shift mode times the scan enables inside
+# the slices; the top's functional constraints hold scan_en low again. The
+# model also has checks at scan_in, because the SI hold check holds whatever
+# scan_en is.
 views: $(B)/$(TOP).lef $(B)/$(TOP)_fast.lib $(B)/$(TOP)_typical.lib
 
 $(B)/views.sdc: $(FUNC_SDC) flow/level.mk
-	grep -v set_driving_cell $(FUNC_SDC) > $@
+	grep -v set_driving_cell $(FUNC_SDC) | grep -v -x 'set_case_analysis 0 \[get_ports scan_en\]' > $@.part || true
+	@test $$(($$(grep -v -c set_driving_cell $(FUNC_SDC)) - $$(wc -l < $@.part))) -eq 1 \
+	  || { echo "expected one case analysis on scan_en in $(FUNC_SDC)"; rm -f $@.part; exit 1; }
+	mv $@.part $@
 
 VIEW_INPUTS = flow/views.tcl $(B)/15_final.odb $(B)/final.spef $(B)/views.sdc flow/platform.mk
 

@@ -72,6 +72,24 @@ proc timed_scenes {} {
   return $scenes
 }
 
+# Give the paths that a later revision drives from pins tied in this one a
+# delay to repair to, since the constraints leave them untimed: each entry
+# names the pins, the registers they reach and the delay from the pins in ps
+proc hold_revision_paths {} {
+  if {![info exists ::env(REVISION_PATHS)]} {
+    return
+  }
+  foreach {from to delay} $::env(REVISION_PATHS) {
+    set pins [get_pins $from]
+    set cells [get_cells $to]
+    if {![llength $pins] || ![llength $cells]} {
+      error "revision path from $from to $to names no pin or no register"
+    }
+    set_max_delay $delay -ignore_clock_latency -from $pins -to $cells
+    puts "repair holds [llength $pins] pins $from to $delay ps into [llength $cells] registers $to"
+  }
+}
+
 # Read each timed mode's constraints, and make the later modes' scenes at
 # every corner first, so that the port budgets of each mode count from the
 # mean arrival on its own wires
@@ -79,6 +97,7 @@ proc read_modes {} {
   set first [lindex $::env(FLOW_MODES) 0]
   set_mode $first
   read_sdc [dict get $::mode_sdc $first]
+  hold_revision_paths
   foreach mode [lrange $::env(FLOW_MODES) 1 end] {
     set_mode $mode
     if {$mode ni $::modes_made} {

@@ -99,6 +99,13 @@ PORT_HOLD_MARGIN = 0
 PORT_BUFFER = BUFx4_ASAP7_75t_R
 ECO_TAPS =
 
+# B0 drives each slice's err_repeated_child from a register, which A0 ties
+# low, so the wire to the top's slice_error register is untimed in A0 and its
+# repair strung up to six BUFx2 on it (476 ps at SS, and -91.6 ps of setup in
+# B0). Repair holds that wire to 300 ps from the pin, which leaves B0 about
+# 100 ps of its 400 ps from the slice's pin to the register.
+REVISION_PATHS = u_slice*/err_repeated_child slice_error* 300
+
 # Global routing keeps a tenth of M2 and M3 for the detailed router, where
 # the cells' pins are reached, and all of M4 to M7 for itself, and runs up to
 # 100 rounds against overflow, so that no round that gains little ends it

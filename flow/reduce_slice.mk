@@ -67,10 +67,13 @@ SPARE_PITCH = 24
 SPARE_LOOP_REGISTERS = u_match.s2_*
 
 # Slot loop: the match macro's read data and the bypass registers, which the
-# first late change enters, keep 190 ps through repair. The change took 65
-# to 71 ps of the loop's slack on two layouts, and must leave 120 ps.
+# first late change enters, keep 120 ps through the repair of placement and
+# 190 ps through the repairs behind the tree. The change took 65 to 71 ps of
+# the loop's slack on two layouts, and must leave 120 ps. The placement keeps
+# 120 ps, because 190 ps there moved the cells enough that the tree took 654
+# buffers in place of 489, and 0.16 mW more.
 LOOP_THROUGH = u_match.u_ram.u_macro/rdata_out* u_match.s2_bypass*/QN
-LOOP_MARGIN = 190
+LOOP_MARGIN = 120 190
 
 # Clock tree on M4 to M6, skew and slew bounded for the port registers
 CLOCK_ROUTING_LAYERS = M4-M6
@@ -102,6 +105,7 @@ PORT_BUFFER = BUFx4_ASAP7_75t_R
 
 # Drivers of revision B0's taps held as synthesis made them
 ECO_TAPS = eco/b0_slice_taps.tcl
+REVISION_PATHS =
 
 # Global routing keeps a fifth of each layer for the detailed router, and
 # runs up to 100 rounds against overflow, so that no round that gains little

@@ -53,10 +53,12 @@ set link_outputs [get_ports {in_credit ft_out_valid ft_out_data[*] ft_credit_out
 set_output_delay {*}$core -max $port_budget $link_outputs
 set_output_delay {*}$core -min 0 $link_outputs
 
-# Results, multicast and errors
+# Results, multicast and errors. mc_grant's minimum is the least arrival of
+# release 1.2's top, 45.6 ps at FF, less 10 ps, since that top gave less
+# than release 1.1's 60.6 ps.
 set result_inputs [get_ports {mc_grant}]
 set_input_delay {*}$core -max $port_budget $result_inputs
-set_input_delay {*}$core -min 50 $result_inputs
+set_input_delay {*}$core -min 35 $result_inputs
 
 set result_outputs [get_ports {out_valid out_data[*] mc_request mc_group[*] err_op_mismatch err_slot_conflict err_repeated_child}]
 set_output_delay {*}$core -max $port_budget $result_outputs

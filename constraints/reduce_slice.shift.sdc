@@ -32,7 +32,7 @@ set link_inputs [get_ports {in_valid in_data[*]}]
 set_input_delay {*}$core -min 26 $link_inputs
 set feedthrough_inputs [get_ports {ft_in_valid ft_in_data[*] ft_credit_in}]
 set_input_delay {*}$core -min 29 $feedthrough_inputs
-set_input_delay {*}$core -min 50 [get_ports mc_grant]
+set_input_delay {*}$core -min 35 [get_ports mc_grant]
 set_input_delay {*}$core -min 27 [get_ports rst_n]
 set_output_delay {*}$core -max 5000 [all_outputs]
 set_output_delay {*}$core -min 0 [all_outputs]

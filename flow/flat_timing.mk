@@ -92,6 +92,6 @@ SLICE_MODE_SDCS = constraints/reduce_slice.func.sdc constraints/reduce_slice.shi
 flat-judge: $(FLAT_LOGS) $(BUDGET_FILES)
 	python3 scripts/flat_timing.py --pending signoff/pending --top-log $(FLAT_TOP_LOG) \
 	  $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),--session $(mode) $(corner) $(F)/$(mode)_$(corner).log))
-	$(foreach sdc,$(SLICE_MODE_SDCS),python3 scripts/port_budgets.py check --sdc $(sdc) --corners $(FLAT_CORNERS) $(BUDGET_FILES) &&) true
+	$(foreach sdc,$(SLICE_MODE_SDCS),python3 scripts/port_budgets.py check --sdc $(sdc) $(BUDGET_FILES) --corners $(FLAT_CORNERS) &&) true
 
 endif

@@ -64,7 +64,7 @@ sdc = ["constraints/reduce_slice.shift.sdc"]
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.050, 0.3]
+input_ns = [0.035, 0.3]
 output_ns = [0.0, 0.3]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
@@ -138,7 +138,7 @@ load_ff = 4
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [0.050, 5.0]
+input_ns = [0.035, 5.0]
 output_ns = [0.0, 5.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4

@@ -130,15 +130,21 @@ B0        reduce_slice   the same nine kinds of file    as above        Slice vi
 Each level has one SPEF, which serves both timing corners, because the
 platform has a single extraction rule set. The timing models are made from
 the functional constraints without their driving cells, with ``scan_en`` held
-low, so they have no checks at the scan inputs. The top level's models leave
+low. The scan flop's hold check on SI holds whatever ``scan_en`` is, so the
+models still have setup and hold checks at ``scan_in``. The top level's models leave
 out the exceptions that name an end point or a point passed through, such as
 the setup false path to ``scan_out``, so they can be tighter than the block's
 own timing at those ports. B0's slice has the same pins and abstract as A0's,
 and its LEF is identical to A0's in the manifest.
 
-Both top levels are handed off from their best routed databases. They are
-not signed off, and the open item of each is the static drop on VDD, which
-the README describes. B0's top timing models are written with B0's slice
+Both top levels are handed off from their routed databases, which the README
+gives as signed off. The slice's constraints assume that each slice input
+other than ``scan_in`` and ``scan_en`` arrives 26 to 35 ps after the mean
+clock arrival at the slice's registers, because the top's registers drive
+them (specification, section Slice port budgets). This top keeps those
+minimum arrivals, which ``make flat-timing`` checks on every build. The
+slice's views do not depend on them, so a top of your own is timed against
+each pin's real hold requirement. B0's top timing models are written with B0's slice
 models, whose arc from ``err_repeated_child`` A0's slice models lack. Never
 mix the revisions: B0's top must be used with B0's slice files, and A0's
 with A0's.

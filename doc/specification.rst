@@ -354,6 +354,52 @@ IR drop        2.5% per rail over both levels, shared as under Power
 SLVT cells     at most 32% of cells
 =============  =========================================================
 
+Slice port budgets
+~~~~~~~~~~~~~~~~~~
+
+Every slice input but ``scan_in`` and ``scan_en`` is driven by a register.
+The top's dispatch registers drive the links of slices 0, 2 and 4, the west
+slices' output registers drive the links and feedthrough of slices 1, 3 and 5
+across the channel, the multicast allocator drives ``mc_grant``, and the
+reset tree's slice stage drives ``rst_n`` through a gate with the
+synchronized reset. The slice's constraints therefore give these inputs a
+minimum input delay above 0, counted like the maximum from the mean clock
+arrival at the slice's registers, in both modes.
+
+The minimum stands for the earliest time after that mean at which new data
+from the driving register reaches the slice's pin. It is the driving
+register's clock arrival less the slice's mean, plus the register's minimum
+clock-to-output delay and the cells and wire up to the pin, each with the
+early derate. ``make flat-timing`` measures it on every input bit of the six
+copies at FF and SS (``scripts/port_budgets.tcl``). On release 1.1's layouts
+every least value lay at FF, and the values at SS were 87 to 135 ps. Each
+interface's budget is its least value less 10 ps, rounded down. On release
+1.2's top ``mc_grant`` arrived earlier than on release 1.1's (45.6 ps against
+60.6 ps), and its budget comes from the new figure. The margin
+covers the gap between the mean and the register that the constraints take
+as reference, and the moves of the top's tree and buffers when the top is
+laid out again.
+
+===============  ========================================  ===========  =========================  ======
+Interface        Inputs                                    Least (ps)   Bit                        Budget
+===============  ========================================  ===========  =========================  ======
+Link             ``in_valid``, ``in_data``                 36.3         ``u_slice4/in_data[33]``   26 ps
+Feedthrough      ``ft_in_valid``, ``ft_in_data``,          39.8         ``u_slice2/ft_in_valid``   29 ps
+                 ``ft_credit_in``
+Multicast grant  ``mc_grant``                              45.6         ``u_slice1/mc_grant``      35 ps
+Reset            ``rst_n``                                 37.2         ``u_slice0/rst_n``         27 ps
+Scan             ``scan_in``, ``scan_en``                  top's ports                             0
+===============  ========================================  ===========  =========================  ======
+
+Bits that the top ties or holds by case analysis launch nothing and are left
+out. The assertion of ``rst_n`` comes from the synchronizer's asynchronous
+clear and is not timed, so the reset's budget holds for its release. ``make
+flat-timing`` fails when any bit of a build arrives earlier than its budget,
+read from the slice's constraints of either mode. The slice's timing views do
+not depend on the minimum delays (the fast view written with the link's
+minimum at 0 and at 26 ps came out byte for byte the same), so the top's
+repair and sign-off read each pin's real hold requirement.
+
 Sizes
 ~~~~~
 

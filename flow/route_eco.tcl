@@ -39,6 +39,34 @@ source $::env(REPAIR_SETTINGS)
 unset_dont_use [get_lib_cells $::env(HOLD_CELLS)]
 remove_fillers
 global_route -start_incremental
+
+# Buffer each input port that reaches an asynchronous set or reset pin
+# directly. Sign-off counts those pins as logic, and the tree's repair leaves
+# a port that feeds registers alone unbuffered.
+set reset_port_buffers 0
+foreach port [all_inputs -no_clocks] {
+  set bterm [$block findBTerm [get_full_name $port]]
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set async 0
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] in {RESETN SETN}} {
+      set async 1
+    }
+  }
+  if {$async} {
+    set name [string map {[ _ ] _} [get_full_name $port]]
+    lassign [$bterm getFirstPinLocation] found x y
+    insert_buffer -buffer_cell $::env(PORT_BUFFER) -net [get_nets [$net getName]] \
+      -location [list [to_microns $x] [to_microns $y]] -buffer_name ${name}_port_buffer -net_name ${name}_port
+    set_dont_touch [get_nets [[$bterm getNet] getName]]
+    incr reset_port_buffers
+  }
+}
+puts "figure eco_reset_port_buffers $reset_port_buffers"
+
 source $::env(ECO_REPAIR_HOOK)
 
 # Legalize the new and changed cells, holding every other cell where it stands

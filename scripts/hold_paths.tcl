@@ -86,6 +86,8 @@ unset path_ends
 # search the worst path through it where the endpoint's own path is another
 set started [clock seconds]
 set searched 0
+set worse 0
+set unmatched 0
 set untimed 0
 set count 0
 foreach name $names {
@@ -116,11 +118,30 @@ foreach name $names {
       set found $record
     }
   }
+  # Search again from any start where that missed the pin's worst path, as
+  # a path between clk and pclk can be
+  if {$found eq "" || [lindex $found 0] - $worst >= 0.01} {
+    foreach path_end [find_timing_paths -through $pin -path_delay min -group_path_count 1] {
+      set record [path_record $path_end [[$path_end path] pins]]
+      if {$found eq "" || [lindex $record 0] < [lindex $found 0]} {
+        set found $record
+      }
+    }
+  }
   if {$found eq ""} {
     error "no hold path from [get_full_name $start] through $name/Y"
   }
-  if {abs([lindex $found 0] - $worst) >= 0.01} {
-    error "the path through $name/Y has [lindex $found 0] ps of hold slack, its pin $worst ps"
+  # A path worse than the pin's own slack stands: the pin's figure missed an
+  # arc, as where a buffer drives two pins of one cell. A better one means
+  # that the search missed the pin's worst path.
+  if {[lindex $found 0] - $worst >= 0.01} {
+    puts [format "path through %s/Y found with %.2f ps of hold slack, its pin %.2f ps: taken as its path" \
+      $name [lindex $found 0] $worst]
+    incr unmatched
+  }
+  if {$worst - [lindex $found 0] >= 0.01} {
+    puts [format "path through %s/Y has %.2f ps of hold slack, under its pin's %.2f ps" $name [lindex $found 0] $worst]
+    incr worse
   }
   dict set best $name $found
   incr searched
@@ -128,7 +149,7 @@ foreach name $names {
     puts "searched $count paths through single buffers"
   }
 }
-puts "searched $searched paths through single buffers, $untimed buffers untimed, in [expr {[clock seconds] - $started}] s"
+puts "searched $searched paths through single buffers, $worse of them worse than their pin, $unmatched unmatched, $untimed buffers untimed, in [expr {[clock seconds] - $started}] s"
 
 # List the pins that a buffer's chain of hold buffers drives, by kind
 proc chain_loads {pin output} {

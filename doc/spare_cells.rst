@@ -48,8 +48,8 @@ Grid points, step                  5 x 5, 21.60 x 21.60   15 x 17, 22.91 x 22.68
                                    um                     um
 Clusters                           22 grid, 1 loop        171 grid
 Spare area, with tie cells         35.9 um2               251.8 um2
-Share of cell area (limit 3%)      0.59% of 6,102.8 um2   1.81% of 13,944.3 um2
-Farthest cell from a spare gate    23.3 um                21.8 um
+Share of cell area (limit 3%)      0.62% of 5,822.5 um2   1.91% of 13,152.3 um2
+Farthest cell from a spare gate    23.4 um                21.8 um
 Farthest cell from a spare flop    24.5 um                23.4 um
 =================================  =====================  =====================
 
@@ -74,45 +74,47 @@ Change 1, the repeated-child drop, is built in the slice from the loop
 cluster ``spare_22`` alone. It takes 19 gates and one flop per slice instance,
 against the limit of 30 gates.
 
-=============================  ===========  ===================================
-Instances                      Master       Function
-=============================  ===========  ===================================
-``spare_22_1`` to ``_8``       AOI33xp33    terms of the mask-bit select
-``spare_22_9``, ``_10``        NAND4xp25    halves of the mask bit
-``spare_22_13``                NAND2x1      slot held
-``spare_22_14``                NOR2x1       filling with another type
-``spare_22_16``                OAI31xp33    ``keep`` for an equal tag
-``spare_22_18``                AOI22xp5     tag differs
-``spare_22_19``                AO22x1       new ``keep``
-``spare_22_22``                NOR3xp33     ``OP_MISMATCH`` type term
-``spare_22_23``                AND3x1       repeat at beat 0
-``spare_22_24``                OAI211xp5    error register D with reset
-``spare_22_28``                BUFx2        ``err_repeated_child`` output
-``spare_22_30``                SDFHx1       error register
-=============================  ===========  ===================================
+=========  ===========  =====================================================
+Cells      Master       Function
+=========  ===========  =====================================================
+8          AOI33xp33    terms of the mask-bit select
+1          AOI33xp33    tag differs, from the AO32 tag compare's inputs
+2          NAND4xp25    halves of the mask bit
+1          NAND2x1      slot held
+1          NOR2x1       filling with another type
+1          OAI31xp33    ``keep`` for an equal tag
+1          AO22x1       new ``keep``
+1          NOR3xp33     ``OP_MISMATCH`` type term
+1          AND3x1       repeat at beat 0
+1          OAI211xp5    error register D with reset
+1          BUFx2        ``err_repeated_child`` output
+1          SDFHx1       error register (``spare_22_29``)
+=========  ===========  =====================================================
 
-The error register is on ``clknet_leaf_22_clk`` and joins scan chain 0 at
-position 1554, ahead of ``u_match.held_mask[0]``. Chain 0 grows from 2,080 to
-2,081 flops, and because the register shifts through QN the chain's output is
-now inverted. The scan shift passes on all four chains of B0's netlist.
+The tag compare is the AO32 that synthesis made, which A0's flow holds from
+the repair behind the tree on. The error register is on ``clknet_leaf_22_clk``
+and joins scan chain 0 at position 1705, ahead of ``u_match.held_mask[0]``.
+Chain 0 grows from 2,080 to 2,081 flops, and because the register shifts
+through QN the chain's output is now inverted. The scan shift passes on all
+four chains of B0's netlist.
 
 Change 2, the source of ``NO_FREE_SLOT``, is built at the top from the
-grid cluster ``spare_18`` beside ``pending_no_free_slot``. It takes 5 gates
+grid cluster ``spare_19`` beside ``pending_no_free_slot``. It takes 5 gates
 and no flop:
 
-==================  ===========  ==============================================
-Instances           Master       Function
-==================  ===========  ==============================================
-``spare_18_5``      AOI22xp5     conflicts of slices 4 and 5
-``spare_18_6``      AOI22xp5     conflicts of slices 2 and 3
-``spare_18_7``      AOI22xp5     conflicts of slices 0 and 1
-``spare_18_8``      NAND3xp33    OR of the three pairs
-``spare_18_10``     AO21x1       set term into ``pending_no_free_slot``
-==================  ===========  ==============================================
+=========  ===========  ==============================================
+Cells      Master       Function
+=========  ===========  ==============================================
+3          AOI22xp5     conflicts of two slices each
+1          NAND3xp33    OR of the three pairs
+1          AO21x1       set term into ``pending_no_free_slot``
+=========  ===========  ==============================================
 
-The taps are the registered slice events, found again in A0's routed top
-(record r16). All five gates stand in one cluster, so that the long wires
-from the taps are driven by the design's own cells.
+The taps are found by the registers behind them in A0's routed top: the
+true value of each ``slice_error`` register nearest the pending register,
+the pending register's D, and the input of its D gate that comes from the
+core reset stage. All five gates stand in one cluster, so that the long
+wires from the taps are driven by the design's own cells.
 
 Spares left for a later change
 ------------------------------
@@ -121,20 +123,17 @@ Spares left for a later change
 Where                      Gates  Flops  Masters
 =========================  =====  =====  ==============================================
 Slice grid, 22 clusters    308    22     every grid cluster as listed above
-Slice loop, ``spare_22``   10     1      AOI33xp33, NAND4xp25, NAND2x1, NOR2x1,
-                                         AOI22xp5, AO22x1, NOR3xp33, BUFx2, 2 INVx1,
-                                         SDFHx1
+Slice loop, ``spare_22``   10     1      NAND4xp25, NAND2x1, NOR2x1, 2 AOI22xp5,
+                                         AO22x1, NOR3xp33, BUFx2, 2 INVx1, SDFHx1
 Top grid, after change 2   2,389  171    170 full clusters, and 9 gates and a flop
-                                         in ``spare_18``
+                                         in ``spare_19``
 =========================  =====  =====  ==============================================
 
-The free loop cells are ``spare_22_0``, ``_11``, ``_12``, ``_15``, ``_17``,
-``_20``, ``_21``, ``_25``, ``_26``, ``_27`` and ``_29``. With the taken cells
-left out, the farthest slice cell is still 23.3 um from a free gate and
-24.5 um from a free flop, because change 1 took nothing from the grid. A
-later change in the slot loop finds one AOI33xp33 and one NAND4xp25 left
-beside it, and wider logic there must come from the grid clusters, which
-stand about one step (21.6 um) apart.
+With the taken cells left out, the farthest slice cell is still 23.4 um from
+a free gate and 24.5 um from a free flop, because change 1 took nothing from
+the grid. A later change in the slot loop finds no AOI33xp33 and one
+NAND4xp25 left beside it, and wider logic there must come from the grid
+clusters, which stand about one step (21.6 um) apart.
 
 A spare is used (taken by a change) when one of its inputs is on a net other
 than its own cluster's tie net, or when its output drives a load. A tie cell
@@ -152,8 +151,8 @@ Figure                                 Slice                  Top
 Spares used                            19 gates, 1 flop       5 gates
 Free gates, flops and tie cells        318, 23 and 23         2,389, 171 and 171
 Free spare area, with tie cells        33.6 um2               251.4 um2
-Share of cell area (limit 3%)          0.55% of 6,102.8 um2   1.80% of 13,944.3 um2
-Farthest cell from a free spare gate   23.3 um                21.8 um
+Share of cell area (limit 3%)          0.58% of 5,822.5 um2   1.91% of 13,152.3 um2
+Farthest cell from a free spare gate   23.4 um                21.8 um
 Farthest cell from a free spare flop   24.5 um                23.4 um
 =====================================  =====================  =====================
 

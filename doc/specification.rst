@@ -298,11 +298,11 @@ Synthesis utilization   Synthesized cell and RAM area over the core area,   61.5
 Placement density       The density to which global placement spreads the   0.70     0.45
                         cells (``PLACE_DENSITY``), a local figure and not
                         a share of the core
-Routed utilization      Area of every cell and RAM of the routed layout     74.3%    n/a
+Routed utilization      Area of every cell and RAM of the routed layout     71.9%    n/a
                         except fill and decap, over the core area. It
                         includes scan flops, taps, spares, repair, hold
                         buffers and the clock tree.
-Row utilization         Standard-cell area of the routed layout without     66.5%    n/a
+Row utilization         Standard-cell area of the routed layout without     63.4%    n/a
                         taps, fill and decap, over the core area that the
                         RAMs leave free
 ======================  ==================================================  =======  =======
@@ -310,11 +310,12 @@ Row utilization         Standard-cell area of the routed layout without     66.5
 Routed utilization is what ``scripts/check_floorplan.py`` prints as
 "utilization placed" when it runs on a routed DEF (``make check-routed``),
 and it must stay at or below 75%. Row utilization is the utilization column
-of the runs table (65.1% in run 15). In the build of this table, the routed
-slice holds 6,102.8 um2 of standard cells without taps, fill and decap,
+of the runs table (65.1% in run 15). In release 1.2's routed slice (run 44)
+the layout holds 5,822.5 um2 of standard cells without taps, fill and decap,
 80.9 um2 of taps and 2,481.2 um2 of RAMs in a core of 11,664 um2. That gives
-(6,102.8 + 80.9 + 2,481.2) / 11,664 = 74.3% routed utilization and
-6,102.8 / (11,664 - 2,481.2) = 66.5% row utilization.
+(5,822.5 + 80.9 + 2,481.2) / 11,664 = 71.9% routed utilization and
+5,822.5 / (11,664 - 2,481.2) = 63.4% row utilization, against 74.3% and 66.5%
+in release 1.1, whose slice held 6,102.8 um2.
 
 Power
 -----
@@ -493,34 +494,35 @@ Any other name makes the script fail and print the name's pattern. The
 repair names in the present layouts are ``rebuffer`` and ``remap`` in the
 slice, and ``rebuffer``, ``remap``, ``load_slew`` and ``max_length`` at the
 top. Port buffers and repair buffers on ``HB*xp67`` masters stay in their
-own kind (24 port buffers in the slice, 48 port buffers and 60 repair buffers
+own kind (1 port buffer in the slice, 36 port buffers and 24 repair buffers
 at the top).
 
-The table comes from the routed slice of run 21 and the routed top of run 30
-(``final.def`` of each, with the ``synth.v`` of its own build). The engine
-column adds six slices to the top. Run 18, the layout of the top's first
-whole sign-off, had 95,660 cells without taps, fill and decap, 4,366 of them hold
-buffers from its ECO; its layout was not kept, so it is not counted by kind.
+The table comes from release 1.2's routed slice (run 44) and routed top
+(run 48), ``final.def`` of each with the ``synth.v`` of its own build. The
+engine column adds six slices to the top. Release 1.1's layouts (runs 21
+and 30) had 6,537 hold buffers in the slice and 21,112 at the top, 60,334 in
+the engine, where release 1.2 has 22,992 (record of hold buffers of release
+1.2).
 
 ============================  ======  =======  =======
 Kind                          Slice   Top      Engine
 ============================  ======  =======  =======
-Synthesized logic             30,202  51,627   232,839
-Port buffers                  675     1,099    5,149
-Repair                        2,042   12,234   24,486
-Hold buffers                  6,537   21,112   60,334
-Clock tree                    513     1,888    4,966
+Synthesized logic             30,323  52,076   234,014
+Port buffers                  675     1,060    5,110
+Repair                        1,733   12,441   22,839
+Hold buffers                  2,573   7,554    22,992
+Clock tree                    513     1,774    4,852
 Scan                          4       4        28
 Spares                        384     2,736    5,040
-Tie cells                     587     36       3,558
+Tie cells                     587     34       3,556
 Taps                          2,774   11,280   27,924
-Total without fill and decap  43,718  102,016  364,324
-Fill and decap                27,475  247,499  412,349
+Total without fill and decap  39,566  88,959   326,355
+Fill and decap                29,444  233,643  410,307
 ============================  ======  =======  =======
 
-Repair removed 620 of the slice's synthesized cells and 573 of the top's,
+Repair removed 499 of the slice's synthesized cells and 409 of the top's,
 which is why synthesized logic falls short of the planned sizes. Without
-taps, the engine holds 336,400 routed cells (six times 40,944 plus 90,736,
-the ``cells`` figure of each level's final log). Of these, 60,334 are hold
-buffers and 4,966 belong to the clock trees, which leaves about 271,000 cells,
+taps, the engine holds 298,431 routed cells (six times 36,792 plus 77,679,
+the ``cells`` figure of each level's final log). Of these, 22,992 are hold
+buffers and 4,852 belong to the clock trees, which leaves about 270,600 cells,
 against the statement of work's about 300,000 as placed.

@@ -168,9 +168,11 @@ The input ports come next, with a median skew of 26.8 ps in the slice and
 47.3 ps at the top, because the port launches at the registers' mean arrival
 and many port registers clock later than the mean. The top's maximum of
 208.8 ps comes from 20 buffers on ``scan_en`` into APB registers on pclk.
-The shift mode times ``scan_en`` against clk's registers alone, and gives
-those paths 274.8 ps of hold slack, where ``flow/scan.sdc``, which the flow
-repairs with, times it against each clock's own registers.
+This record first read the shift mode as timing ``scan_en`` against clk's
+registers alone. That was wrong: sign-off's shift constraints launch
+``scan_en`` from both clocks' means, and timed with them the path into
+``u_regs.u_apb.command_entry[35]`` keeps 26.6 ps of hold through two of
+these buffers, so they are needed (record of hold buffers of release 1.2).
 
 No buffer's worst path starts at a RAM output. A one-off trace of the
 slice's netlist, not kept in the project, found a single hold buffer with a
@@ -195,3 +197,9 @@ the flat timing makes, was not made here. The skew keeps the derates'
 pessimism on the shared part of the tree, which the timer takes back in the
 slack (4.7 to 9.5 ps on the few slice paths looked at, 28.2 ps on the top's
 worst shift path).
+
+Release 1.2
+-----------
+
+The record of hold buffers of release 1.2 gives this table for release 1.2
+beside release 1.1's, from the same script.

@@ -58,6 +58,38 @@ Run  Level          Stage         WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC  
 30   reduce_engine  routed, ECO   +32.9     0         +4.6       0         0      13,944 um2   n/a     0928e12
 31   B0 slice       metal ECO     +19.1     0         +4.6       0         0      6,103 um2    66.5%   026730c
 32   B0 top         metal ECO     +21.7     0         +4.6       0         0      13,944 um2   n/a     ffce52b
+33   reduce_slice   global route  +17.6     0         +9.6       1         n/a    n/a          n/a     before
+                                                                                                       4ee2291
+34   reduce_slice   routed        +20.2     0         +9.8       0         0      n/a          n/a     before
+                                                                                                       4ee2291
+35   reduce_engine  routed, ECO   +6.4      0         +7.3       0         0      13,267 um2   n/a     before
+                                                                                                       4ee2291
+36   reduce_slice   routed        +21.2     0         +9.7       0         0      5,880 um2    n/a     before
+                                                                                                       4ee2291
+37   reduce_engine  routed, ECO   +12.0     0         +7.3       0         0      13,257 um2   n/a     before
+                                                                                                       4ee2291
+38   reduce_slice   routed, ECO   +20.1     0         +8.3       0         0      5,817 um2    n/a     before
+                                                                                                       4ee2291
+39   B0 slice       metal ECO     +20.1     0         +8.3       0         0      5,817 um2    n/a     before
+                                                                                                       4ee2291
+40   reduce_slice   routed, ECO   +20.8     0         +9.7       0         0      5,864 um2    n/a     before
+                                                                                                       c4a7ac7
+41   B0 slice       metal ECO     +20.8     0         +9.7       0         0      5,864 um2    n/a     before
+                                                                                                       c4a7ac7
+42   reduce_engine  routed, ECO   +11.5     0         +7.9       0         0      13,235 um2   n/a     before
+                                                                                                       c4a7ac7
+43   B0 top         metal ECO     +11.6     0         +7.9       0         0      13,235 um2   n/a     before
+                                                                                                       c4a7ac7
+44   reduce_slice   routed, ECO   +18.4     0         +8.2       0         0      5,823 um2    63.4%   c4a7ac7
+45   B0 slice       metal ECO     +18.4     0         +8.2       0         0      5,823 um2    63.4%   c4a7ac7
+46   reduce_engine  routed, ECO   +6.7      0         +4.1       0         0      13,125 um2   n/a     before
+                                                                                                       c4a7ac7
+47   B0 top         metal ECO     -91.6     -91.6     +4.1       0         0      13,125 um2   n/a     before
+                                                                                                       c4a7ac7
+48   reduce_engine  routed, ECO   +4.7      0         +7.3       0         0      13,152 um2   n/a     c4a7ac7
+49   B0 top         metal ECO     +4.7      0         +7.3       0         0      13,152 um2   n/a     c4a7ac7
+50   reduce_engine  routed, ECO   +4.7      0         +7.3       0         0      13,153 um2   n/a     4797071
+51   B0 top         metal ECO     +4.7      0         +7.3       0         0      13,153 um2   n/a     4797071
 ===  =============  ============  ========  ========  =========  ========  =====  ===========  ======  ========
 
 From run 9 on, WNS is at SS and hold at FF after routing, or behind the
@@ -81,6 +113,12 @@ on the first bench.
 The release run from a clean checkout (record of the release run) rebuilt
 runs 21, 30, 31 and 32 from an empty build folder at commit 2e83177, and
 gave the same ``final.def`` files and the same sign-off figures.
+
+Runs 33 to 43 are described in the record of hold buffers of release 1.2.
+Runs 34 to 47 were made on the flow while it was being
+written, before the commit given, and are kept because they decided
+something. Release 1.2's candidate is runs 44, 45, 48 and 49, and runs 50
+and 51 add the reset ports' buffers to runs 48 and 49.
 
 Release 1.1's clean run (record of release 1.1) rebuilt the same runs from an
 empty build folder at commit 914d7ce, with the same ``final.def`` files and

@@ -186,15 +186,57 @@ set clusters [dict keys $spares]
 # taps are driven by the design's own buffers and inverters: an AOI22xp5 by
 # the taps, 60 um from the OR, drove its wire with a 466 ps slew and took the
 # path from 34.9 ps of slack to 10.3 ps.
+#
+# A tap whose driver stands far from its gate reaches it through a spare
+# buffer on the way: a cause register's copy 136 um away gave its wire a slew
+# of 337 ps, over the 320 ps limit, at the spare and at its own load.
+set repeater_distance 60
+
+# Take the free spare of a master that stands most nearly halfway between two cells
+proc take_spare_between {master first second} {
+  set best ""
+  dict for {cluster cells} $::spares {
+    foreach {kind inst} $cells {
+      if {$kind ne $master || $inst in $::used_gates} {
+        continue
+      }
+      set far [expr {max([distance_um $inst $first], [distance_um $inst $second])}]
+      if {$best eq "" || $far < $best_far} {
+        set best $inst
+        set best_far $far
+      }
+    }
+  }
+  if {$best eq ""} {
+    error "no free $master spare left"
+  }
+  lappend ::used_gates $best
+  return $best
+}
+
+proc reach {net gate} {
+  set driver [[driver_of $net] getInst]
+  if {[distance_um $driver $gate] <= $::repeater_distance} {
+    return $net
+  }
+  set buffer [take_spare_between BUFx2 $driver $gate]
+  attach $buffer A $net
+  set out [new_net b0_repeat_[$buffer getName]]
+  attach $buffer Y $out
+  puts [format "b0: %s repeats %s, %.1f um from its driver and %.1f um from %s" [$buffer getName] [$net getName] \
+    [distance_um $buffer $driver] [distance_um $buffer $gate] [$gate getName]]
+  return $out
+}
+
 set pair_nets {}
 for {set pair 0} {$pair < $slices / 2} {incr pair} {
   set a [expr {2 * $pair}]
   set b [expr {2 * $pair + 1}]
   set aoi [take_spare AOI22xp5 $clusters [list $pending $pending_gate]]
-  attach $aoi A1 [nearest_copy [tap error $a] $pending]
-  attach $aoi A2 [lindex $cause_n $a]
-  attach $aoi B1 [nearest_copy [tap error $b] $pending]
-  attach $aoi B2 [lindex $cause_n $b]
+  attach $aoi A1 [reach [nearest_copy [tap error $a] $pending] $aoi]
+  attach $aoi A2 [reach [lindex $cause_n $a] $aoi]
+  attach $aoi B1 [reach [nearest_copy [tap error $b] $pending] $aoi]
+  attach $aoi B2 [reach [lindex $cause_n $b] $aoi]
   set net [new_net b0_conflict_pair_n_$pair]
   attach $aoi Y $net
   lappend pair_nets $net

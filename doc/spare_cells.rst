@@ -99,8 +99,8 @@ through QN the chain's output is now inverted. The scan shift passes on all
 four chains of B0's netlist.
 
 Change 2, the source of ``NO_FREE_SLOT``, is built at the top from the
-grid cluster ``spare_19`` beside ``pending_no_free_slot``. It takes 5 gates
-and no flop:
+grid cluster ``spare_19`` beside ``pending_no_free_slot``, with three
+repeaters from other clusters. It takes 8 gates and no flop:
 
 =========  ===========  ==============================================
 Cells      Master       Function
@@ -108,13 +108,18 @@ Cells      Master       Function
 3          AOI22xp5     conflicts of two slices each
 1          NAND3xp33    OR of the three pairs
 1          AO21x1       set term into ``pending_no_free_slot``
+3          BUFx2        repeaters on taps over 60 um from their gate
+                        (``spare_17_13``, ``spare_21_13``, ``spare_32_13``)
 =========  ===========  ==============================================
 
 The taps are found by the registers behind them in A0's routed top: the
 true value of each ``slice_error`` register nearest the pending register,
 the pending register's D, and the input of its D gate that comes from the
 core reset stage. All five gates stand in one cluster, so that the long
-wires from the taps are driven by the design's own cells.
+wires from the taps are driven by the design's own cells. A tap whose
+driver stands more than 60 um from its gate reaches it through the spare
+BUFx2 that stands most nearly halfway, because a 136 um wire broke the slew
+limit at the spare and at the tap's own load.
 
 Spares left for a later change
 ------------------------------
@@ -125,8 +130,9 @@ Where                      Gates  Flops  Masters
 Slice grid, 22 clusters    308    22     every grid cluster as listed above
 Slice loop, ``spare_22``   10     1      NAND4xp25, NAND2x1, NOR2x1, 2 AOI22xp5,
                                          AO22x1, NOR3xp33, BUFx2, 2 INVx1, SDFHx1
-Top grid, after change 2   2,389  171    170 full clusters, and 9 gates and a flop
-                                         in ``spare_19``
+Top grid, after change 2   2,386  171    167 full clusters, 9 gates and a flop in
+                                         ``spare_19``, and 13 gates and a flop in
+                                         each of three clusters
 =========================  =====  =====  ==============================================
 
 With the taken cells left out, the farthest slice cell is still 23.4 um from
@@ -148,9 +154,9 @@ is used, and the figures are those of the table above. On B0 they are:
 =====================================  =====================  =====================
 Figure                                 Slice                  Top
 =====================================  =====================  =====================
-Spares used                            19 gates, 1 flop       5 gates
-Free gates, flops and tie cells        318, 23 and 23         2,389, 171 and 171
-Free spare area, with tie cells        33.6 um2               251.4 um2
+Spares used                            19 gates, 1 flop       8 gates
+Free gates, flops and tie cells        318, 23 and 23         2,386, 171 and 171
+Free spare area, with tie cells        33.6 um2               251.2 um2
 Share of cell area (limit 3%)          0.58% of 5,822.5 um2   1.91% of 13,152.3 um2
 Farthest cell from a free spare gate   23.4 um                21.8 um
 Farthest cell from a free spare flop   24.5 um                23.4 um
@@ -192,7 +198,7 @@ LEFS are the cell and RAM LEFs of the level, and the slice's own LEF at the
 top. ``scripts/check_spares.py`` takes the same arguments.
 
 At the top, ``scripts/spare_inventory.py`` on B0's routed top
-(``build/b0/reduce_engine/final.def``) counts 2,389 free gates and 171 free
+(``build/b0/reduce_engine/final.def``) counts 2,386 free gates and 171 free
 flops, and the farthest cell stays 21.8 um from a free gate and 23.4 um
 from a free flop. ``make b0-scan-engine`` shifts all 29 chains of B0's top
 with B0's slice netlist.

@@ -89,7 +89,7 @@ Run  Level          Stage         WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC  
 48   reduce_engine  routed, ECO   +4.7      0         +7.3       0         0      13,152 um2   n/a     c4a7ac7
 49   B0 top         metal ECO     +4.7      0         +7.3       0         0      13,152 um2   n/a     c4a7ac7
 50   reduce_engine  routed, ECO   +4.7      0         +7.3       0         0      13,153 um2   n/a     4797071
-51   B0 top         metal ECO     +4.7      0         +7.3       0         0      13,153 um2   n/a     4797071
+51   B0 top         metal ECO     +4.7      0         +7.3       0         0      13,153 um2   n/a     97bbed5
 ===  =============  ============  ========  ========  =========  ========  =====  ===========  ======  ========
 
 From run 9 on, WNS is at SS and hold at FF after routing, or behind the
@@ -117,8 +117,9 @@ gave the same ``final.def`` files and the same sign-off figures.
 Runs 33 to 43 are described in the record of hold buffers of release 1.2.
 Runs 34 to 47 were made on the flow while it was being
 written, before the commit given, and are kept because they decided
-something. Release 1.2's candidate is runs 44, 45, 48 and 49, and runs 50
-and 51 add the reset ports' buffers to runs 48 and 49.
+something. Release 1.2's candidate is runs 44, 45, 48 and 49. Run 50 adds
+the reset ports' buffers to run 48, and run 51 is B0 on it with repeaters on
+the top change's long tap wires.
 
 Release 1.1's clean run (record of release 1.1) rebuilt the same runs from an
 empty build folder at commit 914d7ce, with the same ``final.def`` files and

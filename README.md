@@ -6,7 +6,7 @@ adds them or takes their maximum or minimum on INT32, FP32 or paired BF16
 elements, and sends each result to the egress ports of its group. It is built
 in ASAP7 for 1.2 GHz at the SS corner: six hardened reduction slices
 (`reduce_slice`, nine SRAM macros each, 54 in all) under a top level
-(`reduce_engine`), 336,400 routed cells without taps, fill and decap.
+(`reduce_engine`), 298,431 routed cells without taps, fill and decap.
 
 <img src="doc/images/engine_routed.png" width="320" alt="Routed top level with six slices and the north-east keep-out">
 
@@ -18,118 +18,92 @@ with its buffer RAM columns against the north edge and the link band below.
 
 ## Status
 
-Release 1.1 is commit `914d7ce`. Both revisions, A0 and the metal-only B0,
-are signed off at every level: one `make signoff SIGNOFF_RELEASE=1` in a
-fresh clone of that commit with an empty build folder ended with all four
-configurations SIGNOFF PASS under the release bars and every project check
-passing (`signoff: 0 parts failed`, 2 h 44 min, record r18). The commits
-after it change only documents, but for commit `04a0011`, which adds a slice
-testbench as an extra bench of both slice configurations (see Open). A
-release run does not count an extra bench, so the verdicts below stand for
-it too, but no whole sign-off has run on it. What is signed off:
+Release 1.2 is not signed off yet. Its layouts remove 37,342 (62%) of the
+engine's hold buffers at their causes: scan chains ordered by clock leaf
+after the tree, one set of shift constraints for the flow and sign-off,
+minimum input budgets at the slice's ports, and hold margins from the
+correlation with sign-off's extraction (record r20). One `make signoff
+SIGNOFF_RELEASE=1` ran in a fresh clone of the release candidate, commit
+`c4a7ac7`, with an empty build folder (`signoff: 2 parts failed`, 2 h 40 min; every project check passed):
 
-| Configuration | Verdict | Run |
-|---|---|---|
-| `reduce_slice` (A0 slice) | SIGNOFF PASS with the release bars, 29 checks | commit `914d7ce`, clean |
-| `reduce_engine` (A0 top) | SIGNOFF PASS with the release bars, 30 checks | commit `914d7ce`, clean |
-| `reduce_slice_b0` (B0 slice) | SIGNOFF PASS with the release bars, 30 checks with `frozen` | commit `914d7ce`, clean |
-| `reduce_engine_b0` (B0 top) | SIGNOFF PASS with the release bars, 31 checks with `frozen` and `levels` | commit `914d7ce`, clean |
+| Configuration | Verdict at `c4a7ac7` |
+|---|---|
+| `reduce_slice` (A0 slice) | SIGNOFF PASS with the release bars, 29 checks |
+| `reduce_engine` (A0 top) | SIGNOFF FAIL: 29 checks pass, `electrical` fails on `port_buffers` alone |
+| `reduce_slice_b0` (B0 slice) | SIGNOFF PASS with the release bars, 30 checks with `frozen` |
+| `reduce_engine_b0` (B0 top) | SIGNOFF FAIL: 30 checks pass, `electrical` fails on `port_buffers` and `slew` |
 
-The static drop is shared from the slice's measured figure, 0.85% in the
-slice and 1.65% at the top (specification, section Power), and sign-off
-judges each level against its share. `make check-ir-share` adds both levels'
-sign-off figures by rail within 2.5%. The project's own checks in the same
-run were flat timing, clocks, IR share, floorplan and Vt, scan shift,
-equivalence, and B0's XOR and spare count, the last two also failing as
-they should on their bad inputs. The layouts of A0 come from the flow of
-commit `0928e12` (runs 21 and 30 of `runs/runs.rst`) and B0's from its stage
-on them (runs 31 and 32); the clean build reproduced every `final.def` byte
-for byte. RTL freeze stands at commit `244bb6f`; B0's changes are patches in
-`eco/` that make applies to a copy. Figures are in `runs/signoff.csv`, which
-every configuration's `record` check found unchanged, with excerpts in
-records r14 (A0), r16 (B0's top) and r18 (this release's run).
-`signoff/pending` is empty. Release 1.0 (commit `7bfeb18`, record r17) had
-both tops open on their VDD drop alone, under the earlier shares of 1.0%
-and 1.5%.
+Both tops failed `electrical/port_buffers`: `rst_n` and `presetn` reached
+the reset synchronizers with no buffer. Commit `4797071` buffers them in the
+routed ECO stage; the ECO added only those two cells, and setup (+4.7 ps at
+SS) and hold (+7.3 ps at FF) are unchanged in the flow's timing, with the
+slices byte for byte the same. B0's top also failed `electrical/slew` on two
+of its change's long tap wires (337 ps against 320 ps). Commit `97bbed5`
+repeats such wires through spare buffers, 8 spare gates in all. On the
+rebuilt tops `signoff run --only electrical` passes 13 of 13 in both
+revisions, and B0's XOR, spare count and equivalence pass. No whole sign-off
+has run on `97bbed5`: that run decides release 1.2. Release 1.1 is commit
+`914d7ce`, signed off at every level (record r18), and stays buildable from
+it.
 
-| Target | Limit | Measured | From |
-|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | setup slack >= 0 | A0: slice +20.2 ps, top +34.9 ps, flat +13.5 ps; B0: slice +20.2 ps, top +21.8 ps, flat +13.5 ps | sign-off of runs 21, 30, 31 and 32 (again in release 1.1's run), `make flat-timing`, `make flat-timing-b0` |
-| Hold at FF | >= 0 | A0: slice +4.5 ps, top +4.6 ps, flat +4.6 ps; B0: slice +4.5 ps, top +4.6 ps, flat +4.6 ps | sign-off of runs 21, 30, 31 and 32 (again in release 1.1's run), `make flat-timing`, `make flat-timing-b0` |
-| Slot loop reserve for B0 | >= 120 ps | 213.1 ps in A0, 141.7 ps with B0's change | runs 21 and 31 |
-| Sustained rate | >= 0.975 x min(4, 0.75 x LANES) = 3.90 beats per cycle | 4.000 | bench `+test=workload` |
-| Latency, last ingress beat to first egress beat | <= 14 cycles | 12 | bench `+test=latency` |
-| Lanes per slice | 2 to 8 | 8 (30,822 cells synthesized, the planned size) | run record r01 |
-| SLVT share | <= 32% of cells | slice 4.7%, top 7.8% | `make check-routed` |
-| Slice utilization | 62% synthesis utilization | 61.5% at synthesis; 74.3% routed utilization, 66.5% row utilization (names as in the specification) | floorplan log, `make check-routed` |
-| Outline | slice <= 12,140 um2, top <= 134,100 um2 | 12,135 and 134,080 um2 | sign-off goals |
-| Channels between slices | <= 12 um | 10.8 um | `make check-routed` |
-| Keep-out 60 x 60 um, north-east | no cells, no routing | placement blockage and obstructions on every layer | `make check-routed` |
-| Spare cells | <= 3% of area, within 30 um | slice 0.59%, 24.5 um; top 1.81%, 23.4 um; B0's free spares 0.55% and 1.80%, at the same distances | `make check-routed`, `make check-routed-b0` |
-| B0 spare gates | <= 30 per instance | change 1: 19 gates and 1 flop a slice; change 2: 5 gates at the top | `make b0-check-slice`, `make b0-check-engine` |
-| B0 layout XOR below M1 | no difference | none at either level | `make b0-check-slice`, `make b0-check-engine` |
-| Static IR drop | 0.85% slice, 1.65% top, 2.5% together | slice 0.830% VDD, 0.838% VSS; top 1.630% VDD, 1.331% VSS; together 2.460% VDD, 2.168% VSS; the same in B0 | sign-off, `make check-ir-share`, `make check-ir-share-b0` |
-| RAM clock lead | 50 to 70 ps early at SS | 62.4 to 63.9 ps | `make check-clocks` |
-| Coverage | 90% of lines and branches | passes at both levels | sign-off `coverage` |
-| Mutants caught | 26 of 30, 14 of 20 in control | A0 slice 29 of 30 (survivor 33, see Open) and 20 of 20; A0 top 30 of 30 and 20 of 20; B0 slice and top 30 of 30 and 20 of 20 | sign-off `mutants` in release 1.1's run |
+Figures of release 1.2 are from the run at `c4a7ac7` and the record runs of
+`runs/signoff.csv`, on A0's runs 44 and 48 and B0's runs 45 and 49 of
+`runs/runs.rst`.
 
-Closed: the specification (`doc/interface.rst`, `doc/specification.rst`,
-with the built outlines, the planned sizes from synthesis and the
-utilization figures by name), the review table (`doc/design_review.rst`),
-the reference model and the Murphi models of the slot protocol, the whole
-RTL at full size, the testbench (12 runs a level, with core resets while
-slices drop chunks, and a count of the cycles that the rate check beside a
-held result measured), the constraints by mode
-with every exception counted and explained (record r13), synthesis, scan,
-clock trees, routing, the ECO stage timed from sign-off's extraction (record
-r07), both levels' GDS, flat timing, the project's own target checks, and
-CI. Revision B0 at both levels: the patches, the metal-only stage on A0's
-routed databases, the layout XOR and spare count (each also run on a bad
-input that must fail), equivalence with the patched RTL, scan shift through
-every chain, flat timing, the configurations with `[frozen]`, the hand-off
-views of both revisions (`make handoff`) and the spare-cell note
-(`doc/spare_cells.rst`). CI runs B0's benches and B0's stage at both levels
-with its checks, and took 21 min 50 s on a clean clone of commit `914d7ce`
-with an empty HOME (24 of 24 steps), against its aim of 30 minutes. The
-hold buffers of both levels are counted by the path each sits on, with the
-clock skew of each group at FF, in record r19: scan shift paths carry 4,322
-of the slice's 6,537 and 18,433 of the top's 21,112.
+| Target | Limit | Release 1.1 | Release 1.2, A0 | Release 1.2, B0 |
+|---|---|---|---|---|
+| Hold buffers in the engine (6 slices and the top) | at most 30,000 | 60,334 | 22,992 | 22,992 |
+| Hold buffers, slice: scan, ports, RAM, rest | | 4,322, 1,839, 0, 376 | 449, 1,649, 0, 475 | 449, 1,649, 0, 475 |
+| Hold buffers, top: scan, ports, RAM, rest | | 18,433, 2,373, 0, 306 | 2,543, 3,647, 0, 1,364 | 2,543, 3,644, 0, 1,367 |
+| `cell_area_um2`, slice and top | lower | 6,102.8 and 13,944.3 | 5,822.5 and 13,152.3 | 5,822.5 and 13,152.3 |
+| `power_mw`, slice and top | lower | 83.64 and 526.7 | 83.65 and 526.7 | 83.65 and 526.7 |
+| Setup at SS, slice, top and flat | >= 0 | +20.2, +34.9, +13.5 ps | +18.8, +4.8, +7.9 ps | +18.8, +4.8, +7.9 ps |
+| Hold at FF, slice, top and flat | >= 0 | +4.5, +4.6, +4.6 ps | +8.3, +7.3, +7.3 ps | +8.3, +7.3, +7.3 ps |
+| Hold at SS, slice, top and flat | >= 0 | +24.7, +18.7, n/a | +11.0, +20.5, +15.3 ps | +10.2, +20.5, +14.7 ps |
+| Slot loop reserve with B0 | >= 120 ps | 141.7 ps | 203.8 ps without the change | 124.4 ps |
+| Static IR, both levels by rail | 2.5%, slice 0.85%, top 1.65% | VDD 2.460%, VSS 2.168% | slice 0.830% VDD, 0.821% VSS; top 1.630% VDD, 1.331% VSS; together 2.460% VDD, 2.152% VSS | the same as A0 |
+| Slice routed utilization | report | 74.3% | 71.9% | 71.9% |
+| Sustained rate | >= 3.90 beats per cycle | 4.000 | 4.000 | 4.000 |
+| Latency, last ingress beat to first egress beat | <= 14 cycles | 12 | 12 | 12 |
+| SLVT share | <= 32% of cells | slice 4.7%, top 7.8% | slice 7.0%, top 9.9% | slice 7.0%, top 9.9% |
+| Outline | slice <= 12,140 um2, top <= 134,100 um2 | 12,135 and 134,080 um2 | unchanged | unchanged |
+| Channels between slices, keep-out | <= 12 um, 60 x 60 um clear | 10.8 um, clear | unchanged | unchanged |
+| Spare cells | <= 3% of area, within 30 um | slice 0.59%, 24.5 um; top 1.81%, 23.4 um | slice 0.62%, 24.5 um; top 1.91%, 23.4 um | free spares: slice 0.58%, top 1.91%, same distances |
+| B0 spare gates | <= 30 per instance | 19 and 1 flop a slice, 5 at the top | | 19 and 1 flop a slice; at the top 5 at `c4a7ac7`, 8 from `97bbed5` |
+| B0 layout XOR below M1 | no difference | none | | none at either level |
+| RAM clock lead | 50 to 70 ps early at SS | 62.4 to 63.9 ps | 62.0 to 63.5 ps | 62.0 to 63.5 ps |
+| Coverage | 90% of lines and branches | passes | 100% of lines; 141 of 142 branches in the slice, 327 of 328 at the top | 100% of lines; 141 of 142 branches in the slice, 327 of 328 at the top |
+| Mutants caught | 26 of 30, 14 of 20 in control | slice 29 of 30, top 30 of 30 | slice 29 of 30 (survivor 33), top 30 of 30; 20 of 20 in control at both | slice 30 of 30, top 30 of 30; 20 of 20 in control at both |
+
+Hold buffers are the `hold<N>` cells of each level's netlist, by the path
+each sits on (`make hold-table`). Setup, hold, power, area and IR are
+sign-off's; flat timing is `make flat-timing`.
 
 Open:
-- Mutant 33 of the slice's draw survives in the release run: the match
-  unit's drop-error register block left out of reset. It shows only at the
-  slice's own ports, where an error output can be high in the first cycle of
-  the slice's reset while a drop is under way. The engine bench cannot check
-  the slice instances' ports, because sign-off's design check fails a bench
-  that reaches inside the design (`bench/inside`). Commit `04a0011` adds
-  `tb/reduce_slice_tb.sv`, with the slice as the design under test, as an
-  extra bench of both slice configurations. It checks the interface
-  specification's reset behaviour on every edge of its eight runs. With it,
-  `signoff run --only lock,design,bench,coverage,mutants` at that commit
-  caught 30 of 30 in the A0 slice's draw, mutant 33 in run `drops +seed=1`,
-  and 30 of 30 in B0's, with 20 of 20 in control for both. Sign-off does not
-  count an extra bench at a release, so a release run still reads 29 of 30
-  for the A0 slice. The extra bench took the slice's bench check from 96 s
-  to 455 s in that run. CI was not run on that commit, so its time there is
-  not measured.
+- Release 1.2 needs one whole `make signoff SIGNOFF_RELEASE=1` on a clean
+  clone of commit `97bbed5` or later, which buffers the reset ports and
+  repeats B0's long tap wires.
+- Power did not fall at either level (slice 83.65 mW against 83.64 mW, top
+  526.7 mW against 526.7 mW). The removed buffers sat on scan links and ports
+  that the workload barely toggles, and the doubled scan links load the
+  flops' outputs (record r20).
+- The top's setup margin fell from +34.9 ps to +4.8 ps. Its worst paths
+  start at slice outputs that leave 55 ps later than in release 1.1, which
+  the slice's own 300 ps output budget allows (record r20).
+- The top's input ports keep 3,647 hold buffers. A port launches at the
+  reference register's early clock and its register is clocked late, and at
+  the top's insertion the two 5% derates alone take about 33 ps at FF. The
+  capture side was not changed (record r20).
+- The chains' links between leaves are not oriented from the later leaf to
+  the earlier one, and their wire doubled (slice 10.4 to 23.2 mm, top 36.4 to
+  86.4 mm).
+- Mutant 33 of the slice's draw is caught only by the slice bench
+  (`tb/reduce_slice_tb.sv`), which a release run does not count.
 - One branch stays uncovered at both levels (`slice_input_buffer.sv`, the
   part count's increment), which only a slice of fewer than eight lanes
   reaches.
-- Both IR shares have little margin: the slice's VSS drop is 0.838% of its
-  0.85%, the top's VDD drop 1.630% of its 1.65%, and VDD adds to 2.460% of
-  2.5%. A change that raises a slice's power or its local drop must be
-  checked against the sum.
-- The engine bench's count of resets that met a drop and its rate-check
-  count are judged at the engine's ports: a drop counts as under way for 14
-  cycles after its beat entered, and a held result as waiting while it is
-  expected at egress 0 and port 0 is not ready, whether it waits in the
-  slice or in the port's FIFO.
-
-Routed cells by kind, before and after the changes of runs 19 to 30 at the
-top: run 18 had 95,660 cells without taps, fill and decap, with 4,366 hold
-buffers from its ECO; run 30 has 90,736, with 21,112 hold buffers of which
-its ECO added 10. The specification's table of routed cells by kind gives
-every kind at both levels (`scripts/count_cells.py`).
+- The engine bench judges a drop under way and a held result at the
+  engine's ports, not at the slices'.
 
 ## Building and testing
 
@@ -140,11 +114,11 @@ sign-off. Only SIGNOFF PASS counts as signed off.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | The test command: installs what it needs and runs `make ci` (a clean clone of commit 914d7ce with an empty HOME passed 24 of 24 steps in 21 min 50 s) |
+| `bash .ci/run` | The test command: installs what it needs and runs `make ci` (not measured on this commit; the CI of commit `6499241` passed in 1,620 s, 27 min) |
 | `make ci` | Model and check-script tests, the lane bench, lock, design, bench, coverage and mutants at both levels and in both revisions, both levels routed and checked, early sign-off, scan shift and equivalence of the routed netlists, routed slack against the pending list, and B0's stage with its checks; each step waits for the steps it reads, three at a time |
 | `make signoff` | Both revisions at both levels to GDS, the whole sign-off of the four configurations (slices first), then flat timing, clocks, IR share, floorplan and Vt, scan shift, equivalence, and B0's XOR and spare count. `SIGNOFF_FLAGS=--record` records the figures, and `SIGNOFF_RELEASE=1` applies the release bars to each configuration without a pending row |
 | `make route-slice`, `make route-engine` | One level to GDS, with its LEF and timing views for the slice |
-| `make flat-timing` | Flat timing of the top with the six slices as netlists, both modes at SS and FF |
+| `make flat-timing` | Flat timing of the top with the six slices as netlists, both modes at SS and FF, and every slice input's earliest arrival against the slice's minimum input delays |
 | `make check-routed`, `make check-clocks`, `make check-ir-share` | Floorplan, spare-cell and Vt checks of the routed levels, clock lead, and both levels' sign-off drops added by rail within 2.5% |
 | `make b0-rtl`, `make b0-slice`, `make b0-check-slice`, `make b0-equiv-slice`, `make b0-scan-slice` (and `-engine`) | Revision B0: the patched sources, each level's metal-only ECO on A0's routed database, its layout XOR and spare count, its equivalence with the patched RTL, and the scan shift of its netlist |
 | `make flat-timing-b0`, `make check-clocks-b0`, `make check-ir-share-b0`, `make check-routed-b0` | B0's flat timing and target checks |
@@ -152,6 +126,7 @@ sign-off. Only SIGNOFF PASS counts as signed off.
 | `make scan-slice`, `make equiv-slice` (and `-engine`) | Scan shift through every chain, and equivalence of the routed netlist with the RTL |
 | `make model` | The Murphi models of the slot protocol (not in CI, about four minutes) |
 | `make hold-table` | Hold buffers of both levels and revisions by the path each sits on, with the clock skew of each group at FF, from a build folder that a whole sign-off has run on (`HOLD_BUILD`, record r19) |
+| `make hold-correlation`, `make link-slack` | Each stage's hold estimate against sign-off's extraction endpoint by endpoint, and the hold slack of a direct scan link on one clock leaf, on a routed build (record r20) |
 
 Every stage writes into `build/`, which may be a link to a cache folder, and
 is redone only when the content of its inputs changes.

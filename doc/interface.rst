@@ -293,17 +293,17 @@ slice still takes chunks that complete no result at one beat every
 Errors and interrupt
 --------------------
 
-===  ==================  ======  ===============================================
-Code Cause               Source  Raised when
-===  ==================  ======  ===============================================
-1    GROUP_INVALID       ingress a chunk's group entry is invalid
-2    CHILD_UNEXPECTED    ingress a chunk's child is not in the expected mask
-3    BAD_OPCODE          ingress a chunk's op or type is reserved
-4    SHORT_CHUNK         ingress a chunk ends before beat 3
-5    OP_MISMATCH         slice   a chunk's op or type differs from its slot's
-6    SLOT_CONFLICT       slice   a chunk's slot is filling with another tag
-7    REPEATED_CHILD      slice   B0 only: a chunk's child bit is already set
-===  ==================  ======  ===============================================
+====  ================  =======  ===============================================
+Code  Cause             Source   Raised when
+====  ================  =======  ===============================================
+1     GROUP_INVALID     ingress  a chunk's group entry is invalid
+2     CHILD_UNEXPECTED  ingress  a chunk's child is not in the expected mask
+3     BAD_OPCODE        ingress  a chunk's op or type is reserved
+4     SHORT_CHUNK       ingress  a chunk ends before beat 3
+5     OP_MISMATCH       slice    a chunk's op or type differs from its slot's
+6     SLOT_CONFLICT     slice    a chunk's slot is filling with another tag
+7     REPEATED_CHILD    slice    B0 only: a chunk's child bit is already set
+====  ================  =======  ===============================================
 
 Each dropped or short chunk raises one error, with one exception. A chunk
 that the slice dropped at its beat 0 and that ingress then ends as short

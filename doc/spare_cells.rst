@@ -184,7 +184,7 @@ Command                                 Result
 ``make check-routed-b0``                the same for each B0 level
 ``scripts/spare_inventory.py``          masters per cluster, free and taken, and the
                                         farthest cell from a free spare
-``make b0-check-slice``, ``-engine``     spares whose connections B0 changed, with the
+``make b0-check-slice``, ``-engine``    spares whose connections B0 changed, with the
                                         limit of 30 gates
 ``make b0-scan-slice``                  scan shift of B0's slice through every chain,
                                         and the error register's place in its chain

@@ -405,7 +405,8 @@ reset came is lost. ``ft_out_data``, ``out_data``, ``mc_group`` and
 Port                Dir  Width  Description
 ==================  ===  =====  ============================================
 clk                 in   1      Core clock
-rst_n               in   1      Reset, active low, synchronous to ``clk``
+rst_n               in   1      Reset, active low, released synchronously to
+                                ``clk``
 in_valid            in   1      Link word into the input buffer
 in_data             in   322    Link word
 in_credit           out  1      One input-buffer entry freed

@@ -308,15 +308,17 @@ top A0    RAM outputs       0                     0
 top A0    the rest          306                   1,364
 ========  ================  ====================  ====================
 
-B0 holds the same buffers, since its stage adds none; at the top 3 of them
-sort into the rest instead of the input ports, by B0's new paths. The
-table for release 1.2 was made on the build folder of runs 44 and 48 with
-the extraction of their record runs, whose ``final.def`` and ``final.v``
-the release run at ``c4a7ac7`` reproduced byte for byte at both levels and in
-both revisions. At the top,
-``scripts/hold_paths.tcl`` found 13 buffers whose path is worse than their
-pin's slack reads and 4 whose pin's slack no search reproduced; those 4 take
-the best path found through them.
+B0 holds the same buffers, since its stage adds none; at the top 1 of them
+sorts into the rest instead of the input ports, by B0's new paths (3 did
+at ``c4a7ac7``, before the tap repeaters). The table comes from ``make
+hold-table`` on the build folder of release 1.2's whole run at ``7e98ab5``
+(below) with that run's extraction at FF; it took 32 minutes at four
+threads, and its whole output is ``runs/hold_table_release_1_2.rst``,
+committed as the script wrote it. The A0 figures are those that the build
+folder of runs 44 and 48 gave before. At the top,
+``scripts/hold_paths.tcl`` found 13 buffers (16 in B0) whose path is worse
+than their pin's slack reads and 4 whose pin's slack no search reproduced;
+those 4 take the best path found through them.
 
 The slice's input group now has negative median skew, because the budgets
 count from the registers' mean; its buffers stand on the ports whose
@@ -342,8 +344,8 @@ that path 270 ps of slack, so nothing in the slice holds it, and the top's
 path to ``g_egress[3].u_port.output_beat`` takes the loss. B0's top reads
 the same +4.8 ps.
 
-Release run
------------
+Release run at c4a7ac7
+----------------------
 
 ``make signoff SIGNOFF_RELEASE=1`` ran in a fresh clone of commit
 ``c4a7ac7`` with an empty build folder (2 h 40 min). It ended
@@ -389,14 +391,68 @@ driver stands more than 60 um from its gate now reaches it through the spare
 BUFx2 most nearly halfway (commit ``97bbed5``, run 51), which takes the
 change from 5 to 8 spare gates of 30. On the rebuilt B0 top ``electrical``
 passes 13 of 13, and the layout XOR below M1, the spare count and the
-equivalence with the patched RTL pass. No whole sign-off has run on that
-commit.
+equivalence with the patched RTL pass. The whole run of the next section
+signed both fixes off.
+
+Release run at 7e98ab5
+----------------------
+
+``make -j4 signoff SIGNOFF_RELEASE=1`` ran in a fresh clone of commit
+``7e98ab5`` with an empty build folder. It built both levels and both
+revisions to GDS in 24 minutes, four layout steps at a time at four threads
+each, signed off the four configurations one after another with the release
+bars, and ran the project's checks. It ended ``signoff: 0 parts failed``
+(3 h 2 min in all)::
+
+  SIGNOFF PASS reduce_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS reduce_engine: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+  SIGNOFF PASS reduce_slice_b0: 30 passed; not applicable: antenna, rebuilt, levels, faults
+  SIGNOFF PASS reduce_engine_b0: 31 passed; not applicable: antenna, rebuilt, faults
+
+The tops' ``electrical`` check, which failed at ``c4a7ac7``, now passes.
+From B0's top::
+
+  PASS  electrical   13 of 13 items passed, 408 s
+  slew/func/SS   0 pins over; worst spare_17_13/A 0.2291 ns (at most 0.32)
+  port_buffers   0 ports meet logic with no buffer or pad between
+
+Every ``record`` check found the figures of ``runs/signoff.csv`` (19 items
+at each level). The top's figures at ``7e98ab5`` differ from those of the
+run at ``c4a7ac7`` only by the two reset port buffers: cell area
+13,152.49 um2 against 13,152.28 um2, and the same setup (+4.774 ps at SS),
+hold (+7.31 ps at FF, +20.5 ps at SS) and power (526.71 mW). The slices
+are unchanged: cell area 5,822.54 um2, routed utilization 71.9%, setup
++18.8 ps at SS, hold +8.3 ps at FF and +11.0 ps at SS, power 83.65 mW.
+Every project check of the run passed: flat timing of both revisions (setup
++7.9 ps at SS and hold +7.3 ps at FF in both, hold at SS +15.3 ps in A0 and
++14.3 ps in B0, where the run at ``c4a7ac7`` read +14.7 ps before the tap
+repeaters) with the slice's port
+budgets at both corners, clocks (RAM clock lead 62.0 to 63.5 ps), IR share
+(2.460% VDD and 2.152% VSS over both levels), floorplan, spares and Vt,
+scan shift through 4 and 29 chains, four equivalence proofs, and B0's XOR
+and spare count (19 gates and 1 flop in each slice, 8 gates at the top),
+whose bad inputs failed as they should. An earlier run of the same commit
+was cut off by a restart of the machine during B0's top; this run began
+again from an empty build folder, and its figures are the only ones used
+here.
+
+The layouts of this run are runs 44, 45, 50 and 51 of the table of runs,
+rebuilt from committed files. Their sha256 sums begin:
+
+==================  ============  ============
+Level and revision  final.def     final.v
+==================  ============  ============
+slice A0 (run 44)   6fccd9628ccc  61e959ae6a66
+slice B0 (run 45)   c3c8d0210b4b  e60c3aec0ad7
+top A0 (run 50)     70a593022d98  f067b5b0876d
+top B0 (run 51)     c3ede39c8547  32d5807764b4
+==================  ============  ============
 
 Open
 ----
 
-Release 1.2 is not signed off: the whole sign-off of commit ``97bbed5`` has
-not run. Power is not lower at either level, and the top's setup margin is
+Release 1.2 is signed off at commit ``7e98ab5`` (above), with these
+targets of the job missed or left as they were. Power is not lower at either level, and the top's setup margin is
 +4.8 ps (above). The top's input ports are not mended at the capture side.
 Their buffers stand where a port launches at the reference register's early
 clock and its register is clocked late, and at the top's 330 ps of insertion

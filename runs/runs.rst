@@ -126,3 +126,8 @@ empty build folder at commit 914d7ce, with the same ``final.def`` files and
 the same sign-off figures, and every configuration passed with the release
 bars. The record of hold buffers by path counts the hold buffers of these
 layouts.
+
+Release 1.2's whole run (record of hold buffers of release 1.2, its release
+run at 7e98ab5) rebuilt runs 44, 45, 50 and 51 from an empty build folder at
+commit 7e98ab5, with the figures of the sign-off record, and every
+configuration passed with the release bars.

@@ -63,14 +63,14 @@ early-engine: report-engine
 
 # Continuous integration: the benches with sign-off's function checks, and
 # the layout of both levels and both revisions with their checks. Each step
-# waits for the steps whose results it reads, and up to four run side by
+# waits for the steps whose results it reads, and up to three run side by
 # side at four threads each. A step whose prerequisite failed does not run,
 # and the last line counts the steps that passed, failed and did not run.
 CI_STEPS = route-slice route-engine b0-rtl b0-slice b0-engine b0-equiv-engine b0-check-engine \
   function-engine function-engine-b0 early-engine equiv-engine function-slice function-slice-b0 \
   b0-equiv-slice early-slice check-engine b0-check-slice scan-slice scan-engine slack \
   equiv-slice check-slice lane-bench model-tests
-CI_JOBS = 4
+CI_JOBS = 3
 CI_LOGS = build/ci
 
 # Steps that read what earlier steps build

@@ -18,48 +18,45 @@ with its buffer RAM columns against the north edge and the link band below.
 
 ## Status
 
-Release 1.2 is not signed off yet. Its layouts remove 37,342 (62%) of the
-engine's hold buffers at their causes: scan chains ordered by clock leaf
-after the tree, one set of shift constraints for the flow and sign-off,
-minimum input budgets at the slice's ports, and hold margins from the
-correlation with sign-off's extraction (record r20). One `make signoff
-SIGNOFF_RELEASE=1` ran in a fresh clone of the release candidate, commit
-`c4a7ac7`, with an empty build folder (`signoff: 2 parts failed`, 2 h 40 min; every project check passed):
+Release 1.2 is commit `7e98ab5`, signed off at every level and in both
+revisions. `make -j4 signoff SIGNOFF_RELEASE=1` ran in a fresh clone of it
+with an empty build folder and ended `signoff: 0 parts failed` (3 h 2 min,
+24 min of it the layouts). Each
+configuration ran with the release bars, and every `record` check found the
+figures of `runs/signoff.csv`:
 
-| Configuration | Verdict at `c4a7ac7` |
+| Configuration | Verdict at `7e98ab5` |
 |---|---|
-| `reduce_slice` (A0 slice) | SIGNOFF PASS with the release bars, 29 checks |
-| `reduce_engine` (A0 top) | SIGNOFF FAIL: 29 checks pass, `electrical` fails on `port_buffers` alone |
-| `reduce_slice_b0` (B0 slice) | SIGNOFF PASS with the release bars, 30 checks with `frozen` |
-| `reduce_engine_b0` (B0 top) | SIGNOFF FAIL: 30 checks pass, `electrical` fails on `port_buffers` and `slew` |
+| `reduce_slice` (A0 slice) | SIGNOFF PASS, 29 checks |
+| `reduce_engine` (A0 top) | SIGNOFF PASS, 30 checks |
+| `reduce_slice_b0` (B0 slice) | SIGNOFF PASS, 30 checks with `frozen` |
+| `reduce_engine_b0` (B0 top) | SIGNOFF PASS, 31 checks with `frozen` |
 
-Both tops failed `electrical/port_buffers`: `rst_n` and `presetn` reached
-the reset synchronizers with no buffer. Commit `4797071` buffers them in the
-routed ECO stage; the ECO added only those two cells, and setup (+4.7 ps at
-SS) and hold (+7.3 ps at FF) are unchanged in the flow's timing, with the
-slices byte for byte the same. B0's top also failed `electrical/slew` on two
-of its change's long tap wires (337 ps against 320 ps). Commit `97bbed5`
-repeats such wires through spare buffers, 8 spare gates in all. On the
-rebuilt tops `signoff run --only electrical` passes 13 of 13 in both
-revisions, and B0's XOR, spare count and equivalence pass. No whole sign-off
-has run on `97bbed5`: that run decides release 1.2. Release 1.1 is commit
-`914d7ce`, signed off at every level (record r18), and stays buildable from
-it.
+The project's checks in the same run passed: flat timing of both revisions,
+clocks, IR share, floorplan, spares and Vt, scan shift, four equivalence
+proofs, and B0's layout XOR and spare count. Commits after `7e98ab5` change
+only documents and the number of CI steps that run side by side. Release 1.1
+is commit `914d7ce` and stays buildable from it. Record r20 gives the runs,
+the changes and the report excerpts.
 
-Figures of release 1.2 are from the run at `c4a7ac7` and the record runs of
-`runs/signoff.csv`, on A0's runs 44 and 48 and B0's runs 45 and 49 of
-`runs/runs.rst`.
+Figures of release 1.2 are from that run and the record runs of
+`runs/signoff.csv`, on A0's runs 44 and 50 and B0's runs 45 and 51 of
+`runs/runs.rst`. Release 1.2 removes 37,342 (62%) of the engine's hold
+buffers at their causes: scan chains ordered by clock leaf after the tree,
+one set of shift constraints for the flow and sign-off, minimum input
+budgets at the slice's ports, and hold margins from the correlation with
+sign-off's extraction (record r20).
 
 | Target | Limit | Release 1.1 | Release 1.2, A0 | Release 1.2, B0 |
 |---|---|---|---|---|
 | Hold buffers in the engine (6 slices and the top) | at most 30,000 | 60,334 | 22,992 | 22,992 |
 | Hold buffers, slice: scan, ports, RAM, rest | | 4,322, 1,839, 0, 376 | 449, 1,649, 0, 475 | 449, 1,649, 0, 475 |
-| Hold buffers, top: scan, ports, RAM, rest | | 18,433, 2,373, 0, 306 | 2,543, 3,647, 0, 1,364 | 2,543, 3,644, 0, 1,367 |
-| `cell_area_um2`, slice and top | lower | 6,102.8 and 13,944.3 | 5,822.5 and 13,152.3 | 5,822.5 and 13,152.3 |
+| Hold buffers, top: scan, ports, RAM, rest | | 18,433, 2,373, 0, 306 | 2,543, 3,647, 0, 1,364 | 2,543, 3,646, 0, 1,365 |
+| `cell_area_um2`, slice and top | lower | 6,102.8 and 13,944.3 | 5,822.5 and 13,152.5 | 5,822.5 and 13,152.5 |
 | `power_mw`, slice and top | lower | 83.64 and 526.7 | 83.65 and 526.7 | 83.65 and 526.7 |
 | Setup at SS, slice, top and flat | >= 0 | +20.2, +34.9, +13.5 ps | +18.8, +4.8, +7.9 ps | +18.8, +4.8, +7.9 ps |
 | Hold at FF, slice, top and flat | >= 0 | +4.5, +4.6, +4.6 ps | +8.3, +7.3, +7.3 ps | +8.3, +7.3, +7.3 ps |
-| Hold at SS, slice, top and flat | >= 0 | +24.7, +18.7, n/a | +11.0, +20.5, +15.3 ps | +10.2, +20.5, +14.7 ps |
+| Hold at SS, slice, top and flat | >= 0 | +24.7, +18.7, n/a | +11.0, +20.5, +15.3 ps | +10.2, +20.5, +14.3 ps |
 | Slot loop reserve with B0 | >= 120 ps | 141.7 ps | 203.8 ps without the change | 124.4 ps |
 | Static IR, both levels by rail | 2.5%, slice 0.85%, top 1.65% | VDD 2.460%, VSS 2.168% | slice 0.830% VDD, 0.821% VSS; top 1.630% VDD, 1.331% VSS; together 2.460% VDD, 2.152% VSS | the same as A0 |
 | Slice routed utilization | report | 74.3% | 71.9% | 71.9% |
@@ -69,7 +66,7 @@ Figures of release 1.2 are from the run at `c4a7ac7` and the record runs of
 | Outline | slice <= 12,140 um2, top <= 134,100 um2 | 12,135 and 134,080 um2 | unchanged | unchanged |
 | Channels between slices, keep-out | <= 12 um, 60 x 60 um clear | 10.8 um, clear | unchanged | unchanged |
 | Spare cells | <= 3% of area, within 30 um | slice 0.59%, 24.5 um; top 1.81%, 23.4 um | slice 0.62%, 24.5 um; top 1.91%, 23.4 um | free spares: slice 0.58%, top 1.91%, same distances |
-| B0 spare gates | <= 30 per instance | 19 and 1 flop a slice, 5 at the top | | 19 and 1 flop a slice; at the top 5 at `c4a7ac7`, 8 from `97bbed5` |
+| B0 spare gates | <= 30 per instance | 19 and 1 flop a slice, 5 at the top | | 19 and 1 flop a slice, 8 at the top |
 | B0 layout XOR below M1 | no difference | none | | none at either level |
 | RAM clock lead | 50 to 70 ps early at SS | 62.4 to 63.9 ps | 62.0 to 63.5 ps | 62.0 to 63.5 ps |
 | Coverage | 90% of lines and branches | passes | 100% of lines; 141 of 142 branches in the slice, 327 of 328 at the top | 100% of lines; 141 of 142 branches in the slice, 327 of 328 at the top |
@@ -79,24 +76,19 @@ Hold buffers are the `hold<N>` cells of each level's netlist, by the path
 each sits on (`make hold-table`). Setup, hold, power, area and IR are
 sign-off's; flat timing is `make flat-timing`.
 
-Open:
-- Release 1.2 needs one whole `make signoff SIGNOFF_RELEASE=1` on a clean
-  clone of commit `97bbed5` or later, which buffers the reset ports and
-  repeats B0's long tap wires.
+Open, each a listed miss of release 1.2 (record r20):
 - Power did not fall at either level (slice 83.65 mW against 83.64 mW, top
-  526.7 mW against 526.7 mW). The removed buffers sat on scan links and ports
-  that the workload barely toggles, and the doubled scan links load the
-  flops' outputs (record r20).
-- The top's setup margin fell from +34.9 ps to +4.8 ps. Its worst paths
-  start at slice outputs that leave 55 ps later than in release 1.1, which
-  the slice's own 300 ps output budget allows (record r20).
-- The top's input ports keep 3,647 hold buffers. A port launches at the
-  reference register's early clock and its register is clocked late, and at
-  the top's insertion the two 5% derates alone take about 33 ps at FF. The
-  capture side was not changed (record r20).
+  526.7 mW against 526.7 mW). The RAMs take 72.9 mW of the slice's 83.65 mW,
+  the removed buffers sat on paths that the workload barely toggles, and the
+  doubled scan links load the flops' outputs.
+- The top's setup margin fell from +34.9 ps to +4.8 ps at SS. Its worst paths
+  start at slice outputs that now leave 55 ps later, which the slice's own
+  300 ps output budget allows.
+- The top's input ports keep 3,647 hold buffers: the capture side was not
+  changed.
 - The chains' links between leaves are not oriented from the later leaf to
-  the earlier one, and their wire doubled (slice 10.4 to 23.2 mm, top 36.4 to
-  86.4 mm).
+  the earlier one (review row H3), and their wire doubled (slice 10.4 to
+  23.2 mm, top 36.4 to 86.4 mm).
 - Mutant 33 of the slice's draw is caught only by the slice bench
   (`tb/reduce_slice_tb.sv`), which a release run does not count.
 - One branch stays uncovered at both levels (`slice_input_buffer.sv`, the
@@ -104,6 +96,8 @@ Open:
   reaches.
 - The engine bench judges a drop under way and a held result at the
   engine's ports, not at the slices'.
+- CI takes 1,822 s on this machine, 22 s over its 30-minute aim. Its
+  steps share the cores, and a fourth step side by side made it slower.
 
 ## Building and testing
 
@@ -114,7 +108,7 @@ sign-off. Only SIGNOFF PASS counts as signed off.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | The test command: installs what it needs and runs `make ci` (not measured on this commit; the CI of commit `6499241` passed in 1,620 s, 27 min) |
+| `bash .ci/run` | The test command: installs what it needs and runs `make ci` (on a clean clone of commit `1610058` with an empty HOME it passed in 1,822 s, 30 min 22 s, three steps side by side; four side by side took 2,252 s on commit `985bfaf`) |
 | `make ci` | Model and check-script tests, the lane bench, lock, design, bench, coverage and mutants at both levels and in both revisions, both levels routed and checked, early sign-off, scan shift and equivalence of the routed netlists, routed slack against the pending list, and B0's stage with its checks; each step waits for the steps it reads, three at a time |
 | `make signoff` | Both revisions at both levels to GDS, the whole sign-off of the four configurations (slices first), then flat timing, clocks, IR share, floorplan and Vt, scan shift, equivalence, and B0's XOR and spare count. `SIGNOFF_FLAGS=--record` records the figures, and `SIGNOFF_RELEASE=1` applies the release bars to each configuration without a pending row |
 | `make route-slice`, `make route-engine` | One level to GDS, with its LEF and timing views for the slice |

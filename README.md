@@ -35,7 +35,7 @@ figures of `runs/signoff.csv`:
 The project's checks in the same run passed: flat timing of both revisions,
 clocks, IR share, floorplan, spares and Vt, scan shift, four equivalence
 proofs, and B0's layout XOR and spare count. Commits after `7e98ab5` change
-only documents and the number of CI steps that run side by side. Release 1.1
+only documents and records, and leave the Makefile as it was there. Release 1.1
 is commit `914d7ce` and stays buildable from it. Record r20 gives the runs,
 the changes and the report excerpts.
 

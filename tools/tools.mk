@@ -2,6 +2,7 @@
 
 GATESYN ?= gatesyn
 LAYPNR ?= laypnr
+SIMULATE ?= poppy sim --threads 1 --build-threads 2
 SYNTH_THREADS = 4
 PNR_THREADS = 4
 export SYNTH_THREADS PNR_THREADS

@@ -2,7 +2,7 @@
 
 LEVEL_MAKE = $(MAKE) --no-print-directory -f flow/level.mk
 
-.PHONY: all ci signoff model $(addprefix ci-,$(CI_STEPS)) synth-slice place-slice report-slice views-slice check-slice early-slice \
+.PHONY: all ci signoff model ram-gate-test $(addprefix ci-,$(CI_STEPS)) synth-slice place-slice report-slice views-slice check-slice early-slice \
   tree-slice global-route-slice route-slice synth-engine place-engine report-engine check-engine early-engine \
   tree-engine global-route-engine route-engine clean
 
@@ -69,7 +69,7 @@ early-engine: report-engine
 CI_STEPS = route-slice route-engine b0-rtl b0-slice b0-engine b0-equiv-engine b0-check-engine \
   function-engine function-engine-b0 early-engine equiv-engine function-slice function-slice-b0 \
   b0-equiv-slice early-slice check-engine b0-check-slice scan-slice scan-engine slack \
-  equiv-slice check-slice lane-bench model-tests
+  equiv-slice check-slice lane-bench ram-gate model-tests
 CI_JOBS = 3
 CI_LOGS = build/ci
 
@@ -117,6 +117,8 @@ $(CI_LOGS)/%.result:
 
 ci-model-tests:
 	python3 -m pytest -q tests/model tests/checks
+
+ci-ram-gate: ram-gate-test
 
 ci-lane-bench:
 	mkdir -p build/lanes/ci
@@ -203,6 +205,11 @@ signoff: route-engine b0-engine b0-synth-slice b0-synth-engine
 	  $(MAKE) --no-print-directory $$check || failed=$$((failed + 1)); \
 	done; \
 	echo "signoff: $$failed parts failed"; test $$failed -eq 0
+
+# RAM clock gates: no edge on a RAM's clock pins in a cycle without its
+# access, read data held, and the same test failing with either gate left open
+ram-gate-test:
+	$(MAKE) --no-print-directory -f tests/ram_gate/ram_gate.mk ram-gate-test
 
 # Murphi models of the slot protocol, outside CI
 model:

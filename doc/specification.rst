@@ -136,12 +136,21 @@ Memories
 --------
 
 Each slice holds one ``fakeregfile_64x64`` for the match words and eight
-``fakeregfile_128x64`` for the buffer, 54 RAMs in the engine. Both are used
-with ``rclk`` and ``wclk`` on ``clk``. Each RAM sits behind a wrapper
-(``ram_64x64``, ``ram_128x64``) that ties the write mask high and blocks writes
-while ``scan_en`` is high. The kit ships no usable model of these RAMs, so the
-project has its own (``models/``). A read of the word written on the same edge
-returns an unknown value, which the design never uses.
+``fakeregfile_128x64`` for the buffer, 54 RAMs in the engine. Each RAM sits
+behind a wrapper (``ram_64x64``, ``ram_128x64``) that ties the write mask high
+and blocks writes while ``scan_en`` is high. The kit ships no usable model of
+these RAMs, so the project has its own (``models/``). A read of the word
+written on the same edge returns an unknown value, which the design never
+uses.
+
+The wrapper clocks ``rclk`` and ``wclk`` through two clock gates of its own,
+the first enabled by the read enable and the second by the write enable,
+each with ``scan_en`` as its test enable. A clock pin therefore sees a rising
+and a falling edge only in a cycle whose edge reads or writes, and while
+``scan_en`` is high. In a cycle without a read, ``read_data`` holds the word of
+the last read, as it did when ``rclk`` ran free and the read enable was low.
+The function at the wrapper's ports is unchanged. Each gate is placed beside
+its macro's clock pins.
 
 The RAMs need 50 ps of hold on every input at every corner, and their Liberty
 is the same at every corner, so the 10% derate for a view with typical timing

@@ -11,13 +11,32 @@ module ram_128x64 (
   input  logic [63:0] write_data
 );
 
-  // block writes while scan shifts random values through the write registers
+  logic read_clk;
+  logic write_clk;
   logic write_allowed;
+
+  // Clock each port only in cycles with an access, since the macro draws
+  // energy on every edge of its clock pins whatever the enables.
+  clock_gate u_read_gate (
+    .clk(clk),
+    .enable(read_enable),
+    .scan_en(scan_en),
+    .gated_clk(read_clk)
+  );
+
+  clock_gate u_write_gate (
+    .clk(clk),
+    .enable(write_enable),
+    .scan_en(scan_en),
+    .gated_clk(write_clk)
+  );
+
+  // block writes while scan shifts random values through the write registers
   assign write_allowed = write_enable & ~scan_en;
 
   fakeregfile_128x64 u_macro (
-    .rclk(clk),
-    .wclk(clk),
+    .rclk(read_clk),
+    .wclk(write_clk),
     .ren_in(read_enable),
     .wen_in(write_allowed),
     .raddr_in(read_address),

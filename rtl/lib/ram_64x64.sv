@@ -31,6 +31,11 @@ module ram_64x64 (
     .gated_clk(write_clk)
   );
 
+  // An open gate changes nothing at the ports, so check every clock edge
+  // against its enable
+  assert property (@(posedge read_clk) read_enable | scan_en);
+  assert property (@(posedge write_clk) write_enable | scan_en);
+
   // block writes while scan shifts random values through the write registers
   assign write_allowed = write_enable & ~scan_en;
 

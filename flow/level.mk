@@ -81,7 +81,7 @@ ROUTE_CALLS = 3
 TREE_FILES = $(FUNC_SDC) $(SHIFT_SDC) scripts/clock_report.tcl
 
 $(eval $(call layout_stage,11_clock_tree,flow/clock_tree.tcl,$(B)/10_detail_place.odb,,\
-  $(TREE_ENV) CTS_BUFFERS CTS_ROOT_BUFFER CTS_MAX_SKEW CTS_MAX_SLEW RAM_MASTERS RAM_CLOCK_LEAD RAM_ROOT_BUFFER \
+  $(TREE_ENV) CTS_BUFFERS CTS_ROOT_BUFFER CTS_MAX_SKEW CTS_MAX_SLEW RAM_MASTERS RAM_CLOCK_LEAD RAM_ROOT_BUFFER RAM_ROOT_BUFFERS RAM_LEAD_PIN RAM_GATE_CELL RAM_GATE_OFFSET \
   RAM_TREE_SKEW RAM_DELAY_BUFFERS RAM_DELAY_STAGES,$(TREE_FILES) flow/clock_trace.tcl))
 
 # Chains reordered on the built tree, each leaf's flops linked together

@@ -82,14 +82,21 @@ CTS_ROOT_BUFFER = BUFx12_ASAP7_75t_R
 CTS_MAX_SKEW = 20
 CTS_MAX_SLEW = 60
 
-# RAM clocks 50 to 70 ps ahead of the registers: the RAMs' own tree starts
-# beside the register tree's root, behind a chain of up to four buffers
+# RAM clocks 50 to 70 ps ahead of the registers at the RAMs' pins: the
+# RAMs' clock gates get a tree of their own from beside the register tree's
+# root, whose root size and chain of up to six buffers are chosen to bring
+# the match RAM's read clock, where the slot loop starts, to the middle of
+# the window. Each gate is sized to drive its pin alone.
 RAM_MASTERS = fakeregfile_64x64 fakeregfile_128x64
 RAM_CLOCK_LEAD = 50 70
 RAM_ROOT_BUFFER = BUFx12_ASAP7_75t_R
+RAM_ROOT_BUFFERS = BUFx12_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx4_ASAP7_75t_R
+RAM_LEAD_PIN = u_match.u_ram.u_macro/rclk
+RAM_GATE_CELL = ICGx5_ASAP7_75t_R
+RAM_GATE_OFFSET = 5.0
 RAM_TREE_SKEW = 10
 RAM_DELAY_BUFFERS = BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R
-RAM_DELAY_STAGES = 4
+RAM_DELAY_STAGES = 6
 
 # Repair behind the tree keeps 8 ps of hold on estimated wires, where the
 # global routes read the extraction's hold within 8 ps on 99% of the ends

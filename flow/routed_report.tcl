@@ -19,6 +19,28 @@ report_checks -path_delay min -group_path_count 10 -digits 1 > $out/routed_hold.
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/routed_electrical.rpt
 source scripts/clock_report.tcl
 
+# Time the RAM clock gates' enables, whose clock runs ahead of the RAMs'
+# own lead by the gate's delay
+if {[info exists ::env(RAM_MASTERS)] && $::env(RAM_MASTERS) ne ""} {
+  set gate_enables [get_pins -quiet -hierarchical *u_ram.u_*_gate.u_cell/ENA]
+  if {![llength $gate_enables]} {
+    error "no RAM clock gate found"
+  }
+  puts "figure ram_gate_enables [llength $gate_enables]"
+  foreach corner $::env(CORNERS) {
+    foreach delay {max min} {
+      set path [lindex [find_timing_paths -to $gate_enables -path_delay $delay -scene $corner] 0]
+      if {$path eq ""} {
+        error "no timed path to a RAM clock gate's enable at $corner"
+      }
+      puts [format "figure ram_gate_enable_%s_%s_ps %.1f %s" [expr {$delay eq "max" ? "setup" : "hold"}] $corner \
+        [get_property $path slack] [get_full_name [get_property $path endpoint]]]
+    }
+  }
+  report_checks -to $gate_enables -path_delay max -scene [lindex $::env(CORNERS) 0] -format full_clock_expanded \
+    -digits 1 > $out/routed_ram_gates_$::env(ROUTED_MODE).rpt
+}
+
 # Time the loop that the first late change enters
 if {[info exists ::env(LOOP_THROUGH)] && $::env(LOOP_THROUGH) ne ""} {
   set loop_slack 1e9

@@ -55,7 +55,7 @@ foreach clock [all_clocks] {
     set cell [get_cells -of_objects $pin]
     set master [get_property [get_lib_cells -of_objects $cell] name]
     if {$master in $ram_masters} {
-      lappend rams $pin
+      continue
     } elseif {[string match ICG* $master]} {
       incr gates
     } elseif {![get_property $cell is_macro]} {
@@ -64,6 +64,22 @@ foreach clock [all_clocks] {
   }
   if {![llength $registers]} {
     continue
+  }
+
+  # Take both clock pins of every RAM that this clock reaches, since the
+  # register query gives only one pin a RAM
+  foreach master $ram_masters {
+    foreach cell [get_cells -quiet -hierarchical -filter "ref_name == $master"] {
+      foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+        if {![sta::is_clock $pin]} {
+          continue
+        }
+        with_output_to_variable report [list report_arrival -scene [lindex $corners 0] -digits 3 $pin]
+        if {[string first "($name ^)" $report] >= 0} {
+          lappend rams $pin
+        }
+      }
+    }
   }
   foreach corner $corners {
     set all {}

@@ -42,8 +42,9 @@ proc tail_entry {block port} {
   }
 }
 
-# Find the scan inputs that a net reaches directly or through buffers and
-# delay cells, with the cells passed on the way
+# Find the scan inputs that a net reaches directly or through buffers, delay
+# cells and inverters, with the cells passed on the way. Repair can put an
+# inverter pair between a flop and the next one's scan input.
 proc scan_loads {net} {
   set found {}
   set passed {}
@@ -54,7 +55,7 @@ proc scan_loads {net} {
     set inst [$iterm getInst]
     if {[[$iterm getMTerm] getName] eq "SI"} {
       lappend found $inst
-    } elseif {[regexp {^(BUF|HB)} [[$inst getMaster] getName]] && [[$inst findITerm Y] getNet] ne "NULL"} {
+    } elseif {[regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]] && [[$inst findITerm Y] getNet] ne "NULL"} {
       lassign [scan_loads [[$inst findITerm Y] getNet]] more cells
       if {[llength $more]} {
         lappend found {*}$more

@@ -8,9 +8,16 @@ set_clock_uncertainty -hold 8 [get_clocks clk]
 # Hold scan off in functional mode; the shift mode times scan_en as a port.
 set_case_analysis 0 [get_ports scan_en]
 
-# Drivers and loads
+# Drivers and loads. Each output interface carries the largest load that
+# the top's wire and pins put on one of its bits in the flat timing of
+# release 1.2 in either revision (specification, section Slice port budgets).
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
+set_load 30 [get_ports {out_valid out_data[*]}]
+set_load 32 [get_ports {ft_out_valid ft_out_data[*] ft_credit_out}]
+set_load 26 [get_ports {mc_request mc_group[*]}]
+set_load 23 [get_ports {err_op_mismatch err_slot_conflict err_repeated_child}]
+set_load 16 [get_ports in_credit]
 
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay
@@ -25,13 +32,11 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile*]
 # Port budgets
 #
 # Every slice input goes straight to a register and every output comes
-# straight from one, and each hop to the top or to the neighbour slice crosses
-# a 12 um channel. The far end of a hop spends the launching register's
-# clock-to-output at SS with derate (about 60 ps), up to about 150 um of
-# buffered wire to its edge (about 120 ps), the channel (under 10 ps), and the
-# capturing register's setup (about 30 ps), which with margin gives 300 ps.
-# That leaves 833 - 25 - 300 = 508 ps inside the slice for its own part of the
-# hop, in both directions.
+# straight from one. An input may arrive 300 ps after the mean clock arrival
+# at the slice's registers, which leaves 833 - 25 - 300 = 508 ps inside the
+# slice. Each output interface may leave no later than the top's part of its
+# paths allows, as the flat timing of release 1.2 measured it at SS, with
+# 20 ps of margin (specification, section Slice port budgets).
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set port_budget 300
@@ -49,9 +54,12 @@ set feedthrough_inputs [get_ports {ft_in_valid ft_in_data[*] ft_credit_in}]
 set_input_delay {*}$core -max $port_budget $feedthrough_inputs
 set_input_delay {*}$core -min 29 $feedthrough_inputs
 
-set link_outputs [get_ports {in_credit ft_out_valid ft_out_data[*] ft_credit_out}]
-set_output_delay {*}$core -max $port_budget $link_outputs
-set_output_delay {*}$core -min 0 $link_outputs
+set feedthrough_outputs [get_ports {ft_out_valid ft_out_data[*] ft_credit_out}]
+set_output_delay {*}$core -max 515 $feedthrough_outputs
+set_output_delay {*}$core -min 0 $feedthrough_outputs
+
+set_output_delay {*}$core -max 450 [get_ports in_credit]
+set_output_delay {*}$core -min 0 [get_ports in_credit]
 
 # Results, multicast and errors. mc_grant's minimum is the least arrival of
 # release 1.2's top, 45.6 ps at FF, less 10 ps, since that top gave less
@@ -60,9 +68,17 @@ set result_inputs [get_ports {mc_grant}]
 set_input_delay {*}$core -max $port_budget $result_inputs
 set_input_delay {*}$core -min 35 $result_inputs
 
-set result_outputs [get_ports {out_valid out_data[*] mc_request mc_group[*] err_op_mismatch err_slot_conflict err_repeated_child}]
-set_output_delay {*}$core -max $port_budget $result_outputs
+set result_outputs [get_ports {out_valid out_data[*]}]
+set_output_delay {*}$core -max 535 $result_outputs
 set_output_delay {*}$core -min 0 $result_outputs
+
+set multicast_outputs [get_ports {mc_request mc_group[*]}]
+set_output_delay {*}$core -max 525 $multicast_outputs
+set_output_delay {*}$core -min 0 $multicast_outputs
+
+set error_outputs [get_ports {err_op_mismatch err_slot_conflict err_repeated_child}]
+set_output_delay {*}$core -max 345 $error_outputs
+set_output_delay {*}$core -min 0 $error_outputs
 
 # Reset from the top's registered reset tree
 set_input_delay {*}$core -max $port_budget [get_ports rst_n]

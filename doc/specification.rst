@@ -192,6 +192,49 @@ the ``clock_gate`` wrapper on ``ICGx1_ASAP7_75t_R``, with its test enable on
 four ``clk`` chains and one ``pclk`` chain at the top. Synchronizer and reset
 synchronizer flops are not scanned.
 
+RAM clocks
+~~~~~~~~~~
+
+Each RAM port's clock runs through its own clock gate in the wrapper (see
+Memories), so that a macro's clock pins toggle only in cycles with an
+access. The RAMs' Liberty charges 1.345 pJ on every edge of ``rclk`` and of
+``wclk`` whatever the enables, so a free-running clock costs each pin
+3.23 mW at 1.2 GHz, and the nine macros of a slice 58.1 mW. A gated pin costs
+2.69 pJ for each cycle with its access.
+
+The cycles with an access come from sign-off's power workload on release
+1.2 (the engine testbench's workload run, the activity of slice 0, 2045.4 ns
+or 2,455 cycles), where each enable's share of high time is its share of
+cycles:
+
+=====================  ==========  ===========  ==============  ==============
+RAMs                   Reads       Writes       Free-running    Gated
+=====================  ==========  ===========  ==============  ==============
+Eight buffer RAMs,     512         480          6.45 mW         1.31 mW
+each                   (20.88%)    (19.57%)
+Match RAM              256         256          6.45 mW         0.67 mW
+                       (10.44%)    (10.44%)
+Slice                                           58.1 mW         11.1 mW
+=====================  ==========  ===========  ==============  ==============
+
+Gating therefore takes about 47.0 mW off each slice on this workload: from
+83.65 mW to about 36.6 mW, plus the few tenths of a milliwatt that the 18
+gates and their buffers draw, and from 526.7 mW to about 244 mW for the
+engine if every slice sees the same load. These figures rest on the RAMs'
+typical-only Liberty and the fixed 1.5 mW a RAM, so they are estimates.
+
+The gates' clock pins hang on a tree of their own, which leaves the RAMs'
+clock pins 50 to 70 ps ahead of the registers' mean arrival at SS. The tree's
+root size and a short chain of buffers are chosen so that the match RAM's
+read clock, where the slot loop starts, lies nearest the middle of the
+window. Each gate stands beside its macro's clock pin and is swapped to
+``ICGx5_ASAP7_75t_R`` in the layout, because a macro's clock pin loads 25 fF,
+which the smallest gate drives with 330 ps of slew. The gate's own delay
+puts its clock about 85 ps ahead of the macro's at SS, so a gate's enable
+must arrive about 145 ps before the registers' mean clock, less the gate's
+setup of about 80 ps. The read enables come through the input buffer's head
+select, about ten cells from its registers, and are the tightest of them.
+
 Floorplan
 ---------
 
@@ -383,21 +426,23 @@ clock-to-output delay and the cells and wire up to the pin, each with the
 early derate. ``make flat-timing`` measures it on every input bit of the six
 copies at FF and SS (``scripts/port_budgets.tcl``). On release 1.1's layouts
 every least value lay at FF, and the values at SS were 87 to 135 ps. Each
-interface's budget is its least value less 10 ps, rounded down. On release
-1.2's top ``mc_grant`` arrived earlier than on release 1.1's (45.6 ps against
-60.6 ps), and its budget comes from the new figure. The margin
-covers the gap between the mean and the register that the constraints take
-as reference, and the moves of the top's tree and buffers when the top is
-laid out again.
+interface's budget is its least value less 10 ps, rounded down, and a
+budget is kept while every build still meets it. On release 1.2's top
+``mc_grant`` arrived earlier than on release 1.1's (45.6 ps against
+60.6 ps), and its budget comes from the new figure. The margin covers the
+gap between the mean and the register that the constraints take as
+reference, and the moves of the top's tree and buffers when the top is laid
+out again. The table gives release 1.2's least values, on which the link
+and the reset keep 5.2 and 2.4 ps of their margin:
 
 ===============  ========================================  ===========  =========================  ======
 Interface        Inputs                                    Least (ps)   Bit                        Budget
 ===============  ========================================  ===========  =========================  ======
-Link             ``in_valid``, ``in_data``                 36.3         ``u_slice4/in_data[33]``   26 ps
-Feedthrough      ``ft_in_valid``, ``ft_in_data``,          39.8         ``u_slice2/ft_in_valid``   29 ps
+Link             ``in_valid``, ``in_data``                 31.2         ``u_slice2/in_valid``      26 ps
+Feedthrough      ``ft_in_valid``, ``ft_in_data``,          42.6         ``u_slice0/ft_in_valid``   29 ps
                  ``ft_credit_in``
 Multicast grant  ``mc_grant``                              45.6         ``u_slice1/mc_grant``      35 ps
-Reset            ``rst_n``                                 37.2         ``u_slice0/rst_n``         27 ps
+Reset            ``rst_n``                                 29.4         ``u_slice2/rst_n``         27 ps
 Scan             ``scan_in``, ``scan_en``                  top's ports                             0
 ===============  ========================================  ===========  =========================  ======
 
@@ -409,6 +454,49 @@ read from the slice's constraints of either mode. The slice's timing views do
 not depend on the minimum delays (the fast view written with the link's
 minimum at 0 and at 26 ps came out byte for byte the same), so the top's
 repair and sign-off read each pin's real hold requirement.
+
+Each output interface gets its maximum output delay from the top as built.
+For each output bit of the six copies, ``make flat-timing`` takes the latest
+arrival at the bit's driver inside the slice that still meets every register
+of the top or the east slice that the bit reaches, at SS
+(``scripts/output_budgets.tcl``). The top's part of the bit is the time from
+that arrival to the next clock edge at the copy's mean clock arrival, less
+the 25 ps of uncertainty, so it counts the top's wire and logic and the
+capturing register's clock arrival and setup. The wire inside the slice from
+the driver to its pin counts as the top's, which errs on the safe side. Each
+interface's budget is its largest part in either revision plus 20 ps,
+rounded up to 5 ps, and its load is the largest capacitance that a bit's
+driver sees in the flat timing of either revision, rounded up. The margin
+covers the moves of the top's buffers and tree when the top is laid out
+again, which shifted the input arrivals by up to 15 ps from release 1.1 to
+release 1.2. Both modes carry the loads. In shift mode every output keeps
+half the 10 ns period, which is above every budget.
+
+On release 1.2's flat timing the top took far more than the earlier flat
+budget of 300 ps from the odd slices, whose results and feedthrough go to
+the egress ports at the east edge through the egress multiplexers. Revision
+B0 drives ``err_repeated_child`` from spare cells over 100 um of wire, which
+sets the errors' load:
+
+=================  ==================================  ============  ==============================  =======  ======
+Interface          Outputs                             Top's part    Bit                             Load     Budget
+=================  ==================================  ============  ==============================  =======  ======
+Result             ``out_valid``, ``out_data``         513.8 ps      ``u_slice1/out_data[200]``      30 fF    535 ps
+Feedthrough        ``ft_out_valid``, ``ft_out_data``,  491.2 ps      ``u_slice1/ft_out_data[153]``   32 fF    515 ps
+                   ``ft_credit_out``
+Multicast request  ``mc_request``, ``mc_group``        500.8 ps      ``u_slice2/mc_group[2]``        26 fF    525 ps
+Errors             ``err_*``                           320.3 ps      ``u_slice5/err_slot_conflict``  23 fF    345 ps
+Link credit        ``in_credit``                       429.3 ps      ``u_slice4/in_credit``          16 fF    450 ps
+Scan               ``scan_out``                        top's ports                                   4 fF     300 ps
+=================  ==================================  ============  ==============================  =======  ======
+
+The slice thus has 833 - 25 - 535 = 273 ps from its clock to a result pin.
+Output registers drive their pins through an inverter, since the scan flops
+have only ``QN``, and a port buffer sized for the load. ``make flat-timing``
+fails when an output bit of a build leaves its driver later than its budget
+allows, when the top's part of a bit exceeds its interface's budget, or when
+a bit's load exceeds its interface's load, read from the slice's functional
+constraints.
 
 Sizes
 ~~~~~

@@ -86,12 +86,30 @@ $(foreach corner,$(FLAT_CORNERS),$(eval $(call budget_session,$(corner))))
 BUDGET_FILES = $(foreach corner,$(FLAT_CORNERS),$(F)/budgets_$(corner).tsv)
 SLICE_MODE_SDCS = constraints/reduce_slice.func.sdc constraints/reduce_slice.shift.sdc
 
+# Requirements at every slice output at SS, for the check of the slice's
+# maximum output delays and loads
+$(F)/outputs_slow.hash: FORCE
+	@mkdir -p $(F)
+	@$(hash) $@ --files scripts/output_budgets.tcl $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) \
+	  $(FLAT_SLICE_NETLIST) $(FLAT_SLICE_SPEF) $(flat_sdc_func) $(flat_libs_slow) \
+	  --values "THREADS=$(PNR_THREADS)" "SLICE=$(FLAT_SLICE)"
+
+$(F)/outputs_slow.tsv: $(F)/outputs_slow.hash
+	@echo "slice output requirements of $(TOP), corner slow"
+	FLAT_CORNER=slow FLAT_LIBS="$(flat_libs_slow)" FLAT_SDC=$(flat_sdc_func) BUDGET_OUT=$@ CORNERS=slow \
+	  $(call run_layout,scripts/output_budgets.tcl,$(F)/outputs_slow.log) || { tail -n 20 $(F)/outputs_slow.log; exit 1; }
+	@test -s $@ || { echo "no requirements in $@"; exit 1; }
+
 # Judge every session against the pending list, beside the top's own final
-# figures, and every slice input against the minimum input delays of the
-# slice's constraints in both modes
-flat-judge: $(FLAT_LOGS) $(BUDGET_FILES)
+# figures, every slice input against the minimum input delays of the slice's
+# constraints in both modes, and every slice output against the maximum
+# output delays and loads of its functional constraints
+flat-judge: $(FLAT_LOGS) $(BUDGET_FILES) $(F)/outputs_slow.tsv
 	python3 scripts/flat_timing.py --pending signoff/pending --top-log $(FLAT_TOP_LOG) \
 	  $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),--session $(mode) $(corner) $(F)/$(mode)_$(corner).log))
 	$(foreach sdc,$(SLICE_MODE_SDCS),python3 scripts/port_budgets.py check --sdc $(sdc) $(BUDGET_FILES) --corners $(FLAT_CORNERS) &&) true
+	python3 scripts/output_budgets.py derive --margin 20 --flat-sdc $(flat_sdc_func) $(F)/outputs_slow.tsv
+	python3 scripts/output_budgets.py check --sdc constraints/reduce_slice.func.sdc --flat-sdc $(flat_sdc_func) \
+	  $(F)/outputs_slow.tsv
 
 endif

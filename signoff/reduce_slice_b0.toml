@@ -133,6 +133,80 @@ output_ns = [0.0, 0.3]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 
+# Maximum output delays and loads by interface, from the top's part of
+# each path and its load (specification, section Slice port budgets)
+[[timing.port]]
+name = "out_valid"
+modes = ["func"]
+input_ns = [0.035, 0.3]
+output_ns = [0.0, 0.535]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 30
+
+[[timing.port]]
+name = "out_data*"
+modes = ["func"]
+input_ns = [0.035, 0.3]
+output_ns = [0.0, 0.535]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 30
+
+[[timing.port]]
+name = "ft_out_valid"
+modes = ["func"]
+input_ns = [0.035, 0.3]
+output_ns = [0.0, 0.515]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 32
+
+[[timing.port]]
+name = "ft_out_data*"
+modes = ["func"]
+input_ns = [0.035, 0.3]
+output_ns = [0.0, 0.515]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 32
+
+[[timing.port]]
+name = "ft_credit_out"
+modes = ["func"]
+input_ns = [0.035, 0.3]
+output_ns = [0.0, 0.515]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 32
+
+[[timing.port]]
+name = "mc_request"
+modes = ["func"]
+input_ns = [0.035, 0.3]
+output_ns = [0.0, 0.525]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 26
+
+[[timing.port]]
+name = "mc_group*"
+modes = ["func"]
+input_ns = [0.035, 0.3]
+output_ns = [0.0, 0.525]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 26
+
+[[timing.port]]
+name = "err_*"
+modes = ["func"]
+input_ns = [0.035, 0.3]
+output_ns = [0.0, 0.345]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 23
+
+[[timing.port]]
+name = "in_credit"
+modes = ["func"]
+input_ns = [0.035, 0.3]
+output_ns = [0.0, 0.45]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 16
+
 # Minimum input delays by interface, from the registers of the top that
 # drive them (specification, section Slice port budgets)
 [[timing.port]]
@@ -206,6 +280,79 @@ input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
+
+# Output loads by interface, as in the functional mode
+[[timing.port]]
+name = "out_valid"
+modes = ["shift"]
+input_ns = [0.035, 5.0]
+output_ns = [0.0, 5.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 30
+
+[[timing.port]]
+name = "out_data*"
+modes = ["shift"]
+input_ns = [0.035, 5.0]
+output_ns = [0.0, 5.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 30
+
+[[timing.port]]
+name = "ft_out_valid"
+modes = ["shift"]
+input_ns = [0.035, 5.0]
+output_ns = [0.0, 5.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 32
+
+[[timing.port]]
+name = "ft_out_data*"
+modes = ["shift"]
+input_ns = [0.035, 5.0]
+output_ns = [0.0, 5.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 32
+
+[[timing.port]]
+name = "ft_credit_out"
+modes = ["shift"]
+input_ns = [0.035, 5.0]
+output_ns = [0.0, 5.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 32
+
+[[timing.port]]
+name = "mc_request"
+modes = ["shift"]
+input_ns = [0.035, 5.0]
+output_ns = [0.0, 5.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 26
+
+[[timing.port]]
+name = "mc_group*"
+modes = ["shift"]
+input_ns = [0.035, 5.0]
+output_ns = [0.0, 5.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 26
+
+[[timing.port]]
+name = "err_*"
+modes = ["shift"]
+input_ns = [0.035, 5.0]
+output_ns = [0.0, 5.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 23
+
+[[timing.port]]
+name = "in_credit"
+modes = ["shift"]
+input_ns = [0.035, 5.0]
+output_ns = [0.0, 5.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 16
 
 [[inserted]]
 hold = { scan_en = 0 }

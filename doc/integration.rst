@@ -101,31 +101,35 @@ brings both revisions' two levels up to date through the flow, in which
 every stage whose inputs are unchanged is skipped, and then copies the routed
 files into ``build/handoff/<revision>/<level>/``. The top level's abstract and
 timing models are written there from its routed database, because the flow
-makes views only of the slice. ``build/handoff/MANIFEST.txt`` gives the SHA-256
-and size of every file and the commit at which the hand-off was made, and
-notes whether any tracked file differed from that commit.
+makes views only of the slice. The constraints of every level are written
+there from its routed netlist and extraction, as described below.
+``build/handoff/MANIFEST.txt`` gives the SHA-256 and size of every file and
+the commit at which the hand-off was made, and notes whether any tracked file
+differed from that commit.
 
 The block that you place in the quadrant is ``A0/reduce_engine`` for the
 first tape-out and ``B0/reduce_engine`` for the respin. Each top's GDS
 contains its own revision's six slices, so the slice files are needed only
 to rerun the top level's own timing.
 
-========  =============  =============================  ==============  =========================================
-Revision  Level          File                           Corner or mode  Use
-========  =============  =============================  ==============  =========================================
-A0        reduce_engine  ``reduce_engine.gds``                          Layout for the chip's GDS merge
-A0        reduce_engine  ``reduce_engine.lef``                          Abstract for floorplanning and routing
-A0        reduce_engine  ``reduce_engine_slow.lib``     SS              Timing model for setup at chip level
-A0        reduce_engine  ``reduce_engine_fast.lib``     FF              Timing model for hold at chip level
-A0        reduce_engine  ``reduce_engine_typical.lib``  TT              Timing model for power estimates
-A0        reduce_engine  ``reduce_engine.v``                            Netlist for LVS and gate-level simulation
-A0        reduce_engine  ``reduce_engine.spef``         SS and FF       Parasitics for timing with the netlist
-A0        reduce_engine  ``reduce_engine.func.sdc``     functional      Block constraints, for port budgets
-A0        reduce_engine  ``reduce_engine.shift.sdc``    scan shift      Block constraints in shift mode
-A0        reduce_slice   the same nine kinds of file    as above        Slice views under the A0 top level
-B0        reduce_engine  the same nine kinds of file    as above        Revision B0 of the block
-B0        reduce_slice   the same nine kinds of file    as above        Slice views under the B0 top level
-========  =============  =============================  ==============  =========================================
+========  =============  ================================  ==============  =========================================
+Revision  Level          File                              Corner or mode  Use
+========  =============  ================================  ==============  =========================================
+A0        reduce_engine  ``reduce_engine.gds``                             Layout for the chip's GDS merge
+A0        reduce_engine  ``reduce_engine.lef``                             Abstract for floorplanning and routing
+A0        reduce_engine  ``reduce_engine_slow.lib``        SS              Timing model for setup at chip level
+A0        reduce_engine  ``reduce_engine_fast.lib``        FF              Timing model for hold at chip level
+A0        reduce_engine  ``reduce_engine_typical.lib``     TT              Timing model for power estimates
+A0        reduce_engine  ``reduce_engine.v``                               Netlist for LVS and gate-level simulation
+A0        reduce_engine  ``reduce_engine.spef``            SS and FF       Parasitics for timing with the netlist
+A0        reduce_engine  ``reduce_engine.func.slow.sdc``   functional, SS  Block constraints for timing at SS
+A0        reduce_engine  ``reduce_engine.func.fast.sdc``   functional, FF  Block constraints for timing at FF
+A0        reduce_engine  ``reduce_engine.shift.slow.sdc``  scan shift, SS  Shift-mode constraints for timing at SS
+A0        reduce_engine  ``reduce_engine.shift.fast.sdc``  scan shift, FF  Shift-mode constraints for timing at FF
+A0        reduce_slice   the same eleven kinds of file     as above        Slice views under the A0 top level
+B0        reduce_engine  the same eleven kinds of file     as above        Revision B0 of the block
+B0        reduce_slice   the same eleven kinds of file     as above        Slice views under the B0 top level
+========  =============  ================================  ==============  =========================================
 
 Each level has one SPEF, which serves both timing corners, because the
 platform has a single extraction rule set. The timing models are made from
@@ -136,6 +140,84 @@ out the exceptions that name an end point or a point passed through, such as
 the setup false path to ``scan_out``, so they can be tighter than the block's
 own timing at those ports. B0's slice has the same pins and abstract as A0's,
 and its LEF is identical to A0's in the manifest.
+
+The constraint files are self-contained. Each one reads in a plain OpenSTA
+session with the hand-off folder and the kit's standard-cell and RAM Liberty
+alone, because it sources no file and calls no procedure of the project. Read
+the slow file with the SS Liberty and the fast file with the FF Liberty, one
+corner a session, as sign-off times the block. For the top level, read the
+slice's timing model of the same revision and corner with the kit's files:
+
+.. code-block:: tcl
+
+   # the kit's SS Liberty of the cells and RAMs first
+   read_liberty A0/reduce_slice/reduce_slice_slow.lib
+   read_verilog A0/reduce_engine/reduce_engine.v
+   link_design reduce_engine
+   read_spef A0/reduce_engine/reduce_engine.spef
+   read_sdc A0/reduce_engine/reduce_engine.func.slow.sdc
+
+The level's own constraints give every port delay against the mean clock
+arrival of the level's registers, through a procedure of the sign-off
+installation that measures the built tree. ``make handoff`` resolves that
+once for each mode and timing corner. A session of the open timer reads the
+corner's Liberty, the routed netlist and its extraction, and then the level's
+own constraints behind the built tree, and writes them back out with
+``write_sdc``. In the result, every port delay names the clock pin of the
+register nearest the mean arrival at that corner as its ``-reference_pin``,
+the clocks are propagated, and the other constraints are written as they were
+read, with their patterns expanded into names.
+
+The nearest register differs by corner, so each corner has its own file. A
+session that loads both corners picks a third register, and it also times
+the fast corner differently from a session of that corner alone. On release
+1.2's slice, with the same constraints, such a session read setup 6.2 ps
+higher and hold 1.2 ps lower at FF.
+
+``make handoff-sdc-check`` shows that the files keep the level's timing. For
+every revision, level, mode and corner it times the hand-off netlist with its
+SPEF in two plain sessions, one with the level's own constraints and one with
+the hand-off file. The check fails when a figure is missing or cannot be read,
+or when the two sessions differ by more than 1 ps. It compares the worst setup
+and hold slack, and the worst slack of the paths from the inputs and to the
+outputs, where the reference pins act.
+
+The figures below come from the development run of the check on release
+1.2's build folder, because the layouts of this release are not built yet.
+Slacks are in ps. The hand-off sessions gave the same figures as the
+sessions with the level's own constraints to the 0.001 ps printed, for the
+port paths too.
+
+========  =============  ==========  ======  ==============  ===============  ==============  ==============
+Revision  Level          Mode        Corner  Setup, own      Setup, hand-off  Hold, own       Hold, hand-off
+========  =============  ==========  ======  ==============  ===============  ==============  ==============
+A0        reduce_slice   functional  SS              18.758           18.758           9.046           9.046
+A0        reduce_slice   functional  FF             291.461          291.461           8.282           8.282
+A0        reduce_slice   scan shift  SS            3880.162         3880.162           9.046           9.046
+A0        reduce_slice   scan shift  FF            4432.824         4432.824           8.282           8.282
+A0        reduce_engine  functional  SS               4.774            4.774          20.511          20.511
+A0        reduce_engine  functional  FF             188.154          188.154           7.310           7.310
+A0        reduce_engine  scan shift  SS             644.532          644.532          20.511          20.511
+A0        reduce_engine  scan shift  FF             734.194          734.194           7.310           7.310
+B0        reduce_slice   functional  SS              18.758           18.758          10.243          10.243
+B0        reduce_slice   functional  FF             290.866          290.866           8.283           8.283
+B0        reduce_slice   scan shift  SS            3881.316         3881.316          10.243          10.243
+B0        reduce_slice   scan shift  FF            4432.229         4432.229           8.283           8.283
+B0        reduce_engine  functional  SS               4.773            4.773          20.511          20.511
+B0        reduce_engine  functional  FF             188.390          188.390           7.310           7.310
+B0        reduce_engine  scan shift  SS             644.531          644.531          20.511          20.511
+B0        reduce_engine  scan shift  FF             734.193          734.193           7.310           7.310
+========  =============  ==========  ======  ==============  ===============  ==============  ==============
+
+Note that in a session of the open timer alone, without the layout database,
+the procedure cannot tell a macro from a register. It counts the RAMs' clock
+pins, and at the top the slices', into the mean arrival, which sign-off
+leaves out. The reference
+register can therefore differ from the one that sign-off picks. The mean
+moves by less than 0.1 ps, but on release 1.2 the early and late arrivals of
+the two registers differed by up to 2.7 ps (B0's top at SS), and the port
+slacks move by as much. A0's slice, for example, has 9.046 ps of hold at SS in
+these sessions and 11.027 ps in sign-off's report.
 
 Both top levels are handed off from their routed databases, which the README
 gives as signed off. The slice's constraints assume that each slice input

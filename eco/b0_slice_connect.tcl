@@ -159,13 +159,27 @@ foreach load $keep_loads {
   attach {*}$load $keep_net
 }
 
-# Hold OP_MISMATCH off when the mask bit is set
+# Hold OP_MISMATCH off when the mask bit is set: the gate's type input
+# becomes ~type_equal & ~mask_bit, or its complement where the gate takes
+# the compare itself
 set mismatch_type [take_spare NOR3xp33 $loop_cluster [list $mismatch_and]]
 attach $mismatch_type A [tap type_equal]
 attach $mismatch_type B [lindex $halves 0]
 attach $mismatch_type C [lindex $halves 1]
 set mismatch_type_net [new_net b0_mismatch_type]
 attach $mismatch_type Y $mismatch_type_net
+switch $mismatch_type_sense {
+  complement {}
+  true {
+    set mismatch_invert [take_spare INVx1 $loop_cluster [list $mismatch_and]]
+    attach $mismatch_invert A $mismatch_type_net
+    set mismatch_type_net [new_net b0_mismatch_type_or_mask]
+    attach $mismatch_invert Y $mismatch_type_net
+  }
+  default {
+    error "mismatch_type_sense is $mismatch_type_sense, not true or complement"
+  }
+}
 attach $mismatch_and [[$mismatch_pin getMTerm] getName] $mismatch_type_net
 
 # Build the error register's D, low for a repeated child at beat 0 out of reset

@@ -67,11 +67,13 @@ puts "figure ram_clock_gates [dict size $ram_gates]"
 # Size each RAM gate to drive its clock pin alone. A macro clock pin loads
 # 25 fF, which the smallest clock gate drives with 330 ps of slew, and a
 # buffer behind it took the RAMs' lead off the window.
-set gate_master [$db findMaster $::env(RAM_GATE_CELL)]
-dict for {gate pins} $ram_gates {
-  $gate swapMaster $gate_master
+if {[dict size $ram_gates]} {
+  set gate_master [$db findMaster $::env(RAM_GATE_CELL)]
+  dict for {gate pins} $ram_gates {
+    $gate swapMaster $gate_master
+  }
+  puts "figure ram_gate_cell $::env(RAM_GATE_CELL)"
 }
-puts "figure ram_gate_cell $::env(RAM_GATE_CELL)"
 
 # Stand each gate beside the clock pin that it drives, so that the gated
 # clock has no wire to speak of and the tree alone sets the RAMs' lead. The
@@ -82,7 +84,7 @@ proc pin_center {iterm} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-set offset [expr {round($::env(RAM_GATE_OFFSET) * [$block getDbUnitsPerMicron])}]
+set offset [expr {[dict size $ram_gates] ? round($::env(RAM_GATE_OFFSET) * [$block getDbUnitsPerMicron]) : 0}]
 dict for {gate pins} $ram_gates {
   set sum_x 0
   set sum_y 0

@@ -86,7 +86,7 @@ $(eval $(call layout_stage,11_clock_tree,flow/clock_tree.tcl,$(B)/10_detail_plac
 
 # Chains reordered on the built tree, each leaf's flops linked together
 $(eval $(call layout_stage,11_scan_order,flow/scan_order.tcl,$(B)/11_clock_tree.odb,SCAN_CHAIN_PORTS,\
-  PLACE_PADDING SCAN_LEAF_BAND))
+  PLACE_PADDING SCAN_LEAF_BAND SCAN_LINK_BUFFER SCAN_LINK_REACH))
 
 $(eval $(call layout_stage,12_tree_repair,flow/tree_repair.tcl,$(B)/11_scan_order.odb,,\
   $(TIMED_ENV) SETUP_MARGIN HOLD_MARGIN PORT_HOLD_MARGIN PORT_BUFFER LOOP_THROUGH LOOP_MARGIN REPAIR_SETTINGS ECO_TAPS,\

@@ -63,6 +63,8 @@ PIN_LAYERS_SOUTH = M5
 SCAN_CHAIN_PORTS = 24 25 26 27 28
 SCAN_CHAIN_CLOCKS = clk clk clk clk pclk
 SCAN_LEAF_BAND = 20
+SCAN_LINK_BUFFER =
+SCAN_LINK_REACH = 0
 
 # Placement, spread so that hold repair finds room beside the ingress inputs
 PLACE_DENSITY = 0.45
@@ -92,8 +94,11 @@ CTS_MAX_SKEW = 20
 CTS_MAX_SLEW = 60
 RAM_MASTERS =
 
-# Repair behind the tree
-SETUP_MARGIN = 5
+# Repair behind the tree. Setup is repaired to 15 ps, so that the top keeps
+# the 15 ps that release 1.3 asks of it once the slices' outputs no longer
+# bind: with 5 ps, an ingress channel's path into its gated entry registers
+# ended at +4.7 ps.
+SETUP_MARGIN = 15
 HOLD_MARGIN = 3
 PORT_HOLD_MARGIN = 0
 PORT_BUFFER = BUFx4_ASAP7_75t_R
@@ -123,10 +128,10 @@ ROUTING_ITERATIONS = 100
 # constraints read again behind it. That reads setup within 2 ps of sign-off
 # and hold at the input ports up to 1.9 ps better, because sign-off times each
 # corner in a session of its own, so hold is repaired where it misses by 4 ps
-# and setup where it misses by 3 ps.
+# and setup where it misses by 15 ps, the repair's own margin behind the tree.
 ROUTE_ECO = 1
 ECO_HOLD_MARGIN = 4
-ECO_SETUP_MARGIN = 3
+ECO_SETUP_MARGIN = 15
 
 # Picture: wide enough that single cells show
 PICTURE_WIDTH = 2400

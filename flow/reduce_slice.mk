@@ -52,6 +52,12 @@ SCAN_CHAIN_PORTS = 0 1 2 3
 SCAN_CHAIN_CLOCKS = clk clk clk clk
 # Chains follow the built tree leaf by leaf, with leaves in bands of 20 rows
 SCAN_LEAF_BAND = 20
+# An output register whose chain link reaches over 5 um drives the link
+# through a buffer beside it. In release 1.2 the worst flat path began at a
+# result register whose QN drove 7.4 fF, most of it the link's wire, which
+# cost its path to the port about 40 ps.
+SCAN_LINK_BUFFER = BUFx2_ASAP7_75t_R
+SCAN_LINK_REACH = 5
 
 # Placement
 PLACE_DENSITY = 0.70
@@ -68,12 +74,13 @@ SPARE_LOOP_REGISTERS = u_match.s2_*
 
 # Slot loop: the match macro's read data and the bypass registers, which the
 # first late change enters, keep 120 ps through the repair of placement and
-# 190 ps through the repairs behind the tree. The change took 65 to 71 ps of
-# the loop's slack on two layouts, and must leave 120 ps. The placement keeps
-# 120 ps, because 190 ps there moved the cells enough that the tree took 654
-# buffers in place of 489, and 0.16 mW more.
+# 230 ps through the repairs behind the tree. The change took 65 to 71 ps of
+# the loop's slack on two layouts of release 1.1 and 105.5 ps on release
+# 1.3's first, and must leave 120 ps. The placement keeps 120 ps, because
+# 190 ps there moved the cells enough that the tree took 654 buffers in
+# place of 489, and 0.16 mW more.
 LOOP_THROUGH = u_match.u_ram.u_macro/rdata_out* u_match.s2_bypass*/QN
-LOOP_MARGIN = 120 190
+LOOP_MARGIN = 120 230
 
 # Clock tree on M4 to M6, skew and slew bounded for the port registers
 CLOCK_ROUTING_LAYERS = M4-M6

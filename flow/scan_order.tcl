@@ -211,9 +211,38 @@ proc order_leaves {leaves band} {
   return [lmap item [concat $up $down] {list [lindex $item 2] [dict get $centroids [lindex $item 2]]}]
 }
 
+# Tell whether a net reaches an output port through single-input cells
+proc drives_port {net depth} {
+  if {[llength [$net getBTerms]]} {
+    return 1
+  }
+  if {$depth > 3} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set inputs [lmap pin [$inst getITerms] {expr {[$pin isInputSignal] ? $pin : [continue]}}]
+    set outputs [lmap pin [$inst getITerms] {expr {[$pin isOutputSignal] ? $pin : [continue]}}]
+    if {[[$inst getMaster] isSequential] || [llength $inputs] != 1 || [llength $outputs] != 1} {
+      continue
+    }
+    set next [[lindex $outputs 0] getNet]
+    if {$next ne "NULL" && [drives_port $next [expr {$depth + 1}]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Reorder each chain over the same flops, by leaf
 set total_before 0
 set total_after 0
+set link_master [expr {$::env(SCAN_LINK_BUFFER) eq "" ? "" : [$db findMaster $::env(SCAN_LINK_BUFFER)]}]
+set link_reach [expr {round($::env(SCAN_LINK_REACH) * [$block getDbUnitsPerMicron])}]
+set link_buffers 0
 foreach port $::env(SCAN_CHAIN_PORTS) {
   lassign [chain_flops $block $port] flops chain_buffers
   set head [$block findBTerm "scan_in\[$port\]"]
@@ -265,7 +294,10 @@ foreach port $::env(SCAN_CHAIN_PORTS) {
     }
   }
 
-  # Stitch the new order from scan_in through SI and QN to the scan_out buffer
+  # Stitch the new order from scan_in through SI and QN to the scan_out
+  # buffer. An output register's link that reaches further than
+  # SCAN_LINK_REACH leaves through a buffer of its own beside it, so that
+  # the link's wire stays off the register's path to its port.
   foreach flop $flops {
     [$flop findITerm SI] disconnect
   }
@@ -274,6 +306,18 @@ foreach port $::env(SCAN_CHAIN_PORTS) {
   foreach flop $order {
     [$flop findITerm SI] connect $previous
     set previous [[$flop findITerm QN] getNet]
+    set next [lindex $order [expr {[lsearch -exact $order $flop] + 1}]]
+    if {$link_master ne "" && $next ne "" && [drives_port $previous 0]
+        && [distance [centre $flop] [centre $next]] > $link_reach} {
+      set buffer [odb::dbInst_create $block $link_master "scan_link_buffer_$link_buffers"]
+      $buffer setLocation {*}[$flop getLocation]
+      $buffer setPlacementStatus PLACED
+      set link [odb::dbNet_create $block "scan_link_$link_buffers"]
+      [$buffer findITerm A] connect $previous
+      [$buffer findITerm Y] connect $link
+      set previous $link
+      incr link_buffers
+    }
   }
   $tail_pin connect $previous
   if {$tail_kind eq "iterm"} {
@@ -299,6 +343,7 @@ foreach port $::env(SCAN_CHAIN_PORTS) {
     $port [llength $order] [dict size $leaves] $crossings [to_microns $before] [to_microns $after] $removed]
 }
 puts [format "figure scan_link_length_um %.1f %.1f" [to_microns $total_before] [to_microns $total_after]]
+puts "figure scan_link_buffers $link_buffers"
 
 # Legalize the moved scan_out buffers
 detailed_placement

@@ -20,7 +20,7 @@ MASTER_RULES = [
 NAME_RULES = [
     ("Spares", r"spare_"),
     ("Port buffers", r".*_port_buffer\d*$"),
-    ("Scan", r"scan_out_buffer_\d+$"),
+    ("Scan", r"scan_(out|link)_buffer_\d+$"),
     ("Clock tree", r"(clkbuf|clkload|cts|ram_clock)"),
     ("Hold buffers", r"hold\d+$"),
     ("Repair", r"(rebuffer|split|load_slew|remap|wire|max_cap|max_length)\d+$"),

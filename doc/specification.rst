@@ -494,9 +494,12 @@ The slice thus has 833 - 25 - 535 = 273 ps from its clock to a result pin.
 Output registers drive their pins through an inverter, since the scan flops
 have only ``QN``, and a port buffer sized for the load. ``make flat-timing``
 fails when an output bit of a build leaves its driver later than its budget
-allows, when the top's part of a bit exceeds its interface's budget, or when
-a bit's load exceeds its interface's load, read from the slice's functional
-constraints.
+allows, or when a bit's load exceeds its interface's load, read from the
+slice's functional constraints. It reports the top's part of each interface
+without judging it. A top laid out again against the faster slice views
+spends the time that they leave it, so its part can exceed the budget that
+it was derived from while the flat timing still meets. The budget binds the
+slice, and the top's own sign-off and the flat timing bind the top.
 
 Sizes
 ~~~~~
@@ -580,7 +583,7 @@ Synthesized logic  Name in the synthesized netlist
 Tie cells          ``TIEHI*`` and ``TIELO*`` masters, mostly named after
                    the instance whose input they tie
 Port buffers       ``*_port_buffer*``
-Scan               ``scan_out_buffer_*``
+Scan               ``scan_out_buffer_*``, ``scan_link_buffer_*``
 Clock tree         ``clkbuf*``, ``clkload*``, ``cts*``, ``ram_clock*``
 Hold buffers       ``hold*``, and any other cell on an ``HB*xp67`` master
 Repair             ``rebuffer*``, ``split*``, ``load_slew*``, ``remap*``,

@@ -7,13 +7,25 @@ ifndef FLAT_SESSION
 
 .PHONY: flat-timing flat-timing-b0
 
+# The flat sessions read the top's constraints as they are handed off, with
+# each port delay's reference register resolved on the routed top alone at
+# each corner. Read in the flat netlist itself, the constraints' mean clock
+# arrival would count the slices' registers too, whose arrivals at FF lie up
+# to 27 ps before the top's, and the top's ports would count from another
+# register than in the top's own sign-off and at chip integration.
+FLAT_HANDOFF_SDCS = $(foreach mode,func shift,$(foreach corner,slow fast,$(1)/reduce_engine.$(mode).$(corner).sdc))
+
 flat-timing: $(FLAT_FLOW)
+	$(MAKE) --no-print-directory -f flow/handoff.mk HANDOFF_SESSION=1 \
+	  $(call FLAT_HANDOFF_SDCS,build/handoff/A0/reduce_engine)
 	$(MAKE) --no-print-directory -f flow/flat_timing.mk FLAT_SESSION=1 flat-judge
 
 # Revision B0: its top and slice netlists, each with its extraction
 flat-timing-b0: b0-engine
+	$(MAKE) --no-print-directory -f flow/handoff.mk HANDOFF_SESSION=1 \
+	  $(call FLAT_HANDOFF_SDCS,build/handoff/B0/reduce_engine)
 	$(MAKE) --no-print-directory -f flow/flat_timing.mk FLAT_SESSION=1 FLAT_BUILD=build/b0 F=build/flat_b0 \
-	  SLICE_BUILD=build/b0/reduce_slice flat-judge
+	  SLICE_BUILD=build/b0/reduce_slice FLAT_REVISION=B0 flat-judge
 
 else
 
@@ -30,6 +42,8 @@ flat_libs_slow = $(SLOW_LIBS)
 flat_libs_fast = $(FAST_LIBS)
 flat_sdc_func = $(FUNC_SDC)
 flat_sdc_shift = $(SHIFT_SDC)
+FLAT_REVISION = A0
+flat_session_sdc = build/handoff/$(FLAT_REVISION)/reduce_engine/reduce_engine.$(1).$(2).sdc
 FLAT_RAM_MASTERS = $(basename $(notdir $(MACRO_LIBS)))
 FLAT_TOP_NETLIST = $(FLAT_BUILD)/$(TOP)/final.v
 FLAT_TOP_SPEF = $(FLAT_BUILD)/$(TOP)/final.spef
@@ -49,12 +63,12 @@ define flat_session
 $(F)/$(1)_$(2).hash: FORCE
 	@mkdir -p $(F)
 	@$(hash) $$@ --files scripts/flat_timing.tcl scripts/clock_report.tcl $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) \
-	  $(FLAT_SLICE_NETLIST) $(FLAT_SLICE_SPEF) $(flat_sdc_$(1)) $(flat_libs_$(2)) \
+	  $(FLAT_SLICE_NETLIST) $(FLAT_SLICE_SPEF) $(call flat_session_sdc,$(1),$(2)) $(flat_libs_$(2)) \
 	  --values "THREADS=$(PNR_THREADS)" "SLICE=$(FLAT_SLICE)" "RAM_MASTERS=$(FLAT_RAM_MASTERS)"
 
 $(F)/$(1)_$(2).log: $(F)/$(1)_$(2).hash
 	@echo "flat timing of $(TOP), mode $(1), corner $(2)"
-	FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_OUT=$(F) FLAT_LIBS="$(flat_libs_$(2))" FLAT_SDC=$(flat_sdc_$(1)) \
+	FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_OUT=$(F) FLAT_LIBS="$(flat_libs_$(2))" FLAT_SDC=$(call flat_session_sdc,$(1),$(2)) \
 	  CORNERS=$(2) RAM_MASTERS="$(FLAT_RAM_MASTERS)" \
 	  $$(call run_layout,scripts/flat_timing.tcl,$$@.part) || { tail -n 20 $$@.part; exit 1; }
 	@mv $$@.part $$@

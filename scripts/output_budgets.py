@@ -176,10 +176,6 @@ def check(options):
         number, budget, _ = entry
         part = row["top_ps"] - uncertainty
         left = period - uncertainty - budget - row["slice_ps"]
-        if part > budget:
-            print(f"FAIL {name} ({row['interface']}): the top takes {part:.3f} ps, over the budget of "
-                  f"{budget:g} ps of line {number}")
-            failures += 1
         if left < 0:
             print(f"FAIL {name} ({row['interface']}): leaves its driver {row['slice_ps']:.3f} ps after the mean, "
                   f"{-left:.3f} ps later than the budget of {budget:g} ps of line {number} allows, "
@@ -200,8 +196,9 @@ def check(options):
         if interface in worst:
             part, name, budget = worst[interface]
             left, tightest = room[interface]
-            print(f"output_budgets: {interface}: budget {budget:g} ps, top's part up to {part:.3f} ps at {name}, "
-                  f"least room inside the slice {left:.3f} ps at {tightest}")
+            print(f"output_budgets: {interface}: budget {budget:g} ps, least room inside the slice {left:.3f} ps "
+                  f"at {tightest}; the top as built takes up to {part:.3f} ps at {name}")
+            print(f"figure output_budget_{interface}_room_ps {left:.3f}")
     print(f"output_budgets check: {'FAIL' if failures else 'PASS'}, {failures} failures")
     return failures
 

@@ -107,11 +107,11 @@ def test_fails_on_a_late_output(tmp_path):
     assert "FAIL u_slice1/out_valid (result): leaves its driver 290.000 ps" in output
 
 
-def test_fails_when_the_top_takes_more_than_the_budget(tmp_path):
+def test_reports_a_top_that_takes_more_than_the_budget(tmp_path):
     requirements = write_requirements(tmp_path, (("u_slice4", "in_credit"), (300.0, 470.0, 15.5)))
     code, output = run(tmp_path, requirements)
-    assert code == 1
-    assert "FAIL u_slice4/in_credit (link_credit): the top takes 445.000 ps, over the budget of 440 ps" in output
+    assert code == 0, output
+    assert "the top as built takes up to 445.000 ps at u_slice4/in_credit" in output
 
 
 def test_fails_on_a_load_over_the_constraints(tmp_path):

@@ -64,13 +64,17 @@ early-engine: report-engine
 # Continuous integration: the benches with sign-off's function checks, and
 # the layout of both levels and both revisions with their checks. Each step
 # waits for the steps whose results it reads, and up to three run side by
-# side at four threads each. A step whose prerequisite failed does not run,
-# and the last line counts the steps that passed, failed and did not run.
+# side, the layouts at four threads and sign-off's function checks on five
+# cores, which keeps the machine's 15 cores busy. A step whose prerequisite
+# failed does not run, and the last line counts the steps that passed,
+# failed and did not run.
 CI_STEPS = route-slice route-engine b0-rtl b0-slice b0-engine b0-equiv-engine b0-check-engine \
   function-engine function-engine-b0 early-engine equiv-engine function-slice function-slice-b0 \
   b0-equiv-slice early-slice check-engine b0-check-slice scan-slice scan-engine slack \
   equiv-slice check-slice lane-bench ram-gate model-tests
 CI_JOBS = 3
+CI_FUNCTION_CORES = 5
+CI_START ?= $(shell date +%s)
 CI_LOGS = build/ci
 
 # Steps that read what earlier steps build
@@ -95,7 +99,7 @@ CI_AFTER_b0-equiv-engine = b0-engine
 
 ci:
 	@mkdir -p $(CI_LOGS); rm -f $(CI_LOGS)/*.result; start=$$(date +%s); \
-	$(MAKE) --no-print-directory -k -O -j $(CI_JOBS) $(foreach step,$(CI_STEPS),$(CI_LOGS)/$(step).result); \
+	$(MAKE) --no-print-directory -k -O -j $(CI_JOBS) CI_START=$$start $(foreach step,$(CI_STEPS),$(CI_LOGS)/$(step).result); \
 	passed=$$(cat $(CI_LOGS)/*.result 2>/dev/null | grep -c passed); \
 	failed=$$(cat $(CI_LOGS)/*.result 2>/dev/null | grep -c failed); \
 	expected=$$(echo $(CI_STEPS) | wc -w); \
@@ -108,11 +112,13 @@ $(foreach step,$(CI_STEPS),$(eval $(CI_LOGS)/$(step).result: $(foreach after,$(C
 $(CI_LOGS)/%.result:
 	@echo "ci: $* started"; start=$$(date +%s); \
 	if $(MAKE) --no-print-directory ci-$* > $(CI_LOGS)/$*.log 2>&1; then \
-	  echo passed > $@; \
-	  echo "ci: $* passed in $$(( $$(date +%s) - start )) s"; tail -n 3 $(CI_LOGS)/$*.log; \
+	  echo passed > $@; end=$$(date +%s); \
+	  echo "ci: $* passed in $$((end - start)) s, from $$((start - $(CI_START))) to $$((end - $(CI_START))) s"; \
+	  tail -n 3 $(CI_LOGS)/$*.log; \
 	else \
-	  echo failed > $@; \
-	  echo "ci: $* FAILED in $$(( $$(date +%s) - start )) s"; tail -n 40 $(CI_LOGS)/$*.log; exit 1; \
+	  echo failed > $@; end=$$(date +%s); \
+	  echo "ci: $* FAILED in $$((end - start)) s, from $$((start - $(CI_START))) to $$((end - $(CI_START))) s"; \
+	  tail -n 40 $(CI_LOGS)/$*.log; exit 1; \
 	fi
 
 ci-model-tests:
@@ -128,20 +134,20 @@ ci-lane-bench:
 	grep -v "^- " build/lanes/ci/run.log | tail -n 1 | grep -qx "BENCH PASS"
 
 ci-function-slice:
-	signoff run signoff/reduce_slice.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci_slice_function
+	signoff run signoff/reduce_slice.toml --only lock,design,bench,coverage,mutants -j $(CI_FUNCTION_CORES) --out build/signoff/ci_slice_function
 
 ci-function-engine:
-	signoff run signoff/reduce_engine.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci_engine_function
+	signoff run signoff/reduce_engine.toml --only lock,design,bench,coverage,mutants -j $(CI_FUNCTION_CORES) --out build/signoff/ci_engine_function
 
 # Revision B0's sources, its benches on them, and its metal-only stage at
 # both levels with the XOR, the spare count and the equivalence
 ci-b0-rtl: b0-rtl
 
 ci-function-slice-b0: b0-rtl
-	signoff run signoff/reduce_slice_b0.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci_slice_b0_function
+	signoff run signoff/reduce_slice_b0.toml --only lock,design,bench,coverage,mutants -j $(CI_FUNCTION_CORES) --out build/signoff/ci_slice_b0_function
 
 ci-function-engine-b0: b0-rtl
-	signoff run signoff/reduce_engine_b0.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci_engine_b0_function
+	signoff run signoff/reduce_engine_b0.toml --only lock,design,bench,coverage,mutants -j $(CI_FUNCTION_CORES) --out build/signoff/ci_engine_b0_function
 
 ci-b0-slice: b0-slice
 ci-b0-check-slice: b0-check-slice
@@ -150,8 +156,10 @@ ci-b0-engine: b0-engine
 ci-b0-check-engine: b0-check-engine
 ci-b0-equiv-engine: b0-equiv-engine
 
-ci-check-slice: check-slice check-routed-slice
-ci-check-engine: check-engine check-routed-engine
+# The floorplan, spare-cell and threshold-voltage checks of the routed
+# layout cover those of the placed one, which CI leaves out
+ci-check-slice: check-routed-slice
+ci-check-engine: check-routed-engine
 ci-scan-slice: scan-slice
 ci-scan-engine: scan-engine
 ci-equiv-slice: equiv-slice

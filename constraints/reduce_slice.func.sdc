@@ -10,14 +10,15 @@ set_case_analysis 0 [get_ports scan_en]
 
 # Drivers and loads. Each output interface carries the largest load that
 # the top's wire and pins put on one of its bits in the flat timing of
-# release 1.2 in either revision (specification, section Slice port budgets).
+# releases 1.2 and 1.3 in either revision, with 10% for the top's next
+# layout (specification, section Slice port budgets).
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
-set_load 30 [get_ports {out_valid out_data[*]}]
-set_load 32 [get_ports {ft_out_valid ft_out_data[*] ft_credit_out}]
-set_load 26 [get_ports {mc_request mc_group[*]}]
-set_load 23 [get_ports {err_op_mismatch err_slot_conflict err_repeated_child}]
-set_load 16 [get_ports in_credit]
+set_load 33 [get_ports {out_valid out_data[*]}]
+set_load 36 [get_ports {ft_out_valid ft_out_data[*] ft_credit_out}]
+set_load 32 [get_ports {mc_request mc_group[*]}]
+set_load 28 [get_ports {err_op_mismatch err_slot_conflict err_repeated_child}]
+set_load 20 [get_ports in_credit]
 
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay

@@ -465,11 +465,13 @@ the 25 ps of uncertainty, so it counts the top's wire and logic and the
 capturing register's clock arrival and setup. The wire inside the slice from
 the driver to its pin counts as the top's, which errs on the safe side. Each
 interface's budget is its largest part in either revision plus 20 ps,
-rounded up to 5 ps, and its load is the largest capacitance that a bit's
-driver sees in the flat timing of either revision, rounded up. The margin
-covers the moves of the top's buffers and tree when the top is laid out
-again, which shifted the input arrivals by up to 15 ps from release 1.1 to
-release 1.2. Both modes carry the loads. In shift mode every output keeps
+rounded up to 5 ps. The margin covers the moves of the top's buffers and
+tree when the top is laid out again, which shifted the input arrivals by up
+to 15 ps from release 1.1 to release 1.2. Its load is the largest
+capacitance that a bit's driver saw in the flat timing of release 1.2 and of
+release 1.3's first top, in either revision, plus 10%, rounded up. The top
+laid out again moved the loads by up to 3.8 fF (``mc_request``, 25.1 to
+28.9 fF). Both modes carry the loads. In shift mode every output keeps
 half the 10 ns period, which is above every budget.
 
 On release 1.2's flat timing the top took far more than the earlier flat
@@ -481,12 +483,12 @@ sets the errors' load:
 =================  ==================================  ============  ==============================  =======  ======
 Interface          Outputs                             Top's part    Bit                             Load     Budget
 =================  ==================================  ============  ==============================  =======  ======
-Result             ``out_valid``, ``out_data``         513.8 ps      ``u_slice1/out_data[200]``      30 fF    535 ps
-Feedthrough        ``ft_out_valid``, ``ft_out_data``,  491.2 ps      ``u_slice1/ft_out_data[153]``   32 fF    515 ps
+Result             ``out_valid``, ``out_data``         513.8 ps      ``u_slice1/out_data[200]``      33 fF    535 ps
+Feedthrough        ``ft_out_valid``, ``ft_out_data``,  491.2 ps      ``u_slice1/ft_out_data[153]``   36 fF    515 ps
                    ``ft_credit_out``
-Multicast request  ``mc_request``, ``mc_group``        500.8 ps      ``u_slice2/mc_group[2]``        26 fF    525 ps
-Errors             ``err_*``                           320.3 ps      ``u_slice5/err_slot_conflict``  23 fF    345 ps
-Link credit        ``in_credit``                       429.3 ps      ``u_slice4/in_credit``          16 fF    450 ps
+Multicast request  ``mc_request``, ``mc_group``        500.8 ps      ``u_slice2/mc_group[2]``        32 fF    525 ps
+Errors             ``err_*``                           320.3 ps      ``u_slice5/err_slot_conflict``  28 fF    345 ps
+Link credit        ``in_credit``                       429.3 ps      ``u_slice4/in_credit``          20 fF    450 ps
 Scan               ``scan_out``                        top's ports                                   4 fF     300 ps
 =================  ==================================  ============  ==============================  =======  ======
 

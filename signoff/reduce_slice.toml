@@ -121,7 +121,7 @@ modes = ["func"]
 input_ns = [0.035, 0.3]
 output_ns = [0.0, 0.535]
 driver = "BUFx4_ASAP7_75t_R"
-load_ff = 30
+load_ff = 33
 
 [[timing.port]]
 name = "out_data*"
@@ -129,7 +129,7 @@ modes = ["func"]
 input_ns = [0.035, 0.3]
 output_ns = [0.0, 0.535]
 driver = "BUFx4_ASAP7_75t_R"
-load_ff = 30
+load_ff = 33
 
 [[timing.port]]
 name = "ft_out_valid"
@@ -137,7 +137,7 @@ modes = ["func"]
 input_ns = [0.035, 0.3]
 output_ns = [0.0, 0.515]
 driver = "BUFx4_ASAP7_75t_R"
-load_ff = 32
+load_ff = 36
 
 [[timing.port]]
 name = "ft_out_data*"
@@ -145,7 +145,7 @@ modes = ["func"]
 input_ns = [0.035, 0.3]
 output_ns = [0.0, 0.515]
 driver = "BUFx4_ASAP7_75t_R"
-load_ff = 32
+load_ff = 36
 
 [[timing.port]]
 name = "ft_credit_out"
@@ -153,7 +153,7 @@ modes = ["func"]
 input_ns = [0.035, 0.3]
 output_ns = [0.0, 0.515]
 driver = "BUFx4_ASAP7_75t_R"
-load_ff = 32
+load_ff = 36
 
 [[timing.port]]
 name = "mc_request"
@@ -161,7 +161,7 @@ modes = ["func"]
 input_ns = [0.035, 0.3]
 output_ns = [0.0, 0.525]
 driver = "BUFx4_ASAP7_75t_R"
-load_ff = 26
+load_ff = 32
 
 [[timing.port]]
 name = "mc_group*"
@@ -169,7 +169,7 @@ modes = ["func"]
 input_ns = [0.035, 0.3]
 output_ns = [0.0, 0.525]
 driver = "BUFx4_ASAP7_75t_R"
-load_ff = 26
+load_ff = 32
 
 [[timing.port]]
 name = "err_*"
@@ -177,7 +177,7 @@ modes = ["func"]
 input_ns = [0.035, 0.3]
 output_ns = [0.0, 0.345]
 driver = "BUFx4_ASAP7_75t_R"
-load_ff = 23
+load_ff = 28
 
 [[timing.port]]
 name = "in_credit"
@@ -185,7 +185,7 @@ modes = ["func"]
 input_ns = [0.035, 0.3]
 output_ns = [0.0, 0.45]
 driver = "BUFx4_ASAP7_75t_R"
-load_ff = 16
+load_ff = 20
 
 # Minimum input delays by interface, from the registers of the top that
 # drive them (specification, section Slice port budgets)
@@ -268,7 +268,7 @@ modes = ["shift"]
 input_ns = [0.035, 5.0]
 output_ns = [0.0, 5.0]
 driver = "BUFx4_ASAP7_75t_R"
-load_ff = 30
+load_ff = 33
 
 [[timing.port]]
 name = "out_data*"
@@ -276,7 +276,7 @@ modes = ["shift"]
 input_ns = [0.035, 5.0]
 output_ns = [0.0, 5.0]
 driver = "BUFx4_ASAP7_75t_R"
-load_ff = 30
+load_ff = 33
 
 [[timing.port]]
 name = "ft_out_valid"
@@ -284,7 +284,7 @@ modes = ["shift"]
 input_ns = [0.035, 5.0]
 output_ns = [0.0, 5.0]
 driver = "BUFx4_ASAP7_75t_R"
-load_ff = 32
+load_ff = 36
 
 [[timing.port]]
 name = "ft_out_data*"
@@ -292,7 +292,7 @@ modes = ["shift"]
 input_ns = [0.035, 5.0]
 output_ns = [0.0, 5.0]
 driver = "BUFx4_ASAP7_75t_R"
-load_ff = 32
+load_ff = 36
 
 [[timing.port]]
 name = "ft_credit_out"
@@ -300,7 +300,7 @@ modes = ["shift"]
 input_ns = [0.035, 5.0]
 output_ns = [0.0, 5.0]
 driver = "BUFx4_ASAP7_75t_R"
-load_ff = 32
+load_ff = 36
 
 [[timing.port]]
 name = "mc_request"
@@ -308,7 +308,7 @@ modes = ["shift"]
 input_ns = [0.035, 5.0]
 output_ns = [0.0, 5.0]
 driver = "BUFx4_ASAP7_75t_R"
-load_ff = 26
+load_ff = 32
 
 [[timing.port]]
 name = "mc_group*"
@@ -316,7 +316,7 @@ modes = ["shift"]
 input_ns = [0.035, 5.0]
 output_ns = [0.0, 5.0]
 driver = "BUFx4_ASAP7_75t_R"
-load_ff = 26
+load_ff = 32
 
 [[timing.port]]
 name = "err_*"
@@ -324,7 +324,7 @@ modes = ["shift"]
 input_ns = [0.035, 5.0]
 output_ns = [0.0, 5.0]
 driver = "BUFx4_ASAP7_75t_R"
-load_ff = 23
+load_ff = 28
 
 [[timing.port]]
 name = "in_credit"
@@ -332,7 +332,7 @@ modes = ["shift"]
 input_ns = [0.035, 5.0]
 output_ns = [0.0, 5.0]
 driver = "BUFx4_ASAP7_75t_R"
-load_ff = 16
+load_ff = 20
 
 [[inserted]]
 hold = { scan_en = 0 }

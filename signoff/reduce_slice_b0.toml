@@ -141,7 +141,7 @@ modes = ["func"]
 input_ns = [0.035, 0.3]
 output_ns = [0.0, 0.535]
 driver = "BUFx4_ASAP7_75t_R"
-load_ff = 30
+load_ff = 33
 
 [[timing.port]]
 name = "out_data*"
@@ -149,7 +149,7 @@ modes = ["func"]
 input_ns = [0.035, 0.3]
 output_ns = [0.0, 0.535]
 driver = "BUFx4_ASAP7_75t_R"
-load_ff = 30
+load_ff = 33
 
 [[timing.port]]
 name = "ft_out_valid"
@@ -157,7 +157,7 @@ modes = ["func"]
 input_ns = [0.035, 0.3]
 output_ns = [0.0, 0.515]
 driver = "BUFx4_ASAP7_75t_R"
-load_ff = 32
+load_ff = 36
 
 [[timing.port]]
 name = "ft_out_data*"
@@ -165,7 +165,7 @@ modes = ["func"]
 input_ns = [0.035, 0.3]
 output_ns = [0.0, 0.515]
 driver = "BUFx4_ASAP7_75t_R"
-load_ff = 32
+load_ff = 36
 
 [[timing.port]]
 name = "ft_credit_out"
@@ -173,7 +173,7 @@ modes = ["func"]
 input_ns = [0.035, 0.3]
 output_ns = [0.0, 0.515]
 driver = "BUFx4_ASAP7_75t_R"
-load_ff = 32
+load_ff = 36
 
 [[timing.port]]
 name = "mc_request"
@@ -181,7 +181,7 @@ modes = ["func"]
 input_ns = [0.035, 0.3]
 output_ns = [0.0, 0.525]
 driver = "BUFx4_ASAP7_75t_R"
-load_ff = 26
+load_ff = 32
 
 [[timing.port]]
 name = "mc_group*"
@@ -189,7 +189,7 @@ modes = ["func"]
 input_ns = [0.035, 0.3]
 output_ns = [0.0, 0.525]
 driver = "BUFx4_ASAP7_75t_R"
-load_ff = 26
+load_ff = 32
 
 [[timing.port]]
 name = "err_*"
@@ -197,7 +197,7 @@ modes = ["func"]
 input_ns = [0.035, 0.3]
 output_ns = [0.0, 0.345]
 driver = "BUFx4_ASAP7_75t_R"
-load_ff = 23
+load_ff = 28
 
 [[timing.port]]
 name = "in_credit"
@@ -205,7 +205,7 @@ modes = ["func"]
 input_ns = [0.035, 0.3]
 output_ns = [0.0, 0.45]
 driver = "BUFx4_ASAP7_75t_R"
-load_ff = 16
+load_ff = 20
 
 # Minimum input delays by interface, from the registers of the top that
 # drive them (specification, section Slice port budgets)
@@ -288,7 +288,7 @@ modes = ["shift"]
 input_ns = [0.035, 5.0]
 output_ns = [0.0, 5.0]
 driver = "BUFx4_ASAP7_75t_R"
-load_ff = 30
+load_ff = 33
 
 [[timing.port]]
 name = "out_data*"
@@ -296,7 +296,7 @@ modes = ["shift"]
 input_ns = [0.035, 5.0]
 output_ns = [0.0, 5.0]
 driver = "BUFx4_ASAP7_75t_R"
-load_ff = 30
+load_ff = 33
 
 [[timing.port]]
 name = "ft_out_valid"
@@ -304,7 +304,7 @@ modes = ["shift"]
 input_ns = [0.035, 5.0]
 output_ns = [0.0, 5.0]
 driver = "BUFx4_ASAP7_75t_R"
-load_ff = 32
+load_ff = 36
 
 [[timing.port]]
 name = "ft_out_data*"
@@ -312,7 +312,7 @@ modes = ["shift"]
 input_ns = [0.035, 5.0]
 output_ns = [0.0, 5.0]
 driver = "BUFx4_ASAP7_75t_R"
-load_ff = 32
+load_ff = 36
 
 [[timing.port]]
 name = "ft_credit_out"
@@ -320,7 +320,7 @@ modes = ["shift"]
 input_ns = [0.035, 5.0]
 output_ns = [0.0, 5.0]
 driver = "BUFx4_ASAP7_75t_R"
-load_ff = 32
+load_ff = 36
 
 [[timing.port]]
 name = "mc_request"
@@ -328,7 +328,7 @@ modes = ["shift"]
 input_ns = [0.035, 5.0]
 output_ns = [0.0, 5.0]
 driver = "BUFx4_ASAP7_75t_R"
-load_ff = 26
+load_ff = 32
 
 [[timing.port]]
 name = "mc_group*"
@@ -336,7 +336,7 @@ modes = ["shift"]
 input_ns = [0.035, 5.0]
 output_ns = [0.0, 5.0]
 driver = "BUFx4_ASAP7_75t_R"
-load_ff = 26
+load_ff = 32
 
 [[timing.port]]
 name = "err_*"
@@ -344,7 +344,7 @@ modes = ["shift"]
 input_ns = [0.035, 5.0]
 output_ns = [0.0, 5.0]
 driver = "BUFx4_ASAP7_75t_R"
-load_ff = 23
+load_ff = 28
 
 [[timing.port]]
 name = "in_credit"
@@ -352,7 +352,7 @@ modes = ["shift"]
 input_ns = [0.035, 5.0]
 output_ns = [0.0, 5.0]
 driver = "BUFx4_ASAP7_75t_R"
-load_ff = 16
+load_ff = 20
 
 [[inserted]]
 hold = { scan_en = 0 }

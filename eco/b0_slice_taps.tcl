@@ -5,28 +5,28 @@
 # so that each net keeps its name and its cell. The slice's reset is found
 # by its register in the change itself, because repair buffers it.
 #
-# Release 1.3's synthesis renamed the nets. scripts/map_taps.py found each
-# net of release 1.2's list again by the registers that reach it and that it
-# reaches, and the child decodes were told apart by their truth tables.
-# OP_MISMATCH's D is now the inverse of an OR5 that takes the type compare
-# itself, where it was an AND5 that took its complement.
+# Any change of the slice's synthesis renames these nets. Release 1.3's
+# were found again from the previous list with scripts/map_taps.py, by the
+# registers that reach each net and that it reaches, and the child decodes
+# were told apart by their truth tables.
 set tap_names [dict create \
   view_mask {
-    u_match._0631_ u_match._0635_ u_match._0638_ u_match._0641_ u_match._0644_ u_match._0647_
-    u_match._0650_ u_match._0653_ u_match._0656_ u_match._0659_ u_match._0662_ u_match._0665_
-    u_match._0668_ u_match._0671_ u_match._0674_ u_match._0677_
+    u_match._0620_ u_match._0624_ u_match._0627_ u_match._0630_ u_match._0633_ u_match._0636_
+    u_match._0639_ u_match._0642_ u_match._0645_ u_match._0648_ u_match._0651_ u_match._0654_
+    u_match._0657_ u_match._0660_ u_match._0663_ u_match._0666_
   } \
-  child_low {u_match._0587_ u_match._0590_ u_match._0605_ u_match._0597_} \
-  child_high {u_match._0591_ u_match._0601_ u_match._0611_ u_match._0622_} \
-  tag_equal u_match._0737_ \
-  type_equal u_match._0700_ \
-  not_filling u_match._0692_ \
+  child_low {u_match._0576_ u_match._0579_ u_match._0594_ u_match._0586_} \
+  child_high {u_match._0580_ u_match._0590_ u_match._0600_ u_match._0611_} \
+  tag_equal u_match._0717_ \
+  type_equal u_match._1410_ \
+  not_filling u_match._0680_ \
   view_state_n {u_match._0239_ u_match._0240_} \
-  first u_match._0632_ \
-  keep u_match._1413_ \
-  mismatch_d u_match._0739_ \
-  mismatch_type u_match._0700_]
+  first u_match._0621_ \
+  keep u_match._1411_ \
+  mismatch_d u_match._1520_ \
+  mismatch_type u_match._1519_]
 
-# Whether the OP_MISMATCH gate takes the type compare itself (true) or its
-# complement (complement)
-set mismatch_type_sense true
+# Whether the OP_MISMATCH gate takes the type compare itself (true), as one
+# synthesis of release 1.3 built it behind an OR5, or its complement
+# (complement), as into the AND5 of this one
+set mismatch_type_sense complement

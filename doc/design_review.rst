@@ -302,3 +302,54 @@ of release 1.2 and in release 1.2's whole sign-off.
 * H14: one session with both modes at both corners reproduced the
   single-mode figures of the release slice exactly, before the flow's copy
   went.
+
+RAM clock gates and output budgets of release 1.3
+-------------------------------------------------
+
+This reading took the requirements, the plan's correction after release 1.2,
+the specification's sections on memories, RAM clocks and slice port budgets,
+the RAM wrappers and their models, the slice's constraints and B0's RTL patch.
+Its figures come from release 1.2's reports and the kit's Liberty tables, so
+they are estimates, and nothing was laid out or simulated for it. The
+release's layouts were built after it, and the last column names the run
+that covers each row.
+
+===  ========  ==================================================  ==========================================  ====================================
+Id   Severity  Failing case                                        Fix                                         Covered by
+===  ========  ==================================================  ==========================================  ====================================
+G1   serious   A buffer RAM's read enable comes from the input     Drive each macro pin from the gate alone,   The routed report times the gates'
+               buffer's head select about ten cells deep. An       sized up to ICGx5_ASAP7_75t_R, which cuts   enables at both corners in both
+               ICGx1 gate with a BUFx6f behind it for the pin's    the gate-to-pin delay by about 20 ps, and   modes (ram_gate_enable_*), +113.0 ps
+               25 fF puts the gate's clock about 86 ps ahead of    let repair behind the tree take the paths.  of setup at SS in the first routed
+               the macro pin, and the gate's setup is about 70 ps  The specification gives the real figures.   slice (record r21)
+               against the pin's 50 ps, so release 1.2's +71.8 ps
+               at ren_in becomes about -30 ps at the gate.
+G2   moderate  The slot loop starts at the match RAM's read        Tune the RAM tree's root size and chain on  The clock tree stage's choice and
+               clock, and each picosecond of lead lost there       the match RAM's read clock, nearest the     ram_clock_lead_ps, and B0's loop
+               costs about 1.05 ps of B0's reserve, which was      window's middle, with every RAM pin inside  reserve in the release run
+               124.4 ps against 120. The chain was tuned on the    the window.
+               first RAM pin in database order, and a lead of
+               55.8 ps would leave about 120 ps.
+G3   moderate  The input table gave release 1.1's least arrivals.  Restate the table from release 1.2. The     make flat-timing, on every input and
+               On release 1.2 the link and the reset kept 5.2 and  inputs keep their budgets, which every      output bit of each build
+               2.4 ps of their 10 ps, and one layout moved         build still meets, and the flat timing
+               mc_grant by 15 ps.                                  shows the outputs' room on every build.
+G4   moderate  err_repeated_child is tied in A0, so A0's flat      Give the errors the largest load of either  make flat-timing-b0, which times the
+               timing neither times nor loads it. B0 drives it     revision, with 10% (28 fF).                 bit in B0 and checks its load
+               from spare cells over 100 um, with 21.3 fF of the
+               top's wire.
+G5   minor     scripts/count_cells.py would fail on the names of   No buffer stands behind a gate now, and     The cell count of the routed slice
+               the gates' buffers.                                 the gates keep their synthesized names.
+G6   minor     A gate left open changes nothing at the ports, so   Assert in each wrapper that every edge of   The unit test's open-gate runs fail
+               neither the engine testbench nor equivalence would  a gated clock has its enable or scan_en.    on the assertion, and every bench
+               see it.                                                                                         run carries it
+G7   minor     The plan counts the whole 58.1 mW of the RAM clock  None in the plan, which this repository     The specification's RAM clocks
+               pins as cycles without access. On the workload      does not hold. The specification gives      section
+               that share is 47.0 mW.                              47.0 mW.
+===  ========  ==================================================  ==========================================  ====================================
+
+The reader worked these cases through without finding a fault: the gates'
+enable hold at both corners and the test enable in shift mode, a read and a
+write of one word in one cycle, scan shift and capture through the gates, a
+reset in the middle of an access, and B0's patches on the changed RTL, which
+apply without fuzz and touch neither the wrappers nor the RAM enables.

@@ -90,6 +90,47 @@ Run  Level          Stage         WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC  
 49   B0 top         metal ECO     +4.7      0         +7.3       0         0      13,152 um2   n/a     c4a7ac7
 50   reduce_engine  routed, ECO   +4.7      0         +7.3       0         0      13,153 um2   n/a     4797071
 51   B0 top         metal ECO     +4.7      0         +7.3       0         0      13,153 um2   n/a     97bbed5
+52   reduce_slice   clock tree    n/a       n/a       n/a        n/a       n/a    n/a          n/a     before
+                                                                                                       01d51c1
+53   reduce_slice   scan order    n/a       n/a       n/a        n/a       n/a    n/a          n/a     before
+                                                                                                       01d51c1
+54   reduce_slice   global route  +7.5      0         -14.2      1         n/a    n/a          n/a     before
+                                                                                                       01d51c1
+55   reduce_slice   clock tree    n/a       n/a       n/a        n/a       n/a    n/a          n/a     before
+                                                                                                       01d51c1
+56   reduce_slice   clock tree    n/a       n/a       n/a        n/a       n/a    n/a          n/a     before
+                                                                                                       01d51c1
+57   reduce_slice   routed, ECO   +23.7     0         +8.1       0         0      5,922 um2    n/a     before
+                                                                                                       01d51c1
+58   reduce_engine  routed, ECO   +4.7      0         +4.6       0         0      n/a          n/a     before
+                                                                                                       9cbe942
+59   reduce_engine  routed, ECO   +8.0      0         +6.3       0         0      13,280 um2   n/a     before
+                                                                                                       9cbe942
+60   reduce_slice   routed, ECO   +21.7     0         n/a        0         0      5,930 um2    n/a     before
+                                                                                                       9cbe942
+61   reduce_engine  routed, ECO   +7.3      0         +6.9       0         0      13,327 um2   n/a     before
+                                                                                                       9cbe942
+62   B0 slice       metal ECO     n/a       n/a       n/a        n/a       n/a    n/a          n/a     before
+                                                                                                       4fb7699
+63   reduce_slice   routed, ECO   +10.2     0         +8.4       0         0      5,943 um2    n/a     before
+                                                                                                       9cbe942
+64   reduce_engine  routed, ECO   +16.0     0         +6.6       0         0      13,264 um2   n/a     before
+                                                                                                       9cbe942
+65   B0 slice       metal ECO     +10.5     0         +8.4       0         0      5,943 um2    n/a     before
+                                                                                                       9cbe942
+66   B0 top         metal ECO     n/a       n/a       n/a        0         0      13,264 um2   n/a     before
+                                                                                                       9cbe942
+67   reduce_slice   routed, ECO   +17.2     0         +8.5       0         0      5,930 um2    n/a     9cbe942
+68   reduce_engine  routed, ECO   +14.8     0         +6.2       0         0      13,238 um2   n/a     9cbe942
+69   B0 slice       metal ECO     +17.3     0         +8.5       0         0      5,930 um2    n/a     9cbe942
+70   B0 top         metal ECO     +14.8     0         +6.9       0         0      13,238 um2   n/a     9cbe942
+71   reduce_slice   routed, ECO   n/a       n/a       n/a        0         0      5,890 um2    n/a     4570c32
+72   reduce_engine  routed, ECO   n/a       n/a       n/a        0         0      n/a          n/a     4570c32
+73   B0 slice       metal ECO     n/a       n/a       n/a        n/a       n/a    n/a          n/a     4570c32
+74   reduce_slice   routed, ECO   +19.6     0         +8.3       0         0      5,895 um2    72.5%   5d7f955
+75   reduce_engine  routed, ECO   +5.3      0         +6.0       0         0      13,567 um2   n/a     5d7f955
+76   B0 slice       metal ECO     +19.6     0         +8.3       0         0      5,895 um2    n/a     5d7f955
+77   B0 top         metal ECO     +5.2      0         +6.0       0         0      13,567 um2   n/a     5d7f955
 ===  =============  ============  ========  ========  =========  ========  =====  ===========  ======  ========
 
 From run 9 on, WNS is at SS and hold at FF after routing, or behind the
@@ -131,3 +172,13 @@ Release 1.2's whole run (record of hold buffers of release 1.2, its release
 run at 7e98ab5) rebuilt runs 44, 45, 50 and 51 from an empty build folder at
 commit 7e98ab5, with the figures of the sign-off record, and every
 configuration passed with the release bars.
+
+Runs 52 to 70 are release 1.3's (record of RAM clock gating, slice output
+budgets and hand-off constraints). Runs 52 to 56 stopped at the stage named:
+the RAM lead outside its window (52, 55, 56), a chain that the scan order
+stage could not walk (53), and one gcell of overflow beside a RAM column
+(54). Run 60 is run 57 with 10 ps of output budget margin, and run 61 the
+top on it, both not kept. Runs 62 and 73 are B0 stopped at its tap check.
+Runs 71 and 72 were laid out by the project checks after commit 4570c32, on
+the taps' old names. Runs 67 to 70 were the first candidate of release 1.3,
+and runs 74 to 77 are the present one, with the slice's new output loads.

@@ -19,85 +19,94 @@ with its buffer RAM columns against the north edge and the link band below.
 ## Status
 
 Release 1.2 is commit `7e98ab5`, signed off at every level and in both
-revisions. `make -j4 signoff SIGNOFF_RELEASE=1` ran in a fresh clone of it
-with an empty build folder and ended `signoff: 0 parts failed` (3 h 2 min,
-24 min of it the layouts). Each
-configuration ran with the release bars, and every `record` check found the
-figures of `runs/signoff.csv`:
+revisions: `make -j4 signoff SIGNOFF_RELEASE=1` in a fresh clone with an
+empty build folder ended `signoff: 0 parts failed` (record r20). It stays
+buildable from its commit, and `runs/signoff.csv` still holds its figures.
 
-| Configuration | Verdict at `7e98ab5` |
+Release 1.3 is in progress and is not signed off. Its changes are on main
+up to the commit of this README (record r21):
+
+- Each RAM's read and write clocks run through their own clock gates,
+  enabled by the accesses, with `scan_en` as the test enable. The wrappers
+  assert that every gated edge has its enable, and `make ram-gate-test`
+  shows that a clock pin sees no edge without its access and that the test
+  fails with either gate left open.
+- The layout finds the RAM gates by query, sizes each to drive its pin,
+  stands it beside the macro, and tunes the RAM tree on the match RAM's read
+  clock.
+- The slice's output budgets and loads come from the top as built, in both
+  modes and in sign-off's port entries, and `make flat-timing` checks every
+  output bit of each build. Long scan links of output registers leave
+  through a buffer of their own.
+- The hand-off constraints are written with every reference resolved, one
+  file a mode and corner, and `make handoff-sdc-check` compares their timing
+  with the level's own within 1 ps. Flat timing reads the top's hand-off
+  constraints.
+- B0's slice taps were found again in the new synthesis, and A0 keeps
+  230 ps on the slot loop for B0's change.
+- CI's function steps take five cores each.
+
+What was run on release 1.3 (record r21), on runs 74 to 77 of
+`runs/runs.rst` at commit `5d7f955` unless named:
+
+| Run | Result |
 |---|---|
-| `reduce_slice` (A0 slice) | SIGNOFF PASS, 29 checks |
-| `reduce_engine` (A0 top) | SIGNOFF PASS, 30 checks |
-| `reduce_slice_b0` (B0 slice) | SIGNOFF PASS, 30 checks with `frozen` |
-| `reduce_engine_b0` (B0 top) | SIGNOFF PASS, 31 checks with `frozen` |
+| `signoff run` of `reduce_slice`, without the release bars | SIGNOFF PASS, 28 checks |
+| `signoff run --only slack,electrical,power,ir,size,clocks` of `reduce_engine` | size, electrical, slack, power and ir passed; clocks had not ended |
+| `signoff run --only lock,design,bench,coverage,mutants`, both levels (commit `05404a1`) | passed; slice mutants 29 of 30, mutant 33 caught |
+| Flat timing of both revisions | timing and every output budget and load pass; 3 feedthrough inputs of slice 1 arrive 27.6 to 28.9 ps after the mean, under their 29 ps budget |
+| Clocks, floorplan, spares and Vt, B0's XOR and spare count, scan shift, both revisions | passed |
+| Equivalence of the routed netlists | slice passed; the top failed in both revisions at `u_slice2.in_valid`, and B0's slice was inconclusive |
+| `bash .ci/run` on a clean clone of `5d7f955` with an empty HOME | CI_RESULT |
 
-The project's checks in the same run passed: flat timing of both revisions,
-clocks, IR share, floorplan, spares and Vt, scan shift, four equivalence
-proofs, and B0's layout XOR and spare count. Commits after `7e98ab5` change
-only documents and records, and leave the Makefile as it was there. Release 1.1
-is commit `914d7ce` and stays buildable from it. Record r20 gives the runs,
-the changes and the report excerpts.
+| Target | Limit | Release 1.2 | Release 1.3, runs 74 to 77 |
+|---|---|---|---|
+| `power_mw`, slice | at most 60 | 83.65 | 37.19 (derived 36.6) |
+| `power_mw`, top | at most 400 | 526.7 | ENGINE_POWER |
+| Setup at SS, top and flat | at least +15 and +10 ps | +4.8 and +7.9 ps | +5.3 and +6.8 ps, missed (run 68: +14.8 and +15.2 ps) |
+| Setup at SS, slice | at least 0 | +18.8 ps | +20.2 ps |
+| Hold at FF and SS, every level and flat | at least 0 | +7.3 ps at least | slice +7.0 ps, top +6.0 ps, flat +6.0 ps |
+| Hold buffers in the engine | at most 30,000 | 22,992 | 26,835 (hold cells by name and master; top 11,613) |
+| `cell_area_um2`, slice and top | at most 1% above | 5,822.5 and 13,152.5 | 5,895.1 (+1.25%) and 13,567.4 (+3.2%), missed |
+| RAM clock lead at SS, at the macro pins | 50 to 70 ps | 62.0 to 63.5 ps | 53.8 to 59.9 ps at all 18 pins |
+| Slot loop reserve with B0 | at least 120 ps | 124.4 ps | 137.9 ps |
+| Static IR, slice | within 0.85% | 0.830% | 0.550% |
+| B0 spare gates | at most 30 an instance | 19 and 1 flop a slice, 8 at the top | 19 and 1 flop a slice, 5 at the top |
+| CI on a clean clone | under 30 minutes | 1,822 s | CI_TIME |
 
-Figures of release 1.2 are from that run and the record runs of
-`runs/signoff.csv`, on A0's runs 44 and 50 and B0's runs 45 and 51 of
-`runs/runs.rst`. Release 1.2 removes 37,342 (62%) of the engine's hold
-buffers at their causes: scan chains ordered by clock leaf after the tree,
-one set of shift constraints for the flow and sign-off, minimum input
-budgets at the slice's ports, and hold margins from the correlation with
-sign-off's extraction (record r20).
+Power figures rest on the RAMs' typical-only Liberty and the fixed 1.5 mW a
+RAM, so they are estimates. The slice's figures are sign-off's; the top's
+setup, hold and area are the flow's routed report, and flat timing is
+`make flat-timing`.
 
-| Target | Limit | Release 1.1 | Release 1.2, A0 | Release 1.2, B0 |
-|---|---|---|---|---|
-| Hold buffers in the engine (6 slices and the top) | at most 30,000 | 60,334 | 22,992 | 22,992 |
-| Hold buffers, slice: scan, ports, RAM, rest | | 4,322, 1,839, 0, 376 | 449, 1,649, 0, 475 | 449, 1,649, 0, 475 |
-| Hold buffers, top: scan, ports, RAM, rest | | 18,433, 2,373, 0, 306 | 2,543, 3,647, 0, 1,364 | 2,543, 3,646, 0, 1,365 |
-| `cell_area_um2`, slice and top | lower | 6,102.8 and 13,944.3 | 5,822.5 and 13,152.5 | 5,822.5 and 13,152.5 |
-| `power_mw`, slice and top | lower | 83.64 and 526.7 | 83.65 and 526.7 | 83.65 and 526.7 |
-| Setup at SS, slice, top and flat | >= 0 | +20.2, +34.9, +13.5 ps | +18.8, +4.8, +7.9 ps | +18.8, +4.8, +7.9 ps |
-| Hold at FF, slice, top and flat | >= 0 | +4.5, +4.6, +4.6 ps | +8.3, +7.3, +7.3 ps | +8.3, +7.3, +7.3 ps |
-| Hold at SS, slice, top and flat | >= 0 | +24.7, +18.7, n/a | +11.0, +20.5, +15.3 ps | +10.2, +20.5, +14.3 ps |
-| Slot loop reserve with B0 | >= 120 ps | 141.7 ps | 203.8 ps without the change | 124.4 ps |
-| Static IR, both levels by rail | 2.5%, slice 0.85%, top 1.65% | VDD 2.460%, VSS 2.168% | slice 0.830% VDD, 0.821% VSS; top 1.630% VDD, 1.331% VSS; together 2.460% VDD, 2.152% VSS | the same as A0 |
-| Slice routed utilization | report | 74.3% | 71.9% | 71.9% |
-| Sustained rate | >= 3.90 beats per cycle | 4.000 | 4.000 | 4.000 |
-| Latency, last ingress beat to first egress beat | <= 14 cycles | 12 | 12 | 12 |
-| SLVT share | <= 32% of cells | slice 4.7%, top 7.8% | slice 7.0%, top 9.9% | slice 7.0%, top 9.9% |
-| Outline | slice <= 12,140 um2, top <= 134,100 um2 | 12,135 and 134,080 um2 | unchanged | unchanged |
-| Channels between slices, keep-out | <= 12 um, 60 x 60 um clear | 10.8 um, clear | unchanged | unchanged |
-| Spare cells | <= 3% of area, within 30 um | slice 0.59%, 24.5 um; top 1.81%, 23.4 um | slice 0.62%, 24.5 um; top 1.91%, 23.4 um | free spares: slice 0.58%, top 1.91%, same distances |
-| B0 spare gates | <= 30 per instance | 19 and 1 flop a slice, 5 at the top | | 19 and 1 flop a slice, 8 at the top |
-| B0 layout XOR below M1 | no difference | none | | none at either level |
-| RAM clock lead | 50 to 70 ps early at SS | 62.4 to 63.9 ps | 62.0 to 63.5 ps | 62.0 to 63.5 ps |
-| Coverage | 90% of lines and branches | passes | 100% of lines; 141 of 142 branches in the slice, 327 of 328 at the top | 100% of lines; 141 of 142 branches in the slice, 327 of 328 at the top |
-| Mutants caught | 26 of 30, 14 of 20 in control | slice 29 of 30, top 30 of 30 | slice 29 of 30 (survivor 33), top 30 of 30; 20 of 20 in control at both | slice 30 of 30, top 30 of 30; 20 of 20 in control at both |
-
-Hold buffers are the `hold<N>` cells of each level's netlist, by the path
-each sits on (`make hold-table`). Setup, hold, power, area and IR are
-sign-off's; flat timing is `make flat-timing`.
-
-Open, each a listed miss of release 1.2 (record r20):
-- Power did not fall at either level (slice 83.65 mW against 83.64 mW, top
-  526.7 mW against 526.7 mW). The RAMs take 72.9 mW of the slice's 83.65 mW,
-  the removed buffers sat on paths that the workload barely toggles, and the
-  doubled scan links load the flops' outputs.
-- The top's setup margin fell from +34.9 ps to +4.8 ps at SS. Its worst paths
-  start at slice outputs that now leave 55 ps later, which the slice's own
-  300 ps output budget allows.
-- The top's input ports keep 3,647 hold buffers: the capture side was not
-  changed.
-- The chains' links between leaves are not oriented from the later leaf to
-  the earlier one (review row H3), and their wire doubled (slice 10.4 to
-  23.2 mm, top 36.4 to 86.4 mm).
-- Mutant 33 of the slice's draw is caught only by the slice bench
-  (`tb/reduce_slice_tb.sv`), which a release run does not count.
-- One branch stays uncovered at both levels (`slice_input_buffer.sv`, the
-  part count's increment), which only a slice of fewer than eight lanes
-  reaches.
-- The engine bench judges a drop under way and a held result at the
-  engine's ports, not at the slices'.
-- CI takes 1,822 s on this machine, 22 s over its 30-minute aim. Its
-  steps share the cores, and a fourth step side by side made it slower.
+Open in release 1.3:
+- The routed top is not shown equal to its RTL. eqcheck finds a difference
+  at `u_slice2.in_valid` from the scan order stage on, in both revisions,
+  though that stage changes only scan links, and B0's slice proof is
+  inconclusive. CI's equivalence steps fail on this. Nothing of release 1.3
+  is signed off until this is settled.
+- The whole `make signoff SIGNOFF_RELEASE=1` has not been run, and
+  `runs/signoff.csv` and `make hold-table` still hold release 1.2's.
+- The top of runs 75 and 77 lost setup (+5.3 ps) and grew (+3.2%, with
+  11,613 hold buffers) against run 68 (+14.8 ps, +0.65%, 6,487), after the
+  slice's output loads rose. The cause was not found.
+- Three feedthrough inputs of slice 1 now arrive under their 29 ps minimum,
+  because slice 0's stronger output buffers reach them sooner.
+- The slice's cell area is 1.25% above release 1.2's, the best of four
+  layouts, against at most 1%.
+- B0's slice taps are net names of the synthesized slice, and every change
+  of its synthesis renames them (twice in this release); `scripts/map_taps.py`
+  finds them again.
+- A top laid out again on faster slice views spends their slack, so its
+  part of a slice output can exceed the budget that an earlier top gave. The
+  budgets bind the slice only.
+- The hand-off constraints' reference registers can differ from sign-off's,
+  and port slacks by up to 2.7 ps, because a plain timer session counts the
+  macros into the mean.
+- Still open from release 1.2: the top's input ports keep their hold
+  buffers, the crossings between leaves are not oriented (review row H3),
+  one branch of `slice_input_buffer.sv` stays uncovered, and the engine
+  bench judges drops at the engine's ports only.
 
 ## Building and testing
 
@@ -112,11 +121,13 @@ sign-off. Only SIGNOFF PASS counts as signed off.
 | `make ci` | Model and check-script tests, the lane bench, lock, design, bench, coverage and mutants at both levels and in both revisions, both levels routed and checked, early sign-off, scan shift and equivalence of the routed netlists, routed slack against the pending list, and B0's stage with its checks; each step waits for the steps it reads, three at a time |
 | `make signoff` | Both revisions at both levels to GDS, the whole sign-off of the four configurations (slices first), then flat timing, clocks, IR share, floorplan and Vt, scan shift, equivalence, and B0's XOR and spare count. `SIGNOFF_FLAGS=--record` records the figures, and `SIGNOFF_RELEASE=1` applies the release bars to each configuration without a pending row |
 | `make route-slice`, `make route-engine` | One level to GDS, with its LEF and timing views for the slice |
-| `make flat-timing` | Flat timing of the top with the six slices as netlists, both modes at SS and FF, and every slice input's earliest arrival against the slice's minimum input delays |
+| `make flat-timing` | Flat timing of the top with the six slices as netlists and the top's hand-off constraints, both modes at SS and FF, every slice input's earliest arrival against the slice's minimum input delays, and every slice output against its maximum output delay and load |
 | `make check-routed`, `make check-clocks`, `make check-ir-share` | Floorplan, spare-cell and Vt checks of the routed levels, clock lead, and both levels' sign-off drops added by rail within 2.5% |
 | `make b0-rtl`, `make b0-slice`, `make b0-check-slice`, `make b0-equiv-slice`, `make b0-scan-slice` (and `-engine`) | Revision B0: the patched sources, each level's metal-only ECO on A0's routed database, its layout XOR and spare count, its equivalence with the patched RTL, and the scan shift of its netlist |
 | `make flat-timing-b0`, `make check-clocks-b0`, `make check-ir-share-b0`, `make check-routed-b0` | B0's flat timing and target checks |
-| `make handoff` | The hand-off views of both revisions at both levels in `build/handoff` (GDS, LEF, Liberty by corner, netlist, SPEF, SDC by mode, manifest); see `doc/integration.rst` |
+| `make handoff` | The hand-off views of both revisions at both levels in `build/handoff` (GDS, LEF, Liberty by corner, netlist, SPEF, self-contained SDC by mode and corner, manifest); see `doc/integration.rst` |
+| `make handoff-sdc-check` | Each revision, level, mode and corner timed from the hand-off folder with the level's own constraints and with the hand-off SDC, failing on a difference over 1 ps (about 45 minutes) |
+| `make ram-gate-test` | The RAM wrappers' clock gates: no edge on a clock pin without its access, read data held, and the same test failing with either gate left open |
 | `make scan-slice`, `make equiv-slice` (and `-engine`) | Scan shift through every chain, and equivalence of the routed netlist with the RTL |
 | `make model` | The Murphi models of the slot protocol (not in CI, about four minutes) |
 | `make hold-table` | Hold buffers of both levels and revisions by the path each sits on, with the clock skew of each group at FF, from a build folder that a whole sign-off has run on (`HOLD_BUILD`, record r19) |

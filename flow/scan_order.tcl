@@ -248,9 +248,13 @@ foreach port $::env(SCAN_CHAIN_PORTS) {
   set head [$block findBTerm "scan_in\[$port\]"]
   lassign [tail_entry $block $port] tail_kind tail_pin
 
-  # Group the chain's flops by the net on their clock pin
+  # Group the chain's flops by the net on their clock pin. The chain's last
+  # flop stays last, so that scan_out keeps its driver: with a functional
+  # register moved to the chain's end, the equivalence check of the top
+  # found a difference that the netlist does not have (record r21).
+  set last [lindex $flops end]
   set leaves [dict create]
-  foreach flop $flops {
+  foreach flop [lrange $flops 0 end-1] {
     set clock_net [[$flop findITerm CLK] getNet]
     if {$clock_net eq "NULL"} {
       error "scan flop [$flop getName] has no clock net"
@@ -263,7 +267,7 @@ foreach port $::env(SCAN_CHAIN_PORTS) {
   set from [list $x $y]
   set order {}
   set tail [$block findBTerm "scan_out\[$port\]"]
-  lassign [$tail getFirstPinLocation] found x y
+  lassign [centre $last] x y
   set leaf_order [order_leaves $leaves $band]
   lappend leaf_order [list {} [list $x $y]]
   for {set index 0} {$index < [llength $leaf_order] - 1} {incr index} {
@@ -272,6 +276,7 @@ foreach port $::env(SCAN_CHAIN_PORTS) {
     lappend order {*}$flops_here
     set from [centre [lindex $flops_here end]]
   }
+  lappend order $last
   if {[llength $order] != [llength $flops]} {
     error "chain $port has [llength $flops] flops and its new order [llength $order]"
   }

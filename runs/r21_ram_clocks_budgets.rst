@@ -406,11 +406,34 @@ scan inputs, in the inputs of the five ``scan_out`` buffers and in 41
 removed link buffers, and every other pin of every cell is driven by the
 same pin in both, as a comparison of the two written netlists showed. With
 every scan input of the final netlist tied to 0 the verdict stays the same.
-The cause was not found in this session, and release 1.2's flow, which
-reorders the chains the same way, gave an equivalent top. The slice's B0
-proof found no relation between the registers at all (exit 2). Until both
-are settled, neither revision's top is shown equal to its RTL, and CI's
-equivalence steps fail.
+Tied inputs did not change the verdict, but putting the five ``scan_out``
+buffers' inputs back on the registers that ended the chains at the clock
+tree stage did: that netlist proved equivalent. The two netlists differ
+only in which register's QN also drives a buffer toward a ``scan_out`` port
+that the check removes, so the difference that eqcheck reported is not in
+the function; why the chain's last register sways its proof was not found.
+The scan order stage now keeps each chain's last flop at its end (commit
+349f136). On that build (runs 78 to 81) both tops and the A0 slice proved
+equivalent::
+
+  equiv-engine: verdict EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace ...
+  b0-equiv-engine: verdict EQUIVALENT (exit 0) ...
+  equiv-slice: verdict EQUIVALENT (exit 0) ...
+  b0-equiv-slice: verdict INCONCLUSIVE (exit 2): no-proof no relation between the registers was found ...
+
+B0's slice stays inconclusive after its 900 s budget, with 2,907 points
+unpaired around the match RAM's write enable, where release 1.2's proof
+passed in 98 s. It uses A0's synthesis stages as hints on B0's patched
+match unit. The cause was not found, so B0's slice is not shown equal to
+its RTL, and CI's ``b0-equiv-slice`` step fails on it.
+
+Runs 78 to 81 met setup with +22.6 ps in the slice and +14.1 ps at the top
+in the flow's routed reports, and hold with +9.8 ps and +6.2 ps. The top
+came back to 13,407.1 um2 (+1.94%) with 10,189 hold buffers; the engine
+holds 25,441 in all. The slice has 5,896.7 um2, RAM leads of 54.9 to
+61.9 ps at SS, the gates' enables at +70.6 ps, and B0's loop reserve is
+145.6 ps with 19 spare gates and a flop (8 at the top). No sign-off ran on
+runs 78 to 81.
 
 CI
 --
@@ -443,3 +466,33 @@ The function steps now run on five cores, which fills the machine with
 three steps side by side, and the placed-level checks of the check steps are
 left out, because the routed level's checks test the same rules on the
 final layout. Every check that the requirements ask of CI stays.
+
+``bash .ci/run`` on a clean clone of commit 349f136 with an empty HOME ended
+``24 passed, 1 failed, 0 not run, in 1637 s`` (27 min 17 s), while the layout
+of runs 78 to 81 ran beside it on four threads for its first 20 minutes. The
+failed step is ``b0-equiv-slice`` (inconclusive, above). Steps by time, with
+their span from CI's start:
+
+==================  ======  ==============  ==================  ======  ==============
+Step                Time    Span            Step                Time    Span
+==================  ======  ==============  ==================  ======  ==============
+route-engine        636 s   539 to 1175 s   early-slice         97 s    368 to 465 s
+function-engine     601 s   0 to 601 s      b0-slice            89 s    601 to 690 s
+b0-equiv-slice      583 s   701 to 1284 s   check-engine        62 s    1447 to 1509 s
+function-engine-b0  534 s   656 to 1190 s   scan-engine         38 s    1190 to 1228 s
+function-slice      367 s   1 to 368 s      b0-check-slice      37 s    1175 to 1212 s
+function-slice-b0   330 s   326 to 656 s    slack               26 s    1212 to 1238 s
+route-slice         326 s   0 to 326 s      check-slice         20 s    499 to 519 s
+early-engine        237 s   1238 to 1475 s  scan-slice          18 s    465 to 483 s
+b0-engine           224 s   1228 to 1452 s  equiv-slice         16 s    483 to 499 s
+b0-equiv-engine     185 s   1452 to 1637 s  lane-bench          13 s    519 to 532 s
+equiv-engine        163 s   1284 to 1447 s  model-tests         7 s     532 to 539 s
+b0-check-engine     118 s   1475 to 1593 s  b0-rtl, ram-gate    1 s     0 to 532 s
+==================  ======  ==============  ==================  ======  ==============
+
+The slice's function steps fell from 710 and 592 s to 367 and 330 s on five
+cores, the engine's from 695 and 655 s to 601 and 534 s, and the check steps
+from 26 and 96 s to 20 and 62 s. The top's layout waited 213 s for a free
+slot after the slice's, and the chain from the slice's layout to B0's top
+ended at 1,637 s. ``b0-equiv-slice`` took 583 s to its inconclusive end,
+where it took 98 s when it passed.

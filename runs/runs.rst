@@ -131,6 +131,10 @@ Run  Level          Stage         WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC  
 75   reduce_engine  routed, ECO   +5.3      0         +6.0       0         0      13,567 um2   n/a     5d7f955
 76   B0 slice       metal ECO     +19.6     0         +8.3       0         0      5,895 um2    n/a     5d7f955
 77   B0 top         metal ECO     +5.2      0         +6.0       0         0      13,567 um2   n/a     5d7f955
+78   reduce_slice   routed, ECO   +22.6     0         +9.8       0         0      5,897 um2    n/a     349f136
+79   reduce_engine  routed, ECO   +14.1     0         +6.2       0         0      13,407 um2   n/a     349f136
+80   B0 slice       metal ECO     +22.6     0         +9.8       0         0      5,897 um2    n/a     349f136
+81   B0 top         metal ECO     +13.1     0         n/a        0         0      13,407 um2   n/a     349f136
 ===  =============  ============  ========  ========  =========  ========  =====  ===========  ======  ========
 
 From run 9 on, WNS is at SS and hold at FF after routing, or behind the
@@ -181,4 +185,5 @@ stage could not walk (53), and one gcell of overflow beside a RAM column
 top on it, both not kept. Runs 62 and 73 are B0 stopped at its tap check.
 Runs 71 and 72 were laid out by the project checks after commit 4570c32, on
 the taps' old names. Runs 67 to 70 were the first candidate of release 1.3,
-and runs 74 to 77 are the present one, with the slice's new output loads.
+runs 74 to 77 the second, with the slice's new output loads, and runs 78 to
+81 are the present one, whose scan chains keep their last flops.

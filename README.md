@@ -46,63 +46,60 @@ up to the commit of this README (record r21):
   230 ps on the slot loop for B0's change.
 - CI's function steps take five cores each.
 
-What was run on release 1.3 (record r21), on runs 74 to 77 of
-`runs/runs.rst` at commit `5d7f955` unless named:
+What was run on release 1.3 (record r21), on runs 78 to 81 of
+`runs/runs.rst` at commit `349f136` unless named:
 
 | Run | Result |
 |---|---|
-| `signoff run` of `reduce_slice`, without the release bars | SIGNOFF PASS, 28 checks |
-| `signoff run --only slack,electrical,power,ir,size,clocks` of `reduce_engine` | size, electrical, slack, power and ir passed; clocks had not ended |
+| `signoff run` of `reduce_slice` on run 74 (commit `5d7f955`, whose chains differ), without the release bars | SIGNOFF PASS, 28 checks |
 | `signoff run --only lock,design,bench,coverage,mutants`, both levels (commit `05404a1`) | passed; slice mutants 29 of 30, mutant 33 caught |
-| Flat timing of both revisions | timing and every output budget and load pass; 3 feedthrough inputs of slice 1 arrive 27.6 to 28.9 ps after the mean, under their 29 ps budget |
-| Clocks, floorplan, spares and Vt, B0's XOR and spare count, scan shift, both revisions | passed |
-| Equivalence of the routed netlists | slice passed; the top failed in both revisions at `u_slice2.in_valid`, and B0's slice was inconclusive |
-| `bash .ci/run` on a clean clone of `5d7f955` with an empty HOME | CI_RESULT |
+| `make flat-timing` | passed: timing, every input's minimum and every output's budget and load |
+| Equivalence of the routed netlists | A0 slice, A0 top and B0 top equivalent; B0's slice inconclusive |
+| Clocks, floorplan, spares and Vt, B0's XOR and spare count, scan shift, both revisions | passed on runs 74 to 77 |
+| `bash .ci/run` on a clean clone of `349f136` with an empty HOME | 24 steps passed and `b0-equiv-slice` failed, in 1,637 s (27 min 17 s) |
 
-| Target | Limit | Release 1.2 | Release 1.3, runs 74 to 77 |
+| Target | Limit | Release 1.2 | Release 1.3, runs 78 to 81 |
 |---|---|---|---|
-| `power_mw`, slice | at most 60 | 83.65 | 37.19 (derived 36.6) |
-| `power_mw`, top | at most 400 | 526.7 | ENGINE_POWER |
-| Setup at SS, top and flat | at least +15 and +10 ps | +4.8 and +7.9 ps | +5.3 and +6.8 ps, missed (run 68: +14.8 and +15.2 ps) |
-| Setup at SS, slice | at least 0 | +18.8 ps | +20.2 ps |
-| Hold at FF and SS, every level and flat | at least 0 | +7.3 ps at least | slice +7.0 ps, top +6.0 ps, flat +6.0 ps |
-| Hold buffers in the engine | at most 30,000 | 22,992 | 26,835 (hold cells by name and master; top 11,613) |
-| `cell_area_um2`, slice and top | at most 1% above | 5,822.5 and 13,152.5 | 5,895.1 (+1.25%) and 13,567.4 (+3.2%), missed |
-| RAM clock lead at SS, at the macro pins | 50 to 70 ps | 62.0 to 63.5 ps | 53.8 to 59.9 ps at all 18 pins |
-| Slot loop reserve with B0 | at least 120 ps | 124.4 ps | 137.9 ps |
-| Static IR, slice | within 0.85% | 0.830% | 0.550% |
-| B0 spare gates | at most 30 an instance | 19 and 1 flop a slice, 8 at the top | 19 and 1 flop a slice, 5 at the top |
-| CI on a clean clone | under 30 minutes | 1,822 s | CI_TIME |
+| `power_mw`, slice | at most 60 | 83.65 | 37.19 on run 74 (derived 36.6) |
+| `power_mw`, top | at most 400 | 526.7 | about 249 (run 75: the top's cells 26.3 mW and six slices of 37.19 mW; the run's total was not written) |
+| Setup at SS, top and flat | at least +15 and +10 ps | +4.8 and +7.9 ps | +14.1 and +13.9 ps (top missed by 0.9 ps) |
+| Setup at SS, slice | at least 0 | +18.8 ps | +22.6 ps |
+| Hold at FF and SS, every level and flat | at least 0 | +7.3 ps at least | slice +9.8 ps, top +6.2 ps, flat +5.6 ps |
+| Hold buffers in the engine | at most 30,000 | 22,992 | 25,441 (hold cells by name and master; top 10,189) |
+| `cell_area_um2`, slice and top | at most 1% above | 5,822.5 and 13,152.5 | 5,896.7 (+1.27%) and 13,407.1 (+1.94%), missed |
+| RAM clock lead at SS, at the macro pins | 50 to 70 ps | 62.0 to 63.5 ps | 54.9 to 61.9 ps at all 18 pins |
+| Slot loop reserve with B0 | at least 120 ps | 124.4 ps | 145.6 ps |
+| Static IR, slice | within 0.85% | 0.830% | 0.550% on run 74 |
+| B0 spare gates | at most 30 an instance | 19 and 1 flop a slice, 8 at the top | 19 and 1 flop a slice, 8 at the top |
+| CI on a clean clone | under 30 minutes | 1,822 s | 1,637 s, with one step failing |
 
 Power figures rest on the RAMs' typical-only Liberty and the fixed 1.5 mW a
-RAM, so they are estimates. The slice's figures are sign-off's; the top's
-setup, hold and area are the flow's routed report, and flat timing is
-`make flat-timing`.
+RAM, so they are estimates. The slice's power, area and IR of run 74 are
+sign-off's; setup, hold and area of runs 78 to 81 are the flow's routed
+reports, and flat timing is `make flat-timing`.
 
 Open in release 1.3:
-- The routed top is not shown equal to its RTL. eqcheck finds a difference
-  at `u_slice2.in_valid` from the scan order stage on, in both revisions,
-  though that stage changes only scan links, and B0's slice proof is
-  inconclusive. CI's equivalence steps fail on this. Nothing of release 1.3
-  is signed off until this is settled.
-- The whole `make signoff SIGNOFF_RELEASE=1` has not been run, and
-  `runs/signoff.csv` and `make hold-table` still hold release 1.2's.
-- The top of runs 75 and 77 lost setup (+5.3 ps) and grew (+3.2%, with
-  11,613 hold buffers) against run 68 (+14.8 ps, +0.65%, 6,487), after the
-  slice's output loads rose. The cause was not found.
-- Three feedthrough inputs of slice 1 now arrive under their 29 ps minimum,
-  because slice 0's stronger output buffers reach them sooner.
-- The slice's cell area is 1.25% above release 1.2's, the best of four
-  layouts, against at most 1%.
+- B0's slice is not shown equal to its patched RTL: eqcheck ends
+  inconclusive after its 900 s budget around the match RAM's write enable,
+  and CI's `b0-equiv-slice` step fails on it.
+- The whole `make signoff SIGNOFF_RELEASE=1` has not been run on runs 78 to
+  81, and `runs/signoff.csv` and `make hold-table` still hold release 1.2's.
+- The top's setup is +14.1 ps against +15 ps, and both levels' cell area is
+  over 1% above release 1.2's: slice +1.27% (six layouts gave 5,895.1 to
+  5,943.2 um2), top +1.94%. Record r21 gives the causes found.
+- eqcheck proved the top only once each scan chain kept its last flop; a
+  netlist that differed only in which register also drove a `scan_out`
+  buffer was reported different, and why was not found.
 - B0's slice taps are net names of the synthesized slice, and every change
-  of its synthesis renames them (twice in this release); `scripts/map_taps.py`
-  finds them again.
+  of its synthesis renames them (twice in this release);
+  `scripts/map_taps.py` finds them again.
 - A top laid out again on faster slice views spends their slack, so its
   part of a slice output can exceed the budget that an earlier top gave. The
   budgets bind the slice only.
 - The hand-off constraints' reference registers can differ from sign-off's,
   and port slacks by up to 2.7 ps, because a plain timer session counts the
-  macros into the mean.
+  macros into the mean. `make handoff-sdc-check` was run on release 1.2's
+  build only.
 - Still open from release 1.2: the top's input ports keep their hold
   buffers, the crossings between leaves are not oriented (review row H3),
   one branch of `slice_input_buffer.sv` stays uncovered, and the engine
@@ -117,7 +114,7 @@ sign-off. Only SIGNOFF PASS counts as signed off.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | The test command: installs what it needs and runs `make ci` (on a clean clone of commit `1610058` with an empty HOME it passed in 1,822 s, 30 min 22 s, three steps side by side; four side by side took 2,252 s on commit `985bfaf`) |
+| `bash .ci/run` | The test command: installs what it needs and runs `make ci` (on a clean clone of commit `349f136` with an empty HOME it ran in 1,637 s with one step failing, three steps side by side; record r21) |
 | `make ci` | Model and check-script tests, the lane bench, lock, design, bench, coverage and mutants at both levels and in both revisions, both levels routed and checked, early sign-off, scan shift and equivalence of the routed netlists, routed slack against the pending list, and B0's stage with its checks; each step waits for the steps it reads, three at a time |
 | `make signoff` | Both revisions at both levels to GDS, the whole sign-off of the four configurations (slices first), then flat timing, clocks, IR share, floorplan and Vt, scan shift, equivalence, and B0's XOR and spare count. `SIGNOFF_FLAGS=--record` records the figures, and `SIGNOFF_RELEASE=1` applies the release bars to each configuration without a pending row |
 | `make route-slice`, `make route-engine` | One level to GDS, with its LEF and timing views for the slice |

@@ -425,7 +425,10 @@ B0's slice stays inconclusive after its 900 s budget, with 2,907 points
 unpaired around the match RAM's write enable, where release 1.2's proof
 passed in 98 s. It uses A0's synthesis stages as hints on B0's patched
 match unit. The cause was not found, so B0's slice is not shown equal to
-its RTL, and CI's ``b0-equiv-slice`` step fails on it.
+its RTL, and CI's ``b0-equiv-slice`` step fails on it. ``signoff run
+signoff/reduce_slice_b0.toml --only gatesim`` on run 80 passed 24 of 24
+items, with B0's bench on its netlists, so the bench finds no fault in the
+patched slice, which is no proof.
 
 Runs 78 to 81 met setup with +22.6 ps in the slice and +14.1 ps at the top
 in the flow's routed reports, and hold with +9.8 ps and +6.2 ps. The top

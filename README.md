@@ -81,7 +81,8 @@ reports, and flat timing is `make flat-timing`.
 Open in release 1.3:
 - B0's slice is not shown equal to its patched RTL: eqcheck ends
   inconclusive after its 900 s budget around the match RAM's write enable,
-  and CI's `b0-equiv-slice` step fails on it.
+  and CI's `b0-equiv-slice` step fails on it. Sign-off's gate-level
+  simulation of B0's bench on that slice passed 24 of 24 items.
 - The whole `make signoff SIGNOFF_RELEASE=1` has not been run on runs 78 to
   81, and `runs/signoff.csv` and `make hold-table` still hold release 1.2's.
 - The top's setup is +14.1 ps against +15 ps, and both levels' cell area is

@@ -428,7 +428,8 @@ match unit. The cause was not found, so B0's slice is not shown equal to
 its RTL, and CI's ``b0-equiv-slice`` step fails on it. ``signoff run
 signoff/reduce_slice_b0.toml --only gatesim`` on run 80 passed 24 of 24
 items, with B0's bench on its netlists, so the bench finds no fault in the
-patched slice, which is no proof.
+patched slice, which is no proof. A second proof with the hints of B0's own
+synthesis in place of A0's ended the same way after 574 s.
 
 Runs 78 to 81 met setup with +22.6 ps in the slice and +14.1 ps at the top
 in the flow's routed reports, and hold with +9.8 ps and +6.2 ps. The top

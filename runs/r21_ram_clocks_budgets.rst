@@ -394,32 +394,26 @@ Check                                 Result  Figures or cause
 The top's equivalence failure was traced by stage. The synthesized netlist
 and the databases after detailed placement and after the clock tree are
 equivalent to the RTL; the database after the scan order stage and every
-later one are not::
-
-  equivalence: verdict NOT-EQUIVALENT (exit 1)
-  equivalence: difference PO: u_slice2.in_valid (index 0)
-  diagnosis: suspect: g_dispatch[2].u_arbiter.link_valid$_DFF_P_ (SDFHx1_ASAP7_75t_R) net _08438_,
-             may have to be the complement of the golden's g_dispatch[2].u_arbiter.link_valid
+later one are not. The check named the first differing point
+``u_slice2.in_valid`` and, as its suspect, the register that drives it
+(``g_dispatch[2].u_arbiter.link_valid``), which it took to hold the
+complement of the RTL's register.
 
 The scan order stage's netlist differs from the clock tree stage's in the
 scan inputs, in the inputs of the five ``scan_out`` buffers and in 41
 removed link buffers, and every other pin of every cell is driven by the
 same pin in both, as a comparison of the two written netlists showed. With
 every scan input of the final netlist tied to 0 the verdict stays the same.
-Tied inputs did not change the verdict, but putting the five ``scan_out``
+Putting the five ``scan_out``
 buffers' inputs back on the registers that ended the chains at the clock
-tree stage did: that netlist proved equivalent. The two netlists differ
+tree stage did change it: that netlist proved equivalent. The two netlists differ
 only in which register's QN also drives a buffer toward a ``scan_out`` port
-that the check removes, so the difference that eqcheck reported is not in
-the function; why the chain's last register sways its proof was not found.
+that the check removes, so the difference that the check reported is not
+in the function; why the chain's last register sways its proof was not found.
 The scan order stage now keeps each chain's last flop at its end (commit
 349f136). On that build (runs 78 to 81) both tops and the A0 slice proved
-equivalent::
-
-  equiv-engine: verdict EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace ...
-  b0-equiv-engine: verdict EQUIVALENT (exit 0) ...
-  equiv-slice: verdict EQUIVALENT (exit 0) ...
-  b0-equiv-slice: verdict INCONCLUSIVE (exit 2): no-proof no relation between the registers was found ...
+equivalent, and B0's slice ended inconclusive, with no relation found
+between the registers (exit 2).
 
 B0's slice stays inconclusive after its 900 s budget, with 2,907 points
 unpaired around the match RAM's write enable, where release 1.2's proof

@@ -79,8 +79,8 @@ sign-off's; setup, hold and area of runs 78 to 81 are the flow's routed
 reports, and flat timing is `make flat-timing`.
 
 Open in release 1.3:
-- B0's slice is not shown equal to its patched RTL: eqcheck ends
-  inconclusive after its 900 s budget around the match RAM's write enable,
+- B0's slice is not shown equal to its patched RTL: the equivalence check
+  ends inconclusive after its 900 s budget around the match RAM's write enable,
   and CI's `b0-equiv-slice` step fails on it. Sign-off's gate-level
   simulation of B0's bench on that slice passed 24 of 24 items.
 - The whole `make signoff SIGNOFF_RELEASE=1` has not been run on runs 78 to
@@ -88,8 +88,8 @@ Open in release 1.3:
 - The top's setup is +14.1 ps against +15 ps, and both levels' cell area is
   over 1% above release 1.2's: slice +1.27% (six layouts gave 5,895.1 to
   5,943.2 um2), top +1.94%. Record r21 gives the causes found.
-- eqcheck proved the top only once each scan chain kept its last flop; a
-  netlist that differed only in which register also drove a `scan_out`
+- The equivalence check proved the top only once each scan chain kept its
+  last flop; a netlist that differed only in which register also drove a `scan_out`
   buffer was reported different, and why was not found.
 - B0's slice taps are net names of the synthesized slice, and every change
   of its synthesis renames them (twice in this release);

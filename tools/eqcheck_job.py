@@ -120,7 +120,7 @@ def netlist(args):
     os.makedirs(os.path.dirname(args.output) or ".", exist_ok=True)
     with open(args.output, "w") as handle:
         handle.write(text)
-    say(f"candidate {args.output} from {args.input}, without ports: {' '.join(args.remove_port) or 'none'}")
+    say(f"netlist {args.output} from {args.input}, without ports: {' '.join(args.remove_port) or 'none'}")
 
     # Copy the synthesis stages beside it, as eqcheck reads no input outside its folder
     if args.stages:
@@ -147,6 +147,14 @@ def quoted(values):
 
 
 def job(args):
+    # A golden that is itself a netlist of library cells has no findings
+    # and no boxes: its macros are the library's cells, as in the candidate
+    if args.gate_golden:
+        if args.findings or args.boxes or args.hints:
+            fail("a netlist golden takes no findings, boxes or hints")
+        return write_job(args, "free", [args.golden], [args.candidate], "false")
+    if not args.findings or not args.boxes:
+        fail("an RTL golden needs its findings and its boxes")
     kinds = read_findings(args.findings)
     for kind in sorted(kinds):
         say(f"reference finding {kind}: {len(kinds[kind])}")
@@ -161,16 +169,20 @@ def job(args):
             for place in kinds[kind][:8]:
                 say(f"  {kind} {place}")
 
+    return write_job(args, golden_x, [args.golden, args.boxes], [args.candidate, args.boxes], "true")
+
+
+def write_job(args, golden_x, golden, candidate, coarse_cells):
     lines = [
         "input_paths:",
-        f"  - {quoted([args.golden, args.boxes])}",
-        f"  - {quoted([args.candidate, args.boxes])}",
+        f"  - {quoted(golden)}",
+        f"  - {quoted(candidate)}",
         f"verilog_design1_top: '{args.top}'",
         f"verilog_design2_top: '{args.top}'",
         f"liberty_files: {quoted(args.lib)}",
         "mode: replace",
         f"golden_x: {golden_x}",
-        "coarse_cells: true",
+        f"coarse_cells: {coarse_cells}",
         f"clock: {quoted(args.clock)}",
     ]
 
@@ -275,9 +287,11 @@ def main():
     write.add_argument("--output", required=True)
     write.add_argument("--top", required=True)
     write.add_argument("--golden", required=True)
-    write.add_argument("--boxes", required=True)
+    write.add_argument("--boxes")
     write.add_argument("--candidate", required=True)
-    write.add_argument("--findings", required=True)
+    write.add_argument("--findings")
+    write.add_argument("--gate-golden", action="store_true",
+                       help="the golden is a netlist of library cells, not the reference of the RTL")
     write.add_argument("--lib", nargs="+", required=True)
     write.add_argument("--clock", nargs="+", required=True)
     write.add_argument("--constant", nargs="*", default=[])

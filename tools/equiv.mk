@@ -43,9 +43,15 @@ EQUIV_STAGES ?= $(B)/stages
 # that the search pairs by
 EQUIV_RENAME_FILE ?=
 
+# A netlist of library cells as the golden in place of the RTL's reference,
+# for the second step of a proof in two: the RTL against its synthesis, then
+# the synthesis against the layout's netlist. Each step gets a folder name.
+EQUIV_GOLDEN_NETLIST ?=
+EQUIV_NAME ?= equiv_$(EQUIV_LEVEL)
+
 # Run in the real folder, since eqcheck refuses a path through a symbolic link
 CHECKS := $(shell mkdir -p build/checks && realpath build/checks)
-C = $(CHECKS)/equiv_$(EQUIV_LEVEL)
+C = $(CHECKS)/$(EQUIV_NAME)
 
 SOURCES := $(shell python3 scripts/design_files.py files $(SOURCES_FROM))
 INCLUDES := $(shell python3 scripts/design_files.py inc $(SOURCES_FROM))
@@ -69,12 +75,22 @@ equiv-level: $(C)/pass
 $(C)/equiv.hash: FORCE
 	@mkdir -p $(C)/in
 	@$(hash) $@ --files $(SOURCES) $(EQUIV_NETLIST) $(B)/synth.hash $(wildcard $(EQUIV_STAGES)/*) $(SLOW_LIBS) \
-	  tools/equiv.mk tools/eqcheck_job.py scripts/design_files.py $(EQUIV_RENAME_FILE) \
+	  tools/equiv.mk tools/eqcheck_job.py scripts/design_files.py $(EQUIV_RENAME_FILE) $(EQUIV_GOLDEN_NETLIST) \
 	  --values "TOP=$(TOP)" "BLACKBOXES=$(BLACKBOXES)" "INCLUDES=$(INCLUDES)" "CLOCKS=$(CLOCKS_$(EQUIV_LEVEL))" \
 	    "WALL=$(EQUIV_WALL_$(EQUIV_LEVEL))" "MEMORY=$(EQUIV_MEMORY_GB)" "THREADS=$(EQUIV_THREADS)"
 
 $(C)/pass: $(C)/equiv.hash
 	@rm -f $@
+ifneq ($(EQUIV_GOLDEN_NETLIST),)
+	@echo "equivalence of $(EQUIV_NETLIST) with the netlist $(EQUIV_GOLDEN_NETLIST) of $(TOP)"
+	$(job) netlist --input $(EQUIV_GOLDEN_NETLIST) --output $(C)/in/ref.v --top $(TOP) $(addprefix --remove-port ,$(SCAN_OUTPUTS))
+	$(job) netlist --input $(EQUIV_NETLIST) --output $(C)/in/net.v --top $(TOP) \
+	  $(addprefix --remove-port ,$(SCAN_OUTPUTS)) $(addprefix --rename-file ,$(EQUIV_RENAME_FILE))
+	$(job) job --output $(C)/job.yaml --top $(TOP) --golden in/ref.v --gate-golden \
+	  --candidate in/net.v --lib $(SLOW_LIBS) \
+	  --clock $(CLOCKS_$(EQUIV_LEVEL)) --constant scan_en=0 \
+	  --threads $(EQUIV_THREADS) --budget-wall $(EQUIV_WALL_$(EQUIV_LEVEL)) --budget-memory $(EQUIV_MEMORY_GB)
+else
 	@echo "equivalence of $(EQUIV_NETLIST) with the RTL of $(TOP)"
 	$(job) sources --record $(B)/synth.hash $(SOURCES)
 
@@ -93,6 +109,7 @@ $(C)/pass: $(C)/equiv.hash
 	  --candidate in/net.v --findings $(C)/in/ref.findings --lib $(SLOW_LIBS) \
 	  --clock $(CLOCKS_$(EQUIV_LEVEL)) --constant scan_en=0 --hints in/stages \
 	  --threads $(EQUIV_THREADS) --budget-wall $(EQUIV_WALL_$(EQUIV_LEVEL)) --budget-memory $(EQUIV_MEMORY_GB)
+endif
 
 	$(job) run --job $(C)/job.yaml --level $(TOP) --netlist $(EQUIV_NETLIST) -- $(EQCHECK) --config job.yaml
 	@touch $@

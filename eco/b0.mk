@@ -63,13 +63,19 @@ b0-check-slice: b0-slice
 b0-synth-slice: b0-rtl
 	$(B0_SLICE_MAKE) SOURCES_FROM=$(B0_DIR)/designs/reduce_slice.json synth
 
-# Equivalence of B0's final netlist with the patched RTL, in a folder of
-# build/b0 given by its real path. The hints are A0's synthesis stages,
-# because B0's netlist keeps A0's names. The error register is a spare flop,
-# and its copy for the check takes the register's synthesized name. Under
-# its spare name the search found no relation between the registers before
-# its budget ran out, and under the synthesized name it proved the netlist
-# in under two minutes.
+# Equivalence of B0's final netlist with the patched RTL, in two proofs in
+# folders of build/b0 given by their real paths: the patched RTL against its
+# own synthesis, with that synthesis's stages as hints, and that synthesis
+# against the final netlist, gate against gate. Each proof claims that every
+# power-up of its netlist acts as one of its golden, so the two together
+# claim it of the final netlist and the RTL. The proof in one step, with
+# A0's stages or B0's as hints, found no relation between the registers
+# within its budget (record r22), while each step here ends in seconds.
+# The error register is a spare flop, and its copy for the check takes the
+# register's synthesized name, by which the search pairs it.
+B0_EQUIV = $(MAKE) --no-print-directory -f tools/equiv.mk EQUIV_LEVEL=reduce_slice B=$(B0_SLICE) \
+  SOURCES_FROM=$(B0_DIR)/designs/reduce_slice.json CHECKS=$$(realpath $(B0_DIR)/checks)
+
 b0-equiv-slice: b0-slice b0-synth-slice
 	@mkdir -p $(B0_DIR)/checks
 	@register=$$(sed -n 's/^b0: error register \([^ ]*\) .*/\1/p' $(B0_SLICE)/logs/b0_routed.log); \
@@ -78,9 +84,10 @@ b0-equiv-slice: b0-slice b0-synth-slice
 	  || { echo "b0: no error register in the stage log, or no single synthesized name for it"; exit 1; }; \
 	echo "$$register $$reference" > $(B0_SLICE)/equiv_rename.txt; \
 	echo "b0: the checked copy names $$register $$reference"
-	$(MAKE) --no-print-directory -f tools/equiv.mk EQUIV_LEVEL=reduce_slice B=$(B0_SLICE) \
-	  SOURCES_FROM=$(B0_DIR)/designs/reduce_slice.json EQUIV_STAGES=$(B0_A0)/stages \
-	  EQUIV_RENAME_FILE=$(B0_SLICE)/equiv_rename.txt CHECKS=$$(realpath $(B0_DIR)/checks) equiv-level
+	$(B0_EQUIV) EQUIV_NAME=equiv_reduce_slice_synth EQUIV_NETLIST=$(B0_SLICE)/synth.v \
+	  EQUIV_STAGES=$(B0_SLICE)/stages equiv-level
+	$(B0_EQUIV) EQUIV_NAME=equiv_reduce_slice EQUIV_GOLDEN_NETLIST=$(B0_SLICE)/synth.v \
+	  EQUIV_RENAME_FILE=$(B0_SLICE)/equiv_rename.txt equiv-level
 
 # Scan shift of B0's slice netlist through every chain. The error register
 # is a spare flop that B0 stitched into a chain, so the trace must place it

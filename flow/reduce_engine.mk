@@ -127,11 +127,13 @@ ROUTING_ITERATIONS = 100
 # ECO on the routed layout, timed from the open timer's extraction with the
 # constraints read again behind it. That reads setup within 2 ps of sign-off
 # and hold at the input ports up to 1.9 ps better, because sign-off times each
-# corner in a session of its own, so hold is repaired where it misses by 4 ps
-# and setup where it misses by 15 ps, the repair's own margin behind the tree.
+# corner in a session of its own, so hold is repaired where it misses by 4 ps.
+# Setup is repaired where it misses by 20 ps, 5 ps over the top's target of
+# 15 ps: aimed at 15 ps, the repair's own estimate ended at +14.7 ps and the
+# extraction behind it read +14.1 ps, as sign-off did (run 79, record r22).
 ROUTE_ECO = 1
 ECO_HOLD_MARGIN = 4
-ECO_SETUP_MARGIN = 15
+ECO_SETUP_MARGIN = 20
 
 # Picture: wide enough that single cells show
 PICTURE_WIDTH = 2400

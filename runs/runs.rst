@@ -135,6 +135,12 @@ Run  Level          Stage         WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC  
 79   reduce_engine  routed, ECO   +14.1     0         +6.2       0         0      13,407 um2   n/a     349f136
 80   B0 slice       metal ECO     +22.6     0         +9.8       0         0      5,897 um2    n/a     349f136
 81   B0 top         metal ECO     +13.1     0         n/a        0         0      13,407 um2   n/a     349f136
+82   reduce_engine  routed, ECO   +18.6     0         +6.2       0         0      13,407 um2   n/a     before
+                                                                                                       c094ea0
+83   reduce_slice   tree repair   +18.1     0         +8.4       n/a       n/a    n/a          71%     before
+                                                                                                       c094ea0
+84   reduce_engine  routed, ECO   +18.6     0         +6.2       0         0      13,407 um2   n/a     c094ea0
+85   B0 top         metal ECO     +17.6     0         +5.4       0         0      13,407 um2   n/a     c094ea0
 ===  =============  ============  ========  ========  =========  ========  =====  ===========  ======  ========
 
 From run 9 on, WNS is at SS and hold at FF after routing, or behind the
@@ -186,4 +192,11 @@ top on it, both not kept. Runs 62 and 73 are B0 stopped at its tap check.
 Runs 71 and 72 were laid out by the project checks after commit 4570c32, on
 the taps' old names. Runs 67 to 70 were the first candidate of release 1.3,
 runs 74 to 77 the second, with the slice's new output loads, and runs 78 to
-81 are the present one, whose scan chains keep their last flops.
+81 the third, whose scan chains keep their last flops.
+
+Runs 82 on are described in the record of release 1.3's release run. Run
+82 is run 79 laid out again in a folder of its own with the ECO repairing
+setup to 20 ps, and run 83 a copy of run 78 with area recovery behind the
+tree repair, stopped there and not kept. The release candidate is runs 78,
+84, 80 and 85: the slices of commit 349f136, which the later commits leave
+as they were, and the tops of commit c094ea0.

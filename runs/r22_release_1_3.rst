@@ -108,16 +108,17 @@ a ``repair_timing -recover_power 50`` behind setup repair, in the tree
 repair stage, on a copy of run 78's folder. It changed 3,545 cells, mostly in
 threshold voltage, and took the design's area from 8,304 to 8,298 um2 (6 um2,
 0.1%) while the setup slack after repair fell from 19.2 to 16.6 ps in its
-estimate. With the cells at their present sizes, most of the slack lies on
-cells that are already at their smallest, so the run was stopped and the
-step was not kept. Record r21 gives the earlier attempts: 10 ps of output
+estimate. The run was stopped there and the step was not kept. Record r21 gives the earlier attempts: 10 ps of output
 budget margin (run 60) left the slice's area within 9 um2, and the causes
 by kind of cell (repair, the tree, the 18 RAM gates).
 
-The top's cells are the top's own and its hold buffers. The hold buffers
-rose from 7,554 in release 1.2 (hold table of release 1.2) to 10,189 in
-run 79, about 2,600 more; at the ``HB1xp67`` to ``HB4xp67`` areas that
-accounts for about as much area as the top is over its 1%.
+The top's cells are its own logic and its hold buffers. On the release
+run's build, `make hold-table` mapped 10,189 hold buffers at the top, where
+release 1.2's hold table counts 7,554, about 2,600 more. At their mean area
+in the top (0.068 um2, most of them `HB1xp67`) that is about 178 um2 of the
+top's 255 um2 rise, more than the 123 um2 by which it exceeds 1%. Where the
+new ones sit is the hold table's to say, and that table had not ended when
+this record was written.
 
 Hand-off constraints on the candidate
 -------------------------------------
@@ -193,3 +194,82 @@ mutant was caught. The tops' figures::
   figures: synth_cells=52934 ... setup_slack_ns=0.018852 hold_slack_ns=0.007821                      (reduce_engine_b0)
   figures: power_mw=248.51                                                                           (reduce_engine)
   figures: power_mw=248.53                                                                           (reduce_engine_b0)
+
+CI
+--
+
+``bash .ci/run`` on a clean clone of commit 29349a9 with an empty HOME
+ended ``25 passed, 0 failed, 0 not run, in 1710 s`` (28 min 30 s), while the
+release run below built its layouts and signed off the A0 slice beside it.
+Steps by time, with their span from CI's start:
+
+==================  ======  ==============  ==================  ======  ==============
+Step                Time    Span            Step                Time    Span
+==================  ======  ==============  ==================  ======  ==============
+route-engine        623 s   569 to 1192 s   b0-slice            109 s   612 to 721 s
+function-engine     612 s   0 to 612 s      early-slice         102 s   387 to 489 s
+function-engine-b0  523 s   693 to 1216 s   check-engine        70 s    1420 to 1490 s
+function-slice      387 s   0 to 387 s      scan-engine         54 s    1465 to 1519 s
+route-slice         355 s   0 to 355 s      b0-equiv-slice      48 s    736 to 784 s
+function-slice-b0   338 s   355 to 693 s    b0-check-slice      38 s    784 to 822 s
+b0-engine           292 s   1192 to 1484 s  slack               35 s    1484 to 1519 s
+early-engine        273 s   1192 to 1465 s  scan-slice          23 s    489 to 512 s
+b0-equiv-engine     220 s   1490 to 1710 s  check-slice         20 s    529 to 549 s
+equiv-engine        204 s   1216 to 1420 s  equiv-slice         17 s    512 to 529 s
+b0-check-engine     140 s   1519 to 1659 s  lane-bench          12 s    549 to 561 s
+                                            model-tests, ram-   8 s     561 to 569 s
+                                            gate, b0-rtl
+==================  ======  ==============  ==================  ======  ==============
+
+``b0-equiv-slice`` took 48 s where its one-step proof had taken 583 s to
+no answer. The top's layout waited 214 s for a free slot after the slice's
+and took 623 s beside the release run's layouts, against 636 s in record
+r21's run, so the chain from the slice's layout to B0's top's proof ended at
+1,710 s, 73 s later than there.
+
+Release run at 2fcffeb
+----------------------
+
+``make -j4 signoff SIGNOFF_RELEASE=1`` ran in a fresh clone of commit
+``2fcffeb`` with an empty build folder, from 03:28 UTC. It builds both
+levels and both revisions to GDS, signs off the four configurations one
+after another with the release bars, and then runs the project's checks.
+When this record was written, at 06:15 UTC, it had signed off three
+configurations and was signing off B0's top; B0's top's verdict and the
+project's checks of the run are not in this record::
+
+  SIGNOFF PASS reduce_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS reduce_engine: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+  SIGNOFF PASS reduce_slice_b0: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+  (reduce_engine_b0: not ended when this record was written)
+
+The clone has no lock to compare, so ``lock`` was not applicable there; the
+project's own build compares it. The ``record`` check of each of the three
+found the figures that ``runs/signoff.csv`` holds at ``2fcffeb`` (19 items at
+the top)::
+
+  figures: ... cell_area_um2=13407 wire_length_um=1.2885e+06 power_mw=248.51 period_ns=0.833
+           setup_slack_ns=0.018719 hold_slack_ns=0.007821 timed_endpoints=1.112e+05 exceptions=17 ...
+
+Sign-off's figures of the release, against release 1.2's:
+
+======================================  =================  =================
+Figure                                  Release 1.2        Release 1.3
+======================================  =================  =================
+Slice power                             83.65 mW           37.16 mW
+Top power, with six slices              526.7 mW           248.5 mW
+Slice setup and hold, worst corner      +18.8 and +8.3 ps  +23.4 and +9.8 ps
+Top setup and hold, worst corner        +4.8 and +7.3 ps   +18.7 and +7.8 ps
+Slice and top cell area                 5,822.5 and        5,896.7 and
+                                        13,152.3 um2       13,407.1 um2
+Slice static drop                       0.830%             0.486%
+Top static drop                         1.630%             0.724%
+======================================  =================  =================
+
+The release run's slice caught 29 of 30 mutants (96.7%) and covered 100% of
+lines and 99.3% of branches; the top caught every mutant and covered 100%
+and 99.7%. In the partial runs before the release run, B0's top read
++18.9 ps of setup, +7.8 ps of hold and 248.53 mW. The static drop of the
+release run's A0 levels, added by rail with ``scripts/check_ir_share.py``
+by hand on its reports, is 1.129% on VDD and 1.077% on VSS (2.460% and
+2.152% in release 1.2).

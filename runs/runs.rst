@@ -200,3 +200,7 @@ setup to 20 ps, and run 83 a copy of run 78 with area recovery behind the
 tree repair, stopped there and not kept. The release candidate is runs 78,
 84, 80 and 85: the slices of commit 349f136, which the later commits leave
 as they were, and the tops of commit c094ea0.
+
+Release 1.3's release run (record of release 1.3's release run) rebuilt runs
+78, 84, 80 and 85 from an empty build folder at commit 2fcffeb, with the
+same ``final.def`` and ``final.v`` files for the slices, the top and B0's slice, compared by checksum; B0's top had not been compared.

@@ -18,13 +18,19 @@ with its buffer RAM columns against the north edge and the link band below.
 
 ## Status
 
-Release 1.2 is commit `7e98ab5`, signed off at every level and in both
-revisions: `make -j4 signoff SIGNOFF_RELEASE=1` in a fresh clone with an
-empty build folder ended `signoff: 0 parts failed` (record r20). It stays
-buildable from its commit, and `runs/signoff.csv` still holds its figures.
+Release 1.3's candidate is commit `2fcffeb`. Its release run,
+`make -j4 signoff SIGNOFF_RELEASE=1` in a fresh clone with an empty build
+folder from 03:28 UTC, signed off `reduce_slice`, `reduce_engine` and
+`reduce_slice_b0` with the release bars (SIGNOFF PASS, each `record` check
+finding the figures of `runs/signoff.csv`), and had not ended B0's top and
+the project's checks when this README was written (record r22). Release 1.3
+is signed off only once that run ends `signoff: 0 parts failed`; until then
+release 1.2 is the signed-off release.
 
-Release 1.3 is in progress and is not signed off. Its changes are on main
-up to the commit of this README (record r21):
+Release 1.2 is commit `7e98ab5`, signed off at every level and in both
+revisions (record r20), and stays buildable from its commit.
+
+Release 1.3's changes (records r21 and r22):
 
 - Each RAM's read and write clocks run through their own clock gates,
   enabled by the accesses, with `scan_en` as the test enable. The wrappers
@@ -42,69 +48,62 @@ up to the commit of this README (record r21):
   file a mode and corner, and `make handoff-sdc-check` compares their timing
   with the level's own within 1 ps. Flat timing reads the top's hand-off
   constraints.
-- B0's slice taps were found again in the new synthesis, and A0 keeps
-  230 ps on the slot loop for B0's change.
+- The top's routed ECO repairs setup to 20 ps, 5 ps over its target.
+- B0's slice taps were found again in the new synthesis, A0 keeps 230 ps on
+  the slot loop for B0's change, and B0's slice is proved equal to its
+  patched RTL in two steps, through B0's own synthesis.
 - CI's function steps take five cores each.
 
-What was run on release 1.3 (record r21), on runs 78 to 81 of
-`runs/runs.rst` at commit `349f136` unless named:
+Targets of release 1.3 against the candidate, runs 78, 84, 80 and 85 of
+`runs/runs.rst` (commit `c094ea0`; the slices are those of `349f136`, which
+the later commits leave as they were). Sign-off figures are those that
+`runs/signoff.csv` records, flat timing is `make flat-timing`, and the
+rest are the flow's routed reports:
 
-| Run | Result |
-|---|---|
-| `signoff run` of `reduce_slice` on run 74 (commit `5d7f955`, whose chains differ), without the release bars | SIGNOFF PASS, 28 checks |
-| `signoff run --only lock,design,bench,coverage,mutants`, both levels (commit `05404a1`) | passed; slice mutants 29 of 30, mutant 33 caught |
-| `make flat-timing` | passed: timing, every input's minimum and every output's budget and load |
-| Equivalence of the routed netlists | A0 slice, A0 top and B0 top equivalent; B0's slice inconclusive |
-| Clocks, floorplan, spares and Vt, B0's XOR and spare count, scan shift, both revisions | passed on runs 74 to 77 |
-| `bash .ci/run` on a clean clone of `349f136` with an empty HOME | 24 steps passed and `b0-equiv-slice` failed, in 1,637 s (27 min 17 s) |
-
-| Target | Limit | Release 1.2 | Release 1.3, runs 78 to 81 |
+| Target | Limit | Release 1.2 | Release 1.3 |
 |---|---|---|---|
-| `power_mw`, slice | at most 60 | 83.65 | 37.19 on run 74 (derived 36.6) |
-| `power_mw`, top | at most 400 | 526.7 | about 249 (run 75: the top's cells 26.3 mW and six slices of 37.19 mW; the run's total was not written) |
-| Setup at SS, top and flat | at least +15 and +10 ps | +4.8 and +7.9 ps | +14.1 and +13.9 ps (top missed by 0.9 ps) |
-| Setup at SS, slice | at least 0 | +18.8 ps | +22.6 ps |
-| Hold at FF and SS, every level and flat | at least 0 | +7.3 ps at least | slice +9.8 ps, top +6.2 ps, flat +5.6 ps |
-| Hold buffers in the engine | at most 30,000 | 22,992 | 25,441 (hold cells by name and master; top 10,189) |
-| `cell_area_um2`, slice and top | at most 1% above | 5,822.5 and 13,152.5 | 5,896.7 (+1.27%) and 13,407.1 (+1.94%), missed |
+| `power_mw`, slice | at most 60 | 83.65 | 37.16 (derived 36.6, record r21) |
+| `power_mw`, top (the engine) | at most 400 | 526.7 | 248.5 |
+| Setup at SS, top and flat | at least +15 and +10 ps | +4.8 and +7.9 ps | +18.7 and +17.9 ps (B0: +18.9 and +17.1 ps) |
+| Setup at SS, slice | at least 0 | +18.8 ps | +23.4 ps |
+| Hold at FF and SS, every level and flat | at least 0 | +7.3 ps at least | slice +9.8 ps, top +7.8 ps, flat +5.0 ps at SS (B0 +4.8 ps) |
+| Hold buffers in the engine | at most 30,000 | 22,992 | 25,441 (top 10,189) |
+| `cell_area_um2`, slice and top | at most 1% above | 5,822.5 and 13,152.3 | 5,896.7 (+1.27%) and 13,407.1 (+1.94%), missed |
 | RAM clock lead at SS, at the macro pins | 50 to 70 ps | 62.0 to 63.5 ps | 54.9 to 61.9 ps at all 18 pins |
 | Slot loop reserve with B0 | at least 120 ps | 124.4 ps | 145.6 ps |
-| Static IR, slice | within 0.85% | 0.830% | 0.550% on run 74 |
+| Static IR, slice | within 0.85% | 0.830% | 0.486%, both revisions |
+| Static IR, sum by rail | at most 2.5% | 2.460% | VDD 1.129%, VSS 1.077% (slice 0.486%, top 0.724% VDD), A0, by `scripts/check_ir_share.py` on the release run's reports |
 | B0 spare gates | at most 30 an instance | 19 and 1 flop a slice, 8 at the top | 19 and 1 flop a slice, 8 at the top |
-| CI on a clean clone | under 30 minutes | 1,822 s | 1,637 s, with one step failing |
+| CI on a clean clone | under 30 minutes | 1,822 s | 1,710 s, all 25 steps passed (commit `29349a9`, with the release run beside it) |
 
 Power figures rest on the RAMs' typical-only Liberty and the fixed 1.5 mW a
-RAM, so they are estimates. The slice's power, area and IR of run 74 are
-sign-off's; setup, hold and area of runs 78 to 81 are the flow's routed
-reports, and flat timing is `make flat-timing`.
+RAM, so they are estimates.
 
 Open in release 1.3:
-- B0's slice is not shown equal to its patched RTL: the equivalence check
-  ends inconclusive after its 900 s budget around the match RAM's write enable,
-  and CI's `b0-equiv-slice` step fails on it. Sign-off's gate-level
-  simulation of B0's bench on that slice passed 24 of 24 items.
-- The whole `make signoff SIGNOFF_RELEASE=1` has not been run on runs 78 to
-  81, and `runs/signoff.csv` and `make hold-table` still hold release 1.2's.
-- The top's setup is +14.1 ps against +15 ps, and both levels' cell area is
-  over 1% above release 1.2's: slice +1.27% (six layouts gave 5,895.1 to
-  5,943.2 um2), top +1.94%. Record r21 gives the causes found.
+- The release run had not ended B0's top's sign-off and the project's
+  checks, and `make hold-table` on its build had not ended, when this README
+  was written, so `runs/hold_table_release_1_2.rst` is still the latest hold
+  table.
+- Cell area stays over 1% above release 1.2's at both levels after three
+  attempts (records r21 and r22): the slice's repair, tree and RAM gates,
+  and at the top about 2,600 more hold buffers than in release 1.2.
+- The top's input ports keep their hold buffers, the crossings between
+  leaves are not oriented (review row H3), one branch of
+  `slice_input_buffer.sv` stays uncovered, and the engine bench judges drops
+  at the engine's ports only (all from release 1.2).
 - The equivalence check proved the top only once each scan chain kept its
-  last flop; a netlist that differed only in which register also drove a `scan_out`
-  buffer was reported different, and why was not found.
+  last flop; a netlist that differed only in which register also drove a
+  `scan_out` buffer was reported different, and why was not found.
+- B0's slice cannot be proved against its patched RTL in one step; the two
+  steps through B0's own synthesis pass in seconds (record r22).
 - B0's slice taps are net names of the synthesized slice, and every change
-  of its synthesis renames them (twice in this release);
-  `scripts/map_taps.py` finds them again.
+  of its synthesis renames them; `scripts/map_taps.py` finds them again.
 - A top laid out again on faster slice views spends their slack, so its
   part of a slice output can exceed the budget that an earlier top gave. The
   budgets bind the slice only.
 - The hand-off constraints' reference registers can differ from sign-off's,
-  and port slacks by up to 2.7 ps, because a plain timer session counts the
-  macros into the mean. `make handoff-sdc-check` was run on release 1.2's
-  build only.
-- Still open from release 1.2: the top's input ports keep their hold
-  buffers, the crossings between leaves are not oriented (review row H3),
-  one branch of `slice_input_buffer.sv` stays uncovered, and the engine
-  bench judges drops at the engine's ports only.
+  because a plain timer session counts the macros into the mean; on the
+  candidate every hand-off session gave its level's own slack to 0.001 ps.
 
 ## Building and testing
 
@@ -115,7 +114,7 @@ sign-off. Only SIGNOFF PASS counts as signed off.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | The test command: installs what it needs and runs `make ci` (on a clean clone of commit `349f136` with an empty HOME it ran in 1,637 s with one step failing, three steps side by side; record r21) |
+| `bash .ci/run` | The test command: installs what it needs and runs `make ci` (on a clean clone of commit `29349a9` with an empty HOME all 25 steps passed in 1,710 s, three steps side by side, with the release run beside it; record r22) |
 | `make ci` | Model and check-script tests, the lane bench, lock, design, bench, coverage and mutants at both levels and in both revisions, both levels routed and checked, early sign-off, scan shift and equivalence of the routed netlists, routed slack against the pending list, and B0's stage with its checks; each step waits for the steps it reads, three at a time |
 | `make signoff` | Both revisions at both levels to GDS, the whole sign-off of the four configurations (slices first), then flat timing, clocks, IR share, floorplan and Vt, scan shift, equivalence, and B0's XOR and spare count. `SIGNOFF_FLAGS=--record` records the figures, and `SIGNOFF_RELEASE=1` applies the release bars to each configuration without a pending row |
 | `make route-slice`, `make route-engine` | One level to GDS, with its LEF and timing views for the slice |

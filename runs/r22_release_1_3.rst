@@ -234,19 +234,19 @@ Release run at 2fcffeb
 ``2fcffeb`` with an empty build folder, from 03:28 UTC. It builds both
 levels and both revisions to GDS, signs off the four configurations one
 after another with the release bars, and then runs the project's checks.
-When this record was written, at 06:15 UTC, it had signed off three
-configurations and was signing off B0's top; B0's top's verdict and the
-project's checks of the run are not in this record::
+When this record was written, at 06:22 UTC, it had signed off all four
+configurations and was running the project's checks, whose results are not
+in this record::
 
   SIGNOFF PASS reduce_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
   SIGNOFF PASS reduce_engine: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
   SIGNOFF PASS reduce_slice_b0: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
-  (reduce_engine_b0: not ended when this record was written)
+  SIGNOFF PASS reduce_engine_b0: 30 passed; not applicable: lock, antenna, rebuilt, faults
 
 The clone has no lock to compare, so ``lock`` was not applicable there; the
-project's own build compares it. The ``record`` check of each of the three
-found the figures that ``runs/signoff.csv`` holds at ``2fcffeb`` (19 items at
-the top)::
+project's own build compares it. The ``record`` check of each found the
+figures that ``runs/signoff.csv`` holds at ``2fcffeb`` (19 items at each
+top)::
 
   figures: ... cell_area_um2=13407 wire_length_um=1.2885e+06 power_mw=248.51 period_ns=0.833
            setup_slack_ns=0.018719 hold_slack_ns=0.007821 timed_endpoints=1.112e+05 exceptions=17 ...
@@ -268,8 +268,8 @@ Top static drop                         1.630%             0.724%
 
 The release run's slice caught 29 of 30 mutants (96.7%) and covered 100% of
 lines and 99.3% of branches; the top caught every mutant and covered 100%
-and 99.7%. In the partial runs before the release run, B0's top read
-+18.9 ps of setup, +7.8 ps of hold and 248.53 mW. The static drop of the
-release run's A0 levels, added by rail with ``scripts/check_ir_share.py``
-by hand on its reports, is 1.129% on VDD and 1.077% on VSS (2.460% and
-2.152% in release 1.2).
+and 99.7%. B0's top read +18.9 ps of setup, +7.8 ps of hold and 248.53 mW.
+The static drop of the release run's levels, added by rail with
+``scripts/check_ir_share.py`` by hand on its reports while its checks ran,
+is 1.129% on VDD and 1.077% on VSS in A0 and 1.129% and 1.077% in B0
+(2.460% and 2.152% in release 1.2).

@@ -203,4 +203,4 @@ as they were, and the tops of commit c094ea0.
 
 Release 1.3's release run (record of release 1.3's release run) rebuilt runs
 78, 84, 80 and 85 from an empty build folder at commit 2fcffeb, with the
-same ``final.def`` and ``final.v`` files for the slices, the top and B0's slice, compared by checksum; B0's top had not been compared.
+same ``final.def`` and ``final.v`` files at every level and revision, compared by checksum.

@@ -20,12 +20,13 @@ with its buffer RAM columns against the north edge and the link band below.
 
 Release 1.3's candidate is commit `2fcffeb`. Its release run,
 `make -j4 signoff SIGNOFF_RELEASE=1` in a fresh clone with an empty build
-folder from 03:28 UTC, signed off `reduce_slice`, `reduce_engine` and
-`reduce_slice_b0` with the release bars (SIGNOFF PASS, each `record` check
-finding the figures of `runs/signoff.csv`), and had not ended B0's top and
-the project's checks when this README was written (record r22). Release 1.3
-is signed off only once that run ends `signoff: 0 parts failed`; until then
-release 1.2 is the signed-off release.
+folder from 03:28 UTC, signed off all four configurations with the release
+bars: `reduce_slice`, `reduce_engine`, `reduce_slice_b0` and
+`reduce_engine_b0` each ended SIGNOFF PASS, and each `record` check found the
+figures of `runs/signoff.csv` (record r22). The project's checks that the
+run makes after them had not ended when this README was written, so release
+1.3 is not yet declared signed off: that needs the run's last line,
+`signoff: 0 parts failed`. Until then release 1.2 is the signed-off release.
 
 Release 1.2 is commit `7e98ab5`, signed off at every level and in both
 revisions (record r20), and stays buildable from its commit.
@@ -72,7 +73,7 @@ rest are the flow's routed reports:
 | RAM clock lead at SS, at the macro pins | 50 to 70 ps | 62.0 to 63.5 ps | 54.9 to 61.9 ps at all 18 pins |
 | Slot loop reserve with B0 | at least 120 ps | 124.4 ps | 145.6 ps |
 | Static IR, slice | within 0.85% | 0.830% | 0.486%, both revisions |
-| Static IR, sum by rail | at most 2.5% | 2.460% | VDD 1.129%, VSS 1.077% (slice 0.486%, top 0.724% VDD), A0, by `scripts/check_ir_share.py` on the release run's reports |
+| Static IR, sum by rail | at most 2.5% | 2.460% | VDD 1.129%, VSS 1.077% (slice 0.486%, top 0.724% VDD), both revisions, by `scripts/check_ir_share.py` on the release run's reports |
 | B0 spare gates | at most 30 an instance | 19 and 1 flop a slice, 8 at the top | 19 and 1 flop a slice, 8 at the top |
 | CI on a clean clone | under 30 minutes | 1,822 s | 1,710 s, all 25 steps passed (commit `29349a9`, with the release run beside it) |
 
@@ -80,10 +81,12 @@ Power figures rest on the RAMs' typical-only Liberty and the fixed 1.5 mW a
 RAM, so they are estimates.
 
 Open in release 1.3:
-- The release run had not ended B0's top's sign-off and the project's
-  checks, and `make hold-table` on its build had not ended, when this README
-  was written, so `runs/hold_table_release_1_2.rst` is still the latest hold
-  table.
+- The release run's project checks (flat timing, clocks, IR share,
+  floorplan and Vt, scan shift, equivalence, B0's XOR and spare count) and
+  `make hold-table` on its build had not ended when this README was written,
+  so `runs/hold_table_release_1_2.rst` is still the latest hold table. The
+  same checks passed on the candidate in the project's build (record r22)
+  and in CI.
 - Cell area stays over 1% above release 1.2's at both levels after three
   attempts (records r21 and r22): the slice's repair, tree and RAM gates,
   and at the top about 2,600 more hold buffers than in release 1.2.

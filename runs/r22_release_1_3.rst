@@ -234,9 +234,14 @@ Release run at 2fcffeb
 ``2fcffeb`` with an empty build folder, from 03:28 UTC. It builds both
 levels and both revisions to GDS, signs off the four configurations one
 after another with the release bars, and then runs the project's checks.
-When this record was written, at 06:22 UTC, it had signed off all four
-configurations and was running the project's checks, whose results are not
-in this record::
+When this record was written, at 06:38 UTC, it had signed off all four
+configurations, and of the project's checks had passed flat timing of both
+revisions with every input minimum and output budget, the clock checks,
+the IR share (VDD 1.129%, VSS 1.077% in each revision), the routed
+floorplan, spare and Vt checks of both revisions, and the scan shift of A0's
+slice (4 chains) and top (29 chains). B0's scan shift, the four equivalence
+proofs and B0's XOR and spare count were running, and are not in this
+record::
 
   SIGNOFF PASS reduce_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
   SIGNOFF PASS reduce_engine: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults

@@ -23,10 +23,13 @@ Release 1.3's candidate is commit `2fcffeb`. Its release run,
 folder from 03:28 UTC, signed off all four configurations with the release
 bars: `reduce_slice`, `reduce_engine`, `reduce_slice_b0` and
 `reduce_engine_b0` each ended SIGNOFF PASS, and each `record` check found the
-figures of `runs/signoff.csv` (record r22). The project's checks that the
-run makes after them had not ended when this README was written, so release
-1.3 is not yet declared signed off: that needs the run's last line,
-`signoff: 0 parts failed`. Until then release 1.2 is the signed-off release.
+figures of `runs/signoff.csv` (record r22). Of the project's checks that the
+run makes after them, flat timing, clocks, IR share, the routed floorplan,
+spare and Vt checks of both revisions and the scan shift of both A0 levels
+had passed, and B0's scan shift, the equivalence proofs and B0's XOR and
+spare count were still running, when this README was written. Release 1.3
+is declared signed off only with the run's last line,
+`signoff: 0 parts failed`; until then release 1.2 is the signed-off release.
 
 Release 1.2 is commit `7e98ab5`, signed off at every level and in both
 revisions (record r20), and stays buildable from its commit.
@@ -81,12 +84,11 @@ Power figures rest on the RAMs' typical-only Liberty and the fixed 1.5 mW a
 RAM, so they are estimates.
 
 Open in release 1.3:
-- The release run's project checks (flat timing, clocks, IR share,
-  floorplan and Vt, scan shift, equivalence, B0's XOR and spare count) and
-  `make hold-table` on its build had not ended when this README was written,
-  so `runs/hold_table_release_1_2.rst` is still the latest hold table. The
-  same checks passed on the candidate in the project's build (record r22)
-  and in CI.
+- The release run's last project checks (B0's scan shift, the four
+  equivalence proofs, B0's XOR and spare count) and `make hold-table` on its
+  build had not ended when this README was written, so
+  `runs/hold_table_release_1_2.rst` is still the latest hold table. Those
+  checks passed on the same layouts in CI at commit `29349a9`.
 - Cell area stays over 1% above release 1.2's at both levels after three
   attempts (records r21 and r22): the slice's repair, tree and RAM gates,
   and at the top about 2,600 more hold buffers than in release 1.2.

@@ -18,18 +18,14 @@ with its buffer RAM columns against the north edge and the link band below.
 
 ## Status
 
-Release 1.3's candidate is commit `2fcffeb`. Its release run,
-`make -j4 signoff SIGNOFF_RELEASE=1` in a fresh clone with an empty build
-folder from 03:28 UTC, signed off all four configurations with the release
-bars: `reduce_slice`, `reduce_engine`, `reduce_slice_b0` and
-`reduce_engine_b0` each ended SIGNOFF PASS, and each `record` check found the
-figures of `runs/signoff.csv` (record r22). Of the project's checks that the
-run makes after them, flat timing, clocks, IR share, the routed floorplan,
-spare and Vt checks of both revisions and the scan shift of both A0 levels
-had passed, and B0's scan shift, the equivalence proofs and B0's XOR and
-spare count were still running, when this README was written. Release 1.3
-is declared signed off only with the run's last line,
-`signoff: 0 parts failed`; until then release 1.2 is the signed-off release.
+Release 1.3 is commit `2fcffeb`, signed off at every level and in both
+revisions: `make -j4 signoff SIGNOFF_RELEASE=1` in a fresh clone with an
+empty build folder ended `signoff: 0 parts failed` in 3 h 22 min (record
+r22). `reduce_slice`, `reduce_engine`, `reduce_slice_b0` and
+`reduce_engine_b0` each ended SIGNOFF PASS with the release bars, each
+`record` check found the figures of `runs/signoff.csv`, and every project
+check of the run passed. The later commits change only the records, the
+README and the top's picture.
 
 Release 1.2 is commit `7e98ab5`, signed off at every level and in both
 revisions (record r20), and stays buildable from its commit.
@@ -84,11 +80,9 @@ Power figures rest on the RAMs' typical-only Liberty and the fixed 1.5 mW a
 RAM, so they are estimates.
 
 Open in release 1.3:
-- The release run's last project checks (B0's scan shift, the four
-  equivalence proofs, B0's XOR and spare count) and `make hold-table` on its
-  build had not ended when this README was written, so
-  `runs/hold_table_release_1_2.rst` is still the latest hold table. Those
-  checks passed on the same layouts in CI at commit `29349a9`.
+- `make hold-table` on the release run's build had not ended when this
+  README was written, so `runs/hold_table_release_1_2.rst` is still the
+  latest hold table.
 - Cell area stays over 1% above release 1.2's at both levels after three
   attempts (records r21 and r22): the slice's repair, tree and RAM gates,
   and at the top about 2,600 more hold buffers than in release 1.2.

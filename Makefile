@@ -2,7 +2,7 @@
 
 LEVEL_MAKE = $(MAKE) --no-print-directory -f flow/level.mk
 
-.PHONY: all ci signoff model ram-gate-test $(addprefix ci-,$(CI_STEPS)) synth-slice place-slice report-slice views-slice check-slice early-slice \
+.PHONY: all ci signoff model ram-gate-test apb-wait-test $(addprefix ci-,$(CI_STEPS)) synth-slice place-slice report-slice views-slice check-slice early-slice \
   tree-slice global-route-slice route-slice synth-engine place-engine report-engine check-engine early-engine \
   tree-engine global-route-engine route-engine clean
 
@@ -71,7 +71,7 @@ early-engine: report-engine
 CI_STEPS = route-slice route-engine b0-rtl b0-slice b0-engine b0-equiv-engine b0-check-engine \
   function-engine function-engine-b0 early-engine equiv-engine function-slice function-slice-b0 \
   b0-equiv-slice early-slice check-engine b0-check-slice scan-slice scan-engine slack \
-  equiv-slice check-slice lane-bench ram-gate model-tests
+  equiv-slice check-slice lane-bench ram-gate apb-wait model-tests
 CI_JOBS = 3
 CI_FUNCTION_CORES = 5
 CI_START ?= $(shell date +%s)
@@ -90,6 +90,7 @@ CI_AFTER_equiv-engine = route-engine
 CI_AFTER_slack = route-engine
 CI_AFTER_function-slice-b0 = b0-rtl
 CI_AFTER_function-engine-b0 = b0-rtl
+CI_AFTER_apb-wait = b0-rtl
 CI_AFTER_b0-slice = route-slice b0-rtl
 CI_AFTER_b0-check-slice = b0-slice
 CI_AFTER_b0-equiv-slice = b0-slice
@@ -125,6 +126,7 @@ ci-model-tests:
 	python3 -m pytest -q tests/model tests/checks
 
 ci-ram-gate: ram-gate-test
+ci-apb-wait: apb-wait-test
 
 ci-lane-bench:
 	mkdir -p build/lanes/ci
@@ -218,6 +220,12 @@ signoff: route-engine b0-engine b0-synth-slice b0-synth-engine
 # access, read data held, and the same test failing with either gate left open
 ram-gate-test:
 	$(MAKE) --no-print-directory -f tests/ram_gate/ram_gate.mk ram-gate-test
+
+# APB accesses in both revisions while slices are held by an idle chunk or a
+# full egress port, each within its bound in pclk cycles, and the releases
+# written then taking effect at the ports
+apb-wait-test:
+	$(MAKE) --no-print-directory -f tests/apb_wait/apb_wait.mk apb-wait-test
 
 # Murphi models of the slot protocol, outside CI
 model:

@@ -75,15 +75,15 @@ diff -ruN a/rtl/slice/reduce_slice.sv b/rtl/slice/reduce_slice.sv
 diff -ruN a/rtl/top/reduce_engine.sv b/rtl/top/reduce_engine.sv
 --- a/rtl/top/reduce_engine.sv
 +++ b/rtl/top/reduce_engine.sv
-@@ -83,6 +83,7 @@
-   logic release_taken;
+@@ -82,6 +82,7 @@
+   logic [5:0] release_slot;
    logic [SLICES-1:0] slice_error;
    logic [SLICES-1:0][2:0] slice_cause;
 +  logic no_free_slot;
    logic [CHANNELS-1:0] ingress_error;
    logic [CHANNELS-1:0][2:0] ingress_cause;
  
-@@ -210,7 +211,7 @@
+@@ -207,7 +208,7 @@
      .slice_cause(slice_cause),
      .ingress_error(ingress_error),
      .ingress_cause(ingress_cause),
@@ -92,7 +92,7 @@ diff -ruN a/rtl/top/reduce_engine.sv b/rtl/top/reduce_engine.sv
    );
  
    // ingress copy of the group table
-@@ -495,6 +496,17 @@
+@@ -482,6 +483,17 @@
      end
    end
  

@@ -10,9 +10,8 @@ module dispatch_arbiter import reduce_pkg::*; (
   input  link_word_t [CHANNELS-1:0] head_word,
   output logic [CHANNELS-1:0] take_beat,
   output logic [CHANNELS-1:0] take_abort,
-  input  logic release_here,
+  input  logic release_request,
   input  logic [5:0] release_slot,
-  output logic release_sent,
   input  logic credit_return,
   output logic link_valid,
   output link_word_t link_word
@@ -47,6 +46,14 @@ module dispatch_arbiter import reduce_pkg::*; (
   logic [1:0] link_kind;
   logic [5:0] link_slot;
 
+  logic release_waiting;
+  logic release_sent;
+  logic [SLOTS-1:0] release_pending;
+  logic [SLOTS-1:0] release_first;
+  logic [5:0] release_first_slot;
+  logic [SLOTS-1:0] release_pending_next;
+  logic release_clk;
+
   assign credit_ok = credit != 4'd0;
 
   // find the channels whose next chunk maps here
@@ -65,8 +72,47 @@ module dispatch_arbiter import reduce_pkg::*; (
   assign continue_beat = in_chunk & granted_valid & ~granted_abort & credit_ok;
   assign continue_abort = in_chunk & granted_valid & granted_abort & credit_ok;
 
-  // send a release between chunks
-  assign release_sent = ~in_chunk & release_here & credit_ok;
+  // Keep one bit a slot for the releases that wait on this link, so that a register write never waits on
+  // traffic. Two releases of one slot with no chunk between them act as one.
+  always_comb begin
+    release_first = '0;
+    release_first_slot = '0;
+    for (int slot = SLOTS - 1; slot >= 0; slot--) begin
+      if (release_pending[slot]) begin
+        release_first = '0;
+        release_first[slot] = 1'b1;
+        release_first_slot = 6'(slot);
+      end
+    end
+  end
+
+  // send a release between chunks, ahead of any new chunk
+  assign release_sent = ~in_chunk & release_waiting & credit_ok;
+
+  // let a new release win over the send of the same slot
+  always_comb begin
+    release_pending_next = release_pending & ~(release_sent ? release_first : '0);
+    if (release_request) begin
+      release_pending_next[release_slot] = 1'b1;
+    end
+  end
+
+  clock_gate u_release_gate (
+    .clk(clk),
+    .enable(release_request | release_sent | ~rst_n),
+    .scan_en(scan_en),
+    .gated_clk(release_clk)
+  );
+
+  always_ff @(posedge release_clk) begin
+    if (!rst_n) begin
+      release_pending <= '0;
+      release_waiting <= 1'b0;
+    end else begin
+      release_pending <= release_pending_next;
+      release_waiting <= |release_pending_next;
+    end
+  end
 
   // Keep the grant while the same channel's next chunk maps here, up to four chunks, so that
   // children sending in step spread over the slices. Otherwise pick round robin.
@@ -83,7 +129,7 @@ module dispatch_arbiter import reduce_pkg::*; (
   end
 
   assign start_pick = keep ? grant : rotated_pick;
-  assign start_chunk = ~in_chunk & ~release_here & (|request) & credit_ok;
+  assign start_chunk = ~in_chunk & ~release_waiting & (|request) & credit_ok;
 
   // take from the channels
   assign send_beat = continue_beat | start_chunk;
@@ -145,7 +191,7 @@ module dispatch_arbiter import reduce_pkg::*; (
       link_slot <= selected_word.slot;
     end else if (release_sent) begin
       link_kind <= KIND_RELEASE;
-      link_slot <= release_slot;
+      link_slot <= release_first_slot;
     end else if (continue_abort) begin
       link_kind <= KIND_ABORT;
     end
@@ -165,8 +211,9 @@ module dispatch_arbiter import reduce_pkg::*; (
     end
   end
 
-  // check the credits
+  // check the credits and the release flag
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1) credit <= 4'(CREDITS));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) release_waiting == (|release_pending));
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1) in_chunk & granted_valid & ~granted_abort |-> head_word[last_channel].beat != 2'd0);
 
 endmodule

@@ -22,7 +22,6 @@ module engine_regs import reduce_pkg::*; (
   output logic release_valid,
   output logic [2:0] release_slice,
   output logic [5:0] release_slot,
-  input  logic release_taken,
   input  logic [SLICES-1:0] slice_error,
   input  logic [SLICES-1:0][2:0] slice_cause,
   input  logic [CHANNELS-1:0] ingress_error,
@@ -116,8 +115,7 @@ module engine_regs import reduce_pkg::*; (
     .table_entry(table_entry),
     .release_valid(release_valid),
     .release_slice(release_slice),
-    .release_slot(release_slot),
-    .release_taken(release_taken)
+    .release_slot(release_slot)
   );
 
   regs_event u_event (

@@ -80,7 +80,6 @@ module reduce_engine import reduce_pkg::*; (
   logic release_valid;
   logic [2:0] release_slice;
   logic [5:0] release_slot;
-  logic release_taken;
   logic [SLICES-1:0] slice_error;
   logic [SLICES-1:0][2:0] slice_cause;
   logic [CHANNELS-1:0] ingress_error;
@@ -103,8 +102,7 @@ module reduce_engine import reduce_pkg::*; (
   // dispatch
   logic [SLICES-1:0][CHANNELS-1:0] slice_take_beat;
   logic [SLICES-1:0][CHANNELS-1:0] slice_take_abort;
-  logic [SLICES-1:0] release_here;
-  logic [SLICES-1:0] release_sent;
+  logic [SLICES-1:0] release_request;
   logic [SLICES-1:0] credit_return;
   logic [SLICES-1:0] link_valid;
   link_word_t [SLICES-1:0] link_word;
@@ -205,7 +203,6 @@ module reduce_engine import reduce_pkg::*; (
     .release_valid(release_valid),
     .release_slice(release_slice),
     .release_slot(release_slot),
-    .release_taken(release_taken),
     .slice_error(slice_error),
     .slice_cause(slice_cause),
     .ingress_error(ingress_error),
@@ -270,15 +267,6 @@ module reduce_engine import reduce_pkg::*; (
     end
   end
 
-  // Mask a release in the cycle after it was sent, while the registers still offer it.
-  always_ff @(posedge clk) begin
-    if (!dispatch_rst_n[0]) begin
-      release_taken <= 1'b0;
-    end else begin
-      release_taken <= |release_sent;
-    end
-  end
-
   // dispatch arbiters
   for (genvar s = 0; s < SLICES; s++) begin : g_dispatch
     logic [CHANNELS-1:0] start_here;
@@ -287,7 +275,7 @@ module reduce_engine import reduce_pkg::*; (
       assign start_here[c] = head_start[c][s];
     end
 
-    assign release_here[s] = release_valid & (release_slice == 3'(s)) & ~release_taken;
+    assign release_request[s] = release_valid & (release_slice == 3'(s));
 
     dispatch_arbiter u_arbiter (
       .clk(clk),
@@ -299,9 +287,8 @@ module reduce_engine import reduce_pkg::*; (
       .head_word(head_word),
       .take_beat(slice_take_beat[s]),
       .take_abort(slice_take_abort[s]),
-      .release_here(release_here[s]),
+      .release_request(release_request[s]),
       .release_slot(release_slot),
-      .release_sent(release_sent[s]),
       .credit_return(credit_return[s]),
       .link_valid(link_valid[s]),
       .link_word(link_word[s])

@@ -14,8 +14,7 @@ module regs_command import reduce_pkg::*; (
   output group_entry_t table_entry,
   output logic release_valid,
   output logic [2:0] release_slice,
-  output logic [5:0] release_slot,
-  input  logic release_taken
+  output logic [5:0] release_slot
 );
 
   // synchronize the request
@@ -50,8 +49,8 @@ module regs_command import reduce_pkg::*; (
   assign release_slice = table_entry.expected[2:0];
   assign release_slot = table_entry.expected[13:8];
 
-  // Acknowledge a table write in the cycle after its pulse, once the table has taken it, so that pready
-  // cannot return ahead of the write when pclk is the faster clock.
+  // Acknowledge a table write or release in the cycle after its pulse, once the table or the dispatch
+  // arbiter has taken it, so that pready cannot return ahead of it when pclk is the faster clock.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       table_write <= 1'b0;
@@ -59,8 +58,8 @@ module regs_command import reduce_pkg::*; (
       command_ack <= 1'b0;
     end else begin
       table_write <= command_start & ~command_release;
-      release_valid <= (command_start & command_release) | (release_valid & ~release_taken);
-      command_ack <= table_write | (release_valid & release_taken) | (command_ack & request_seen);
+      release_valid <= command_start & command_release;
+      command_ack <= table_write | release_valid | (command_ack & request_seen);
     end
   end
 

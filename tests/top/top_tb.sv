@@ -104,7 +104,7 @@ module top_tb;
   slot_note_t abort_notes [$];
   slot_note_t release_notes [$];
   error_note_t error_notes [$];
-  int release_taken_count;
+  int release_write_count;
   int link_outstanding [SLICES];
   int link_open [SLICES];
   link_word_t link_first [SLICES];
@@ -450,8 +450,8 @@ module top_tb;
         error_notes.push_back(note);
       end
     end
-    if (started && dut.release_taken) begin
-      release_taken_count++;
+    if (started && dut.release_valid) begin
+      release_write_count++;
     end
   end
 
@@ -539,7 +539,7 @@ module top_tb;
     release_notes.delete();
     error_notes.delete();
     transfer_cycles.delete();
-    release_taken_count = 0;
+    release_write_count = 0;
     for (int p = 0; p < PORTS; p++) begin
       egress_beats[p] = 0;
       egress_beat_cycles[p].delete();
@@ -884,7 +884,7 @@ module top_tb;
     // after the release the same chunk allocates
     release_slot(slice, slot);
     wait_idle("release");
-    check(release_notes.size() == 1 && release_taken_count == 1, $sformatf("release: %0d release words and %0d acknowledgements", release_notes.size(), release_taken_count));
+    check(release_notes.size() == 1 && release_write_count == 1, $sformatf("release: %0d release words and %0d release writes", release_notes.size(), release_write_count));
     if (release_notes.size() == 1) begin
       check(release_notes[0].slice == 3'(slice) && release_notes[0].slot == 6'(slot), "release: word for the wrong slice or slot");
     end
@@ -900,14 +900,14 @@ module top_tb;
     expect_errors("release", expected);
     // releases between the chunks of a workload
     release_notes.delete();
-    release_taken_count = 0;
+    release_write_count = 0;
     queue_workload(16'h001E, 100, 12, 1'b1);
     repeat (30) @(posedge clk);
     for (int s = 0; s < SLICES; s++) begin
       release_slot(s, 62);
     end
     wait_idle("release");
-    check(release_notes.size() == SLICES && release_taken_count == SLICES, $sformatf("release: %0d release words and %0d acknowledgements during traffic", release_notes.size(), release_taken_count));
+    check(release_notes.size() == SLICES && release_write_count == SLICES, $sformatf("release: %0d release words and %0d release writes during traffic", release_notes.size(), release_write_count));
     end_phase("release");
   endtask
 

@@ -25,8 +25,8 @@ define_pdn_grid -name macros -macro -cells {fakeregfile_64x64 fakeregfile_128x64
   -halo [list $halo $halo $halo $halo] -voltage_domains CORE
 
 # Run the macros' own M5 columns at a finer pitch than the core's. Sign-off
-# takes each RAM's current at one point, and with the core's columns 5.4 um
-# apart the drop there was 1.23% against the slice's 1.0% share. Columns that
+# takes each RAM's current at one point, and with the core's 5.4 um columns
+# alone the drop there exceeded the slice's 0.85% share. Columns that
 # fine everywhere overflowed the routing between the RAM columns.
 add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch $::env(GRID_COLUMN_PITCH) -offset 0.3
 add_pdn_connect -grid macros -layers {M4 M5}

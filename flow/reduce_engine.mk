@@ -46,8 +46,9 @@ MACRO_HALO = 1.0
 TAP_DISTANCE = 20
 
 # Power grid: M5 and M6 in the strips, M7 over everything as the supply pins.
-# Each slice draws about 84 mW through its M6 straps, and with M7 columns
-# 10.8 um apart the top's static drop was 2.30% against its 1.5% share.
+# The slices draw their current through their M6 straps, so the M7 columns
+# run at the straps' 5.4 um pitch to keep the top inside its 1.65% share of
+# the static drop.
 GRID_TCL = flow/grid_engine.tcl
 GRID_STRAP_PITCH = 5.4
 GRID_TOP_PITCH = 5.4

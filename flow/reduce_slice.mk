@@ -121,7 +121,7 @@ PORT_BUFFER = BUFx4_ASAP7_75t_R
 ECO_TAPS = eco/b0_slice_taps.tcl
 REVISION_PATHS =
 
-# Global routing keeps a fifth of each layer for the detailed router, and
+# Global routing keeps 18% of each layer for the detailed router, and
 # runs up to 100 rounds against overflow, so that no round that gains little
 # ends it early. At a quarter, one gcell at the west edge of a buffer RAM
 # column overflowed by a track.

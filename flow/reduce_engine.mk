@@ -136,6 +136,11 @@ ROUTE_ECO = 1
 ECO_HOLD_MARGIN = 4
 ECO_SETUP_MARGIN = 20
 
+# The ends under that margin were input port paths with three to five hold
+# buffers and 55 to 68 ps of hold slack at FF, so the ECO first takes off the
+# buffers that hold can spare.
+ECO_UNPAD = 1
+
 # Picture: wide enough that single cells show
 PICTURE_WIDTH = 2400
 

@@ -67,6 +67,70 @@ foreach port [all_inputs -no_clocks] {
 }
 puts "figure eco_reset_port_buffers $reset_port_buffers"
 
+# Take hold buffers off the paths that miss the setup margin, one at a time,
+# where the buffer's delay leaves hold its margin and 5 ps for the rerouted
+# wire at both corners. Hold is repaired on the clock tree that placement
+# sees, and the tree's later repair can leave a port path padded by 50 ps
+# more than it needs at FF, which then costs setup at SS.
+proc pad_delay {end inst} {
+  set in_arrival ""
+  foreach point [get_property $end points] {
+    set pin [get_property $point pin]
+    if {[get_full_name [get_cells -of_objects $pin]] ne $inst} {
+      continue
+    }
+    if {[get_property $pin direction] eq "input"} {
+      set in_arrival [get_property $point arrival]
+    } elseif {$in_arrival ne ""} {
+      return [expr {[get_property $point arrival] - $in_arrival}]
+    }
+  }
+  error "no arrival through $inst"
+}
+
+set pads_removed 0
+if {[info exists ::env(ECO_UNPAD)] && [string is true -strict $::env(ECO_UNPAD)]} {
+  set room_needed [expr {$::env(ECO_HOLD_MARGIN) + 5.0}]
+  while {1} {
+    set chosen ""
+    foreach end [find_timing_paths -path_delay max -scene slow -slack_max $::env(ECO_SETUP_MARGIN) \
+                   -group_path_count 1000 -endpoint_path_count 1] {
+      set gain 0.0
+      foreach point [get_property $end points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] ne "output"} {
+          continue
+        }
+        set inst [get_full_name [get_cells -of_objects $pin]]
+        if {[get_property [get_cells $inst] ref_name] ni $::env(HOLD_CELLS)} {
+          continue
+        }
+        set room 1e9
+        foreach scene {fast slow} {
+          set hold [lindex [find_timing_paths -path_delay min -scene $scene -through $pin] 0]
+          set room [expr {min($room, [get_property $hold slack] - [pad_delay $hold $inst])}]
+        }
+        set delay [pad_delay $end $inst]
+        if {$room >= $room_needed && $delay > $gain} {
+          set chosen $inst
+          set gain $delay
+        }
+      }
+      if {$chosen ne ""} {
+        puts [format "eco: hold buffer %s off the path to %s at %.1f ps, %.1f ps of its delay" $chosen \
+          [get_full_name [get_property $end endpoint]] [get_property $end slack] $gain]
+        break
+      }
+    }
+    if {$chosen eq ""} {
+      break
+    }
+    remove_buffers [get_cells $chosen]
+    incr pads_removed
+  }
+}
+puts "figure eco_hold_buffers_removed $pads_removed"
+
 source $::env(ECO_REPAIR_HOOK)
 
 # Legalize the new and changed cells, holding every other cell where it stands

@@ -22,13 +22,27 @@ Its power straps on M7 run north to south, 0.544 um wide, in VDD and VSS
 pairs every 5.4 um. Connect the chip grid to them from M8 at every crossing.
 The static drop of the block is at most 2.5% per rail, with the block fed
 along the whole length of its M7 straps, so the drop in the chip grid above
-M7 must be allowed for separately. Sign-off adds 0.830% on VDD and 0.838% on
-VSS in each slice to 1.630% and 1.331% at the top. Note that the top's sign-off
-draws each slice's current at one column in the slice's centre, and that the
-top's 11.4 mV on VDD builds in the 2.5 to 2.9 um of each M6 strap between that
-column and the nearest M7 crossings. Spread over the slice's straps, as its
-cells draw it, the same current gave the top 0.32% (run record on the static
-IR drop at the top).
+M7 must be allowed for separately. The drops of the slice and the top add by
+rail. Sign-off gives these drops for the layouts of release 1.3, in percent of
+the 0.7 V supply:
+
+==========  ======  ======  =================================================
+Level       VDD     VSS     Source
+==========  ======  ======  =================================================
+Each slice  0.405%  0.486%  The slice's sign-off, the same in the release
+                            run at 2fcffeb and in run 86 of the same layout
+Top         0.724%  0.591%  The top's sign-off in the release run (VDD), and
+                            the sum less the slice's figure (VSS)
+Both        1.129%  1.077%  The release run's IR share check, in both
+                            revisions
+==========  ======  ======  =================================================
+
+Note that the top's sign-off draws each slice's current at one
+column in the slice's centre, and that the top's 5.1 mV on VDD builds in the
+2.5 to 2.9 um of each M6 strap between that column and the nearest M7
+crossings. Spread over the slice's straps, as its cells draw it, the same
+current gives the top a much smaller drop (record of the static IR drop at the
+top).
 
 Clocks and resets
 -----------------
@@ -72,10 +86,11 @@ received.
 When a chunk is dropped, ``irq`` is raised if ``IRQ_ENABLE.ERR`` is set.
 ``ERR_FIRST`` gives the cause and source of the first error. A chunk dropped
 for a wrong operation, or a short chunk, leaves its sequence without a result.
-Wait until every chunk of that sequence that was already sent has reached the
-engine, release the slot with ``SLOT_RELEASE``, and then have every child send
-its chunk again. The same release is needed before a collective ID and
-sequence are used for a new reduction.
+Wait until beat 3 of every chunk of that sequence that was already sent has
+been transferred at ingress, release the slot with ``SLOT_RELEASE``, and then
+have every child send its chunk again. The release takes effect after those
+chunks (interface specification, section Slots). The same release is needed
+before a collective ID and sequence are used for a new reduction.
 
 Test
 ----
@@ -182,32 +197,26 @@ or when the two sessions differ by more than 1 ps. It compares the worst setup
 and hold slack, and the worst slack of the paths from the inputs and to the
 outputs, where the reference pins act.
 
-The figures below come from the development run of the check on release
-1.2's build folder, because the layouts of this release are not built yet.
-Slacks are in ps. The hand-off sessions gave the same figures as the
-sessions with the level's own constraints to the 0.001 ps printed, for the
-port paths too.
+The check passed on release 1.3's candidate build, runs 78, 84, 80 and 85 at
+commit c094ea0, whose layouts the release run at 2fcffeb rebuilt unchanged
+(record of release 1.3, section Hand-off constraints on the candidate, and
+the table of runs). In all
+16 pairs of sessions the hand-off file gave the level's own figures to the
+0.001 ps printed, in both modes and on the port paths too. The worst slacks of
+the functional sessions, in ps:
 
-========  =============  ==========  ======  ==============  ===============  ==============  ==============
-Revision  Level          Mode        Corner  Setup, own      Setup, hand-off  Hold, own       Hold, hand-off
-========  =============  ==========  ======  ==============  ===============  ==============  ==============
-A0        reduce_slice   functional  SS              18.758           18.758           9.046           9.046
-A0        reduce_slice   functional  FF             291.461          291.461           8.282           8.282
-A0        reduce_slice   scan shift  SS            3880.162         3880.162           9.046           9.046
-A0        reduce_slice   scan shift  FF            4432.824         4432.824           8.282           8.282
-A0        reduce_engine  functional  SS               4.774            4.774          20.511          20.511
-A0        reduce_engine  functional  FF             188.154          188.154           7.310           7.310
-A0        reduce_engine  scan shift  SS             644.532          644.532          20.511          20.511
-A0        reduce_engine  scan shift  FF             734.194          734.194           7.310           7.310
-B0        reduce_slice   functional  SS              18.758           18.758          10.243          10.243
-B0        reduce_slice   functional  FF             290.866          290.866           8.283           8.283
-B0        reduce_slice   scan shift  SS            3881.316         3881.316          10.243          10.243
-B0        reduce_slice   scan shift  FF            4432.229         4432.229           8.283           8.283
-B0        reduce_engine  functional  SS               4.773            4.773          20.511          20.511
-B0        reduce_engine  functional  FF             188.390          188.390           7.310           7.310
-B0        reduce_engine  scan shift  SS             644.531          644.531          20.511          20.511
-B0        reduce_engine  scan shift  FF             734.193          734.193           7.310           7.310
-========  =============  ==========  ======  ==============  ===============  ==============  ==============
+========  =============  ======  ======  ======  ========
+Revision  Level          Corner  Slack   Own     Hand-off
+========  =============  ======  ======  ======  ========
+A0        reduce_slice   SS      setup   23.360  23.360
+A0        reduce_slice   FF      hold    9.777   9.777
+A0        reduce_engine  SS      setup   17.887  17.887
+A0        reduce_engine  FF      hold    7.821   7.821
+B0        reduce_slice   SS      setup   23.360  23.360
+B0        reduce_slice   FF      hold    9.777   9.777
+B0        reduce_engine  SS      setup   17.206  17.206
+B0        reduce_engine  FF      hold    7.821   7.821
+========  =============  ======  ======  ======  ========
 
 Note that in a session of the open timer alone, without the layout database,
 the procedure cannot tell a macro from a register. It counts the RAMs' clock
@@ -216,8 +225,8 @@ leaves out. The reference
 register can therefore differ from the one that sign-off picks. The mean
 moves by less than 0.1 ps, but on release 1.2 the early and late arrivals of
 the two registers differed by up to 2.7 ps (B0's top at SS), and the port
-slacks move by as much. A0's slice, for example, has 9.046 ps of hold at SS in
-these sessions and 11.027 ps in sign-off's report.
+slacks move by as much. On release 1.2, for example, A0's slice had 9.046 ps
+of hold at SS in these sessions and 11.027 ps in sign-off's report.
 
 Both top levels are handed off from their routed databases, which the README
 gives as signed off. The slice's constraints assume that each slice input

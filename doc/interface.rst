@@ -41,18 +41,22 @@ A core reset (``rst_n`` alone) does the following:
 - Every group entry becomes invalid. Software must write the group table again
   after a core reset.
 - Error events that were not yet carried to ``pclk`` are lost.
-- The APB registers keep their values. ``STATUS.CORE_RESET`` reads 1 from the
-  time the reset is seen by ``pclk`` until the core can accept table writes
-  again. An access to ``GROUP_CTRL`` or ``SLOT_RELEASE`` in that time ends with
-  ``apb_pslverr`` high and has no effect. An access to them that was waiting
-  when the reset came also ends with ``apb_pslverr``.
+- The APB registers keep their values. ``STATUS.CORE_RESET`` reads 1 as soon
+  as ``rst_n`` is asserted, and 0 again at most three ``pclk`` cycles after
+  ``rst_n`` is released, when the core can accept table writes. An access to
+  ``GROUP_CTRL`` or ``SLOT_RELEASE`` in that time ends with ``apb_pslverr``
+  high and has no effect. An access to them that was waiting when the reset
+  came also ends with ``apb_pslverr``.
 
 An APB reset (``presetn`` alone) does the following:
 
-- Every APB register returns to its reset value and ``irq`` goes low. An APB
-  transfer in flight when ``presetn`` is asserted is abandoned, and the master
-  must start it again.
-- ``apb_pready`` is low while the APB logic is in reset. An access that starts
+- Every APB register returns to its reset value. An APB transfer in flight
+  when ``presetn`` is asserted is abandoned, and the master must start it
+  again.
+- ``apb_pready`` and ``irq`` are registers with a synchronous reset. They go
+  low at the first or second rising edge of ``pclk`` after ``presetn`` is
+  asserted and stay low while the APB logic is in reset. At power-up they are
+  undefined until ``pclk`` runs with ``presetn`` low. An access that starts
   then is completed normally once the logic leaves reset, which is at most
   three ``pclk`` cycles after ``presetn`` is released.
 - Traffic, the group table and the slots are not disturbed. A group-table
@@ -98,12 +102,13 @@ Beats and chunks
 ----------------
 
 A beat is transferred on a channel at a rising edge of ``clk`` at which
-``valid`` and ``ready`` are both high. ``ingressN_ready`` is driven from a
-register. A beat offered while it is high is always taken, and the engine
-keeps enough buffer behind it that it can stay high at one beat per cycle.
-On egress, once ``egressN_valid`` is high it stays high, with header and
-payload unchanged, until the beat is taken. The only exception is a core
-reset.
+``valid`` and ``ready`` are both high. ``ingressN_valid`` may fall before its
+beat is transferred, and the beat is then not taken. ``ingressN_ready`` is
+driven from a register. A beat offered while it is high is always taken, and
+the engine keeps enough buffer behind it that it can stay high at one beat
+per cycle. On egress, once ``egressN_valid`` is high it stays high, with
+header and payload unchanged, until the beat is taken. The only exception is
+a core reset.
 
 The header has these fields.
 
@@ -154,9 +159,11 @@ slices. Software gives every active group a range of ``w`` indexes from its
 base, with no two ranges overlapping. Within a group, sequence ``s`` is sent
 only after the results of every sequence up to ``s - w`` have been received.
 A count of ``w`` sequences in flight is not enough, because it allows ``s``
-and ``s + w`` together, and they share a slot. Two groups then never meet on a
-slot, whatever the speed of each. The tag still holds the full sequence, so a chunk of sequence ``s + w``
-that arrives while sequence ``s`` fills the slot is a conflict, not a combine.
+and ``s + w`` together, and they share a slot. A group whose ``PORT_MASK`` is 0
+returns no results, so it must send no more than ``w`` sequences in all. Two
+groups then never meet on a slot, whatever the speed of each. The tag still
+holds the full sequence, so a chunk of sequence ``s + w`` that arrives while
+sequence ``s`` fills the slot is a conflict, not a combine.
 
 Ingress reads the entry once per chunk, at beat 0, and uses that reading for
 all four beats. A chunk is dropped at ingress, and an error raised for the
@@ -170,6 +177,9 @@ CHILD_UNEXPECTED  the child's bit is 0 in ``EXPECTED_MASK``
 BAD_OPCODE        ``op`` or ``type`` is the reserved code 3
 ================  ==================================================
 
+When several conditions hold, the cause raised is the first of them in the
+table.
+
 Slots
 -----
 
@@ -178,8 +188,11 @@ that can be used again, and done slots keep the tag and child mask of the
 chunk sequence that they completed. A slot's state is held in reset registers,
 so a core reset leaves every slot free. The slice classifies each chunk at its
 beat 0 against the slot's state, including updates by chunks still in the
-slice's pipeline, and treats beats 1 to 3 the same way. The child's bit is set
-in the slot's mask when beat 3 is taken.
+slice's pipeline, and treats beats 1 to 3 the same way. It uses the expected
+mask that ingress read for the chunk, even where ``EXPECTED_MASK`` has been
+written since. A mask is whole when, with the chunk's child, it holds every
+child of that expected mask. The child's bit is set in the slot's mask when
+beat 3 is taken.
 
 ==================================  ===============  ==========================
 Slot state at beat 0                Class            Effect
@@ -221,14 +234,19 @@ A chunk that ingress ends as short releases its slot if it allocated or joined
 it: the slot becomes free and any partial result in it is lost. A short chunk
 that was dropped leaves the slot as it was. To recover, software waits until
 every chunk of the sequence that was sent before the error has reached the
-engine, releases the slot, and only then has every child send its chunk again.
-A chunk still in flight would otherwise be combined twice in A0.
+engine, which is once the chunk's beat 3 has been transferred at ingress. It
+then releases the slot, and only then has every child send its chunk again,
+because a chunk still in flight would otherwise be combined twice in A0. A
+release written after that takes effect after those chunks, which the engine
+ensures because an ingress channel holds at most three beats.
 
 Software releases a slot with ``SLOT_RELEASE``. The slot becomes free from any
-state. The release reaches the slice between two chunks on its link, so a
-chunk is never split by it. Every chunk that reaches the slice after the
-release sees the slot free. A release written while a chunk of the same
-slice idles between its beats takes effect after that chunk's beat 3.
+state. The engine holds the release for its slice and sends it on the slice's
+link at the next boundary between chunks, ahead of any chunk that starts
+there later, so a chunk is never split by it. A release written while a chunk
+of the same slice idles between its beats takes effect after that chunk's
+beat 3. Every chunk whose beat 0 is transferred at ingress after the write
+has completed sees the slot free.
 
 Combine operations
 ------------------
@@ -254,30 +272,36 @@ BF16      The same rules with 8 exponent and 7 fraction bits. The quiet NaN
 For FP32 and BF16, maximum and minimum give the quiet NaN if either input is
 a NaN. Otherwise they compare numerically, with -0 less than +0.
 
-Chunks of one slot on one channel are combined in the order that the channel
-transfers them. Chunks of one slot on different channels are combined in the
-order of their transfer at ingress if beat 0 of the later chunk is transferred
-at least ``80 * 8 / LANES`` cycles after beat 3 of the earlier one, with every
-egress port ready throughout. Closer chunks can be combined in either order.
-``LANES`` is read from ``CONFIG``.
+A slice takes the chunks that map to it, whatever their slots, in this order.
+Chunks on one channel are taken in the order that the channel transfers them.
+Chunks on different channels are taken in the order of their transfer at
+ingress if beat 0 of the later chunk is transferred at least
+``80 * 8 / LANES`` cycles after beat 3 of the earlier one, with every egress
+port ready for the ``80 * 8 / LANES`` cycles after that beat 3. Closer chunks
+can be taken in either order. Chunks of one slot are combined in the order in
+which their slice takes them. ``LANES`` is read from ``CONFIG``.
 
 Multicast and egress
 --------------------
 
 When a chunk completes a slot (class last or allocate-last), the four result
 beats are sent once to every port in the group's ``PORT_MASK``. The port mask
-and ``EGRESS_CHILD`` are read from the group table when the slice's request
-for that result is served. A result whose port mask is 0 is discarded.
+and ``EGRESS_CHILD`` are read from the group table when the slice's multicast
+request reaches the allocator, so a result that waits for a port keeps the
+entry that it read then. A result whose port mask is 0 is discarded.
 
 An egress beat carries the result's collective ID, sequence, op and type, the
 group's ``EGRESS_CHILD``, and zero in bits 63:40. The four beats of one result
 leave each port in order 0 to 3, with no other result's beat between them.
-Results of one slice leave each port in the order in which they completed.
+A slice completes its results in the order in which it takes their last
+chunks, and they leave each port in that order.
 Results of different slices can leave in either order.
 
-From the transfer of the final beat of the last expected child at ingress to
-the first cycle in which ``egressN_valid`` is high with the first beat of that
-result takes at most 14 cycles, with no other traffic and every port ready.
+The first beat of a result reaches each port at most 14 cycles after the
+final beat of the last expected child is transferred at ingress, with no other
+traffic and every port ready. The cycles are rising edges of ``clk``, counted
+from the edge that transfers the final beat to the first edge at which
+``egressN_valid`` is high with the first beat of that result.
 
 The engine sustains ``min(4, 0.75 * LANES)`` beats per cycle at ingress when
 16 children, four on each channel, send the same sequences in step: each
@@ -316,7 +340,10 @@ code. ``irq`` is high while ``IRQ_ENABLE.ERR`` is 1 and any bit of
 ``ERR_STATUS[11:0]`` is set. An error that reaches ``ERR_STATUS`` in the same
 ``pclk`` cycle as a write that clears its bit leaves the bit set, and an error
 that arrives with a write that clears ``ERR_FIRST`` becomes the new first
-error. Errors reach the registers at most 12 ``pclk`` cycles after they occur.
+error. An error reaches the registers at most 13 ``pclk`` cycles after the
+transfer at ingress of its chunk's beat 0 (for ``SHORT_CHUNK``, of the beat that
+differs), with the channel and the slice otherwise idle. With no other error in
+the 13 ``pclk`` cycles before, it takes at most 5.
 
 Registers
 ---------
@@ -346,8 +373,10 @@ Addr   Name          Access  Fields
        + 8g
 =====  ============  ======  ============================================
 
-Every register resets to 0 on ``presetn``. Write-only registers read as 0.
-Bits that no field defines read as 0 and are ignored on writes.
+``ID`` and ``CONFIG`` are constants. ``STATUS.CORE_RESET`` is not stored but
+shows the core reset, so it reads 1 after ``presetn`` while ``rst_n`` is low.
+Every other register resets to 0 on ``presetn``. Write-only registers read
+as 0. Bits that no field defines read as 0 and are ignored on writes.
 
 A group entry is written in two accesses. A write to ``GROUP_MAP`` of any
 entry loads a staging register in the ``pclk`` domain. A write to
@@ -356,14 +385,17 @@ staging register's, into both copies of the table. ``GROUP_MAP`` with
 ``WINDOW_LOG2`` over 8 or ``BASE`` over 383 ends with ``apb_pslverr`` and has no
 effect.
 
-``GROUP_CTRL`` and ``SLOT_RELEASE`` writes hold ``apb_pready`` low until the
-core has taken them, so that a later access sees their effect. A table entry
-is in use at ingress from the beat 0 of a chunk and at egress when the
-slice's multicast request reaches the allocator, so a chunk in flight during a
-write of its entry can see either the old or the new entry at each of those
-two points. ``SLOT_RELEASE`` with
-``SLICE`` over 5 ends with ``apb_pslverr`` and has no effect. A release waits
-for the slice's link to reach a boundary between chunks.
+A ``GROUP_CTRL`` or ``SLOT_RELEASE`` write holds ``apb_pready`` low until the
+core has taken it. The access then lasts at most six ``pclk`` cycles, setup
+phase included, whatever the traffic on the channels and ports. A table write
+is in both copies of the table when the access ends, so a later access sees
+it. A release is then held for its slice, and every chunk whose beat 0 is
+transferred at ingress after the access sees the slot free (see Slots). A
+table entry is in use at ingress from the beat 0 of a chunk and at egress
+when the slice's multicast request reaches the allocator, so a chunk in
+flight during a write of its entry can see either the old or the new entry at
+each of those two points. ``SLOT_RELEASE`` with ``SLICE`` over 5 ends with
+``apb_pslverr`` and has no effect.
 
 Scan
 ----

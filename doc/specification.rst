@@ -20,8 +20,9 @@ Unit                   Level  Contents
 Ingress                top    Input register and two-entry buffer per channel,
                               beat counter and header comparison, group lookup,
                               slot mapping, drops at ingress
-Dispatch               top    One arbiter per slice, credit counter, release
-                              insertion, link register
+Dispatch               top    One arbiter per slice, credit counter, a bit
+                              for each slot with a release waiting, link
+                              register
 Multicast and egress   top    Request queues, allocator, eight-beat FIFO and
                               output register per egress port
 Registers              top    APB slave, status, error capture, interrupt,
@@ -111,16 +112,19 @@ Latency
 ===================================================  ======
 Stage                                                Cycles
 ===================================================  ======
-Ingress register, buffer and mapping, dispatch       3
+Ingress buffer and mapping, dispatch                 2
 Feedthrough (in for east slices, out for west)       1
 Slice S0 to S2, request                              3
 Request to grant at the slice                        2
 Grant to the slice's output register                 2
-Egress FIFO and egress register                      2
-Total to the first egress beat                       13
+Egress register, and the edge that sees it high      2
+Total to the first egress beat                       12
 ===================================================  ======
 
-The limit is 14 cycles. The figure is measured by the testbench's latency run.
+The table counts ``clk`` edges as the interface specification counts the
+limit of 14 cycles, so the edge that loads the final beat into the ingress
+register is not counted. The testbench's latency run measures 12 cycles on
+every port.
 
 Throughput
 ----------
@@ -378,11 +382,10 @@ to M7, and its M7 straps cross the slices' M6 pins. Each RAM is taken at
 
 The static drop limit is 2.5% per rail for both levels together, because the
 drops of the two levels add. The slice closed at 0.830% on VDD and 0.838% on
-VSS in its own sign-off, so its share is 0.85% and the top's is the remaining
-1.65%. Sign-off judges each level against its share. Both shares now have
-little margin, so a change that raises a slice's power or its local drop must
-be checked against the 2.5% sum as well (``make check-ir-share`` adds both
-levels' sign-off figures by rail).
+VSS in release 1.2's sign-off, so its share is 0.85% and the top's is the
+remaining 1.65%. Sign-off judges each level against its share, and
+``make check-ir-share`` adds both levels' sign-off figures by rail against
+the 2.5% sum.
 
 Spare cells
 -----------

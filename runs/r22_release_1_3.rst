@@ -184,8 +184,9 @@ The slices' whole runs gave::
            setup_slack_ns=0.02336 hold_slack_ns=0.009777 timed_endpoints=44516 exceptions=1 excepted_endpoints=0
   SIGNOFF PASS reduce_slice_b0: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
-Both slices' static drop was 0.486% of the supply, against the slice's share
-of 0.85% (0.550% on run 74, 0.830% in release 1.2), at 72.5% routed
+Both slices' static drop was 0.486% of the supply on VSS and 0.405% on VDD,
+against the slice's share of 0.85% (0.550% on run 74, 0.838% on VSS and 0.830%
+on VDD in release 1.2), at 72.5% routed
 utilization. Coverage was 100% of lines and 99.3% of branches, and every
 mutant was caught. The tops' figures::
 
@@ -234,78 +235,14 @@ Release run at 2fcffeb
 ``2fcffeb`` with an empty build folder, from 03:28 UTC. It builds both
 levels and both revisions to GDS, signs off the four configurations one
 after another with the release bars, and then runs the project's checks.
-It ended ``signoff: 0 parts failed`` at 06:50 UTC, after 3 h 22 min. Every
-project check passed: flat timing of both revisions with every input
-minimum and output budget, the clock checks, the IR share (VDD 1.129%, VSS
-1.077% in each revision), the routed floorplan, spare and Vt checks, the
-scan shift of every chain (4 and 29, both revisions), the five equivalence
-proofs (A0's slice and top, B0's slice in its two steps, B0's top), and
-B0's layout XOR and spare count at both levels, whose bad inputs failed as
-they should::
-
-  SIGNOFF PASS reduce_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
-  figures: ... synth_cells=30962 ... cell_area_um2=5896.7 wire_length_um=2.758e+05 power_mw=37.161 period_ns=0.833
-           setup_slack_ns=0.02336 hold_slack_ns=0.009777 timed_endpoints=44516 exceptions=1 excepted_endpoints=0
-  SIGNOFF PASS reduce_slice_b0: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
-
-Both slices' static drop was 0.486% of the supply, against the slice's share
-of 0.85% (0.550% on run 74, 0.830% in release 1.2), at 72.5% routed
-utilization. Coverage was 100% of lines and 99.3% of branches, and every
-mutant was caught. The tops' figures::
-
-  figures: synth_cells=52816 die_area_um2=1.3408e+05 core_area_um2=1.325e+05 cell_area_um2=13407 wire_length_um=1.2885e+06
-           power_mw=25.564 period_ns=0.833 setup_slack_ns=0.018719 hold_slack_ns=0.007821         (reduce_engine)
-  figures: synth_cells=52934 ... setup_slack_ns=0.018852 hold_slack_ns=0.007821                      (reduce_engine_b0)
-  figures: power_mw=248.51                                                                           (reduce_engine)
-  figures: power_mw=248.53                                                                           (reduce_engine_b0)
-
-CI
---
-
-``bash .ci/run`` on a clean clone of commit 29349a9 with an empty HOME
-ended ``25 passed, 0 failed, 0 not run, in 1710 s`` (28 min 30 s), while the
-release run below built its layouts and signed off the A0 slice beside it.
-Steps by time, with their span from CI's start:
-
-==================  ======  ==============  ==================  ======  ==============
-Step                Time    Span            Step                Time    Span
-==================  ======  ==============  ==================  ======  ==============
-route-engine        623 s   569 to 1192 s   b0-slice            109 s   612 to 721 s
-function-engine     612 s   0 to 612 s      early-slice         102 s   387 to 489 s
-function-engine-b0  523 s   693 to 1216 s   check-engine        70 s    1420 to 1490 s
-function-slice      387 s   0 to 387 s      scan-engine         54 s    1465 to 1519 s
-route-slice         355 s   0 to 355 s      b0-equiv-slice      48 s    736 to 784 s
-function-slice-b0   338 s   355 to 693 s    b0-check-slice      38 s    784 to 822 s
-b0-engine           292 s   1192 to 1484 s  slack               35 s    1484 to 1519 s
-early-engine        273 s   1192 to 1465 s  scan-slice          23 s    489 to 512 s
-b0-equiv-engine     220 s   1490 to 1710 s  check-slice         20 s    529 to 549 s
-equiv-engine        204 s   1216 to 1420 s  equiv-slice         17 s    512 to 529 s
-b0-check-engine     140 s   1519 to 1659 s  lane-bench          12 s    549 to 561 s
-                                            model-tests, ram-   8 s     561 to 569 s
-                                            gate, b0-rtl
-==================  ======  ==============  ==================  ======  ==============
-
-``b0-equiv-slice`` took 48 s where its one-step proof had taken 583 s to
-no answer. The top's layout waited 214 s for a free slot after the slice's
-and took 623 s beside the release run's layouts, against 636 s in record
-r21's run, so the chain from the slice's layout to B0's top's proof ended at
-1,710 s, 73 s later than there.
-
-Release run at 2fcffeb
-----------------------
-
-``make -j4 signoff SIGNOFF_RELEASE=1`` ran in a fresh clone of commit
-``2fcffeb`` with an empty build folder, from 03:28 UTC. It builds both
-levels and both revisions to GDS, signs off the four configurations one
-after another with the release bars, and then runs the project's checks.
-When this record was written, at 06:38 UTC, it had signed off all four
-configurations, and of the project's checks had passed flat timing of both
-revisions with every input minimum and output budget, the clock checks,
-the IR share (VDD 1.129%, VSS 1.077% in each revision), the routed
-floorplan, spare and Vt checks of both revisions, and the scan shift of A0's
-slice (4 chains) and top (29 chains). B0's scan shift, the four equivalence
-proofs and B0's XOR and spare count were running, and are not in this
-record::
+It ended ``signoff: 0 parts failed`` at 06:50 UTC, after 3 h 22 min. All
+four configurations signed off, and every project check passed: flat timing
+of both revisions with every input minimum and output budget, the clock
+checks, the IR share (VDD 1.129%, VSS 1.077% in each revision), the routed
+floorplan, spare and Vt checks, the scan shift of every chain (4 and 29, both
+revisions), the five equivalence proofs (A0's slice and top, B0's slice in
+its two steps, B0's top), and B0's layout XOR and spare count at both levels,
+whose bad inputs failed as they should::
 
   SIGNOFF PASS reduce_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
   SIGNOFF PASS reduce_engine: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
@@ -331,8 +268,8 @@ Slice setup and hold, worst corner      +18.8 and +8.3 ps  +23.4 and +9.8 ps
 Top setup and hold, worst corner        +4.8 and +7.3 ps   +18.7 and +7.8 ps
 Slice and top cell area                 5,822.5 and        5,896.7 and
                                         13,152.3 um2       13,407.1 um2
-Slice static drop                       0.830%             0.486%
-Top static drop                         1.630%             0.724%
+Slice static drop, worst rail           0.838% (VSS)       0.486% (VSS)
+Top static drop, worst rail             1.630% (VDD)       0.724% (VDD)
 ======================================  =================  =================
 
 The release run's slice caught 29 of 30 mutants (96.7%) and covered 100% of

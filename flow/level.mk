@@ -108,7 +108,7 @@ ifneq ($(ROUTE_ECO),)
 ECO_SPEF = $(B)/14_detail_route.spef
 ECO_REPAIR_HOOK = tools/eco_repair.tcl
 $(eval $(call layout_stage,14_route_eco,flow/route_eco.tcl,$(B)/14_detail_route.odb,,\
-  $(TIMED_ENV) ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_UNPAD PORT_HOLD_MARGIN PORT_BUFFER ECO_SPEF FILL_CELLS REPAIR_SETTINGS ECO_REPAIR_HOOK,$(TREE_FILES) $(REPAIR_SETTINGS) $(ECO_SPEF) $(ECO_REPAIR_HOOK)))
+  $(TIMED_ENV) ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_UNPAD ECO_PAD_PINS ECO_PAD_CELL PORT_HOLD_MARGIN PORT_BUFFER ECO_SPEF FILL_CELLS REPAIR_SETTINGS ECO_REPAIR_HOOK,$(TREE_FILES) $(REPAIR_SETTINGS) $(ECO_SPEF) $(ECO_REPAIR_HOOK)))
 ROUTED_DB = $(B)/14_route_eco.odb
 $(B)/14_detail_route.def: $(B)/14_detail_route.odb
 	@test -s $@ || { echo "the routing stage wrote no $@"; exit 1; }

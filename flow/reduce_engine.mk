@@ -141,6 +141,14 @@ ECO_SETUP_MARGIN = 20
 # buffers that hold can spare.
 ECO_UNPAD = 1
 
+# Slice inputs that flat timing found under the slice's minimum input delay
+# at FF, each padded by one hold buffer. On run 88 slice 0's result bit 115
+# reached slice 1's feedthrough 28.8 ps after slice 1's mean clock, 0.2 ps
+# under the feedthrough's 29 ps, with 19.2 ps of the top's hold slack at the
+# pin.
+ECO_PAD_PINS = u_slice1/ft_in_data[115]
+ECO_PAD_CELL = HB1xp67_ASAP7_75t_R
+
 # Picture: wide enough that single cells show
 PICTURE_WIDTH = 2400
 

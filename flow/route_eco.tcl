@@ -131,6 +131,36 @@ if {[info exists ::env(ECO_UNPAD)] && [string is true -strict $::env(ECO_UNPAD)]
 }
 puts "figure eco_hold_buffers_removed $pads_removed"
 
+# Put a hold buffer in front of each slice input that ECO_PAD_PINS names.
+# The slice is signed off for a least arrival at its inputs, its minimum
+# input delay, which the top's own hold check cannot see, and flat timing
+# names the inputs that arrive earlier.
+set pins_padded 0
+if {[info exists ::env(ECO_PAD_PINS)]} {
+  foreach name $::env(ECO_PAD_PINS) {
+    set iterm [$block findITerm $name]
+    if {$iterm eq "NULL"} {
+      error "no pin $name to pad"
+    }
+    set net [$iterm getNet]
+    set loads 0
+    foreach other [$net getITerms] {
+      if {[$other isInputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads != 1} {
+      error "the net of $name has $loads loads, where padding expects the pin alone"
+    }
+    lassign [$iterm getAvgXY] found x y
+    set label [string map {/ _ [ _ ] _} $name]
+    insert_buffer -buffer_cell $::env(ECO_PAD_CELL) -net [get_nets [$net getName]] \
+      -location [list [to_microns $x] [to_microns $y]] -buffer_name ${label}_hold_pad -net_name ${label}_padded
+    incr pins_padded
+  }
+}
+puts "figure eco_pins_padded $pins_padded"
+
 source $::env(ECO_REPAIR_HOOK)
 
 # Legalize the new and changed cells, holding every other cell where it stands

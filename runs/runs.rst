@@ -141,6 +141,12 @@ Run  Level          Stage         WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC  
                                                                                                        c094ea0
 84   reduce_engine  routed, ECO   +18.6     0         +6.2       0         0      13,407 um2   n/a     c094ea0
 85   B0 top         metal ECO     +17.6     0         +5.4       0         0      13,407 um2   n/a     c094ea0
+86   reduce_slice   routed, ECO   +22.6     0         +9.8       0         0      5,897 um2    n/a     faa6918
+87   reduce_engine  routed, ECO   +8.5      0         +8.9       0         0      13,502 um2   n/a     598bab3
+88   reduce_engine  routed, ECO   +20.2     0         +8.9       0         0      13,501 um2   n/a     faa6918
+89   reduce_engine  routed, ECO   +20.2     0         +8.9       0         0      13,501 um2   n/a     759893d
+90   B0 slice       metal ECO     +22.6     0         +9.8       0         0      5,897 um2    n/a     759893d
+91   B0 top         metal ECO     +20.2     0         +8.9       0         0      13,501 um2   n/a     759893d
 ===  =============  ============  ========  ========  =========  ========  =====  ===========  ======  ========
 
 From run 9 on, WNS is at SS and hold at FF after routing, or behind the
@@ -204,3 +210,11 @@ as they were, and the tops of commit c094ea0.
 Release 1.3's release run (record of release 1.3's release run) rebuilt runs
 78, 84, 80 and 85 from an empty build folder at commit 2fcffeb, with the
 same ``final.def`` and ``final.v`` files at every level and revision, compared by checksum.
+
+Runs 86 to 91 are described in the record of the bounded APB writes. They
+were built from an empty build folder. Run 86 is the slice of release 1.3
+laid out again, with the same sign-off figures as run 78. Run 87 is the
+first top with the releases held in the dispatch arbiters, and run 88 the
+same layout with the routed ECO taking hold buffers off the paths under its
+setup margin, both not kept. Run 89 is run 88 with one slice input padded
+in the same ECO. Runs 90 and 91 are B0 on runs 86 and 89.

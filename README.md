@@ -6,7 +6,7 @@ adds them or takes their maximum or minimum on INT32, FP32 or paired BF16
 elements, and sends each result to the egress ports of its group. It is built
 in ASAP7 for 1.2 GHz at the SS corner: six hardened reduction slices
 (`reduce_slice`, nine SRAM macros each, 54 in all) under a top level
-(`reduce_engine`), 298,431 routed cells without taps, fill and decap.
+(`reduce_engine`), 304,554 routed cells without taps, fill and decap.
 
 <img src="doc/images/engine_routed.png" width="320" alt="Routed top level with six slices and the north-east keep-out">
 
@@ -18,17 +18,38 @@ with its buffer RAM columns against the north edge and the link band below.
 
 ## Status
 
-Release 1.3 is commit `2fcffeb`, signed off at every level and in both
-revisions: `make -j4 signoff SIGNOFF_RELEASE=1` in a fresh clone with an
-empty build folder ended `signoff: 0 parts failed` in 3 h 22 min (record
-r22). `reduce_slice`, `reduce_engine`, `reduce_slice_b0` and
-`reduce_engine_b0` each ended SIGNOFF PASS with the release bars, each
-`record` check found the figures of `runs/signoff.csv`, and every project
-check of the run passed. The later commits change only the records, the
-README and the top's picture.
+The head of main is not signed off. It repairs a hang of the APB bus: a
+`SLOT_RELEASE` write held `apb_pready` low for as long as its slice could not
+take a link word (record r23). Its layouts, runs 86 and 89 to 91 of
+`runs/runs.rst` (commit `759893d`), were built from an empty build folder
+and signed off again at both levels and in both revisions. Each
+configuration ended SIGNOFF OPEN: the locked engine testbench's `errors` run
+requires a release written during an idle chunk to wait for that chunk,
+which the repair removes, and the coverage, mutants and netlist runs that
+need that run could not be judged (`signoff/pending`, four rows). Every other
+check of the four configurations passed, and so did every project check of
+`make signoff` (record r23). No release run was made of this commit.
+
+Release 1.3 is commit `2fcffeb`, the last signed-off release, at every level
+and in both revisions: `make -j4 signoff SIGNOFF_RELEASE=1` in a fresh clone
+with an empty build folder ended `signoff: 0 parts failed` in 3 h 22 min
+(record r22). It stays buildable from its commit, and keeps the APB hang.
 
 Release 1.2 is commit `7e98ab5`, signed off at every level and in both
 revisions (record r20), and stays buildable from its commit.
+
+Changes after release 1.3 (record r23):
+
+- Each dispatch arbiter holds the releases that wait for its slice's link,
+  one bit a slot, and sends them at the next boundary between chunks, ahead
+  of any new chunk. A `GROUP_CTRL` or `SLOT_RELEASE` write now ends within
+  six `pclk` cycles whatever the traffic, and `make apb-wait-test`, which
+  failed on the commit before, checks that in both revisions.
+- The top's routed ECO takes hold buffers off the paths under its setup
+  margin where hold can spare them, and pads the slice inputs that flat
+  timing finds under the slices' minimum input delays.
+- The interface specification, the specification and the integration notes
+  state what the engine does where they were wrong or left it open.
 
 Release 1.3's changes (records r21 and r22):
 
@@ -54,38 +75,50 @@ Release 1.3's changes (records r21 and r22):
   patched RTL in two steps, through B0's own synthesis.
 - CI's function steps take five cores each.
 
-Targets of release 1.3 against the candidate, runs 78, 84, 80 and 85 of
-`runs/runs.rst` (commit `c094ea0`; the slices are those of `349f136`, which
-the later commits leave as they were). Sign-off figures are those that
-`runs/signoff.csv` records, flat timing is `make flat-timing`, and the
-rest are the flow's routed reports:
+Targets of release 1.3 (runs 78, 84, 80 and 85, commit `c094ea0`) and of
+the head (runs 86 and 89 to 91, commit `759893d`). Sign-off figures are
+those that sign-off recorded, release 1.3's in record r22 and the head's in
+`runs/signoff.csv`, flat timing is `make flat-timing`, and the rest are the
+flow's routed reports:
 
-| Target | Limit | Release 1.2 | Release 1.3 |
-|---|---|---|---|
-| `power_mw`, slice | at most 60 | 83.65 | 37.16 (derived 36.6, record r21) |
-| `power_mw`, top (the engine) | at most 400 | 526.7 | 248.5 |
-| Setup at SS, top and flat | at least +15 and +10 ps | +4.8 and +7.9 ps | +18.7 and +17.9 ps (B0: +18.9 and +17.1 ps) |
-| Setup at SS, slice | at least 0 | +18.8 ps | +23.4 ps |
-| Hold at FF and SS, every level and flat | at least 0 | +7.3 ps at least | slice +9.8 ps, top +7.8 ps, flat +5.0 ps at SS (B0 +4.8 ps) |
-| Hold buffers in the engine | at most 30,000 | 22,992 | 25,441 (top 10,189) |
-| `cell_area_um2`, slice and top | at most 1% above | 5,822.5 and 13,152.3 | 5,896.7 (+1.27%) and 13,407.1 (+1.94%), missed |
-| RAM clock lead at SS, at the macro pins | 50 to 70 ps | 62.0 to 63.5 ps | 54.9 to 61.9 ps at all 18 pins |
-| Slot loop reserve with B0 | at least 120 ps | 124.4 ps | 145.6 ps |
-| Static IR, slice | within 0.85% | 0.830% | 0.486%, both revisions |
-| Static IR, sum by rail | at most 2.5% | 2.460% | VDD 1.129%, VSS 1.077% (slice 0.486%, top 0.724% VDD), both revisions, by `scripts/check_ir_share.py` on the release run's reports |
-| B0 spare gates | at most 30 an instance | 19 and 1 flop a slice, 8 at the top | 19 and 1 flop a slice, 8 at the top |
-| CI on a clean clone | under 30 minutes | 1,822 s | 1,710 s, all 25 steps passed (commit `29349a9`, with the release run beside it) |
+| Target | Limit | Release 1.2 | Release 1.3 | Head |
+|---|---|---|---|---|
+| `power_mw`, slice | at most 60 | 83.65 | 37.16 (derived 36.6, record r21) | 37.16 |
+| `power_mw`, top (the engine) | at most 400 | 526.7 | 248.5 | 248.4 |
+| Setup at SS, top and flat | at least +15 and +10 ps | +4.8 and +7.9 ps | +18.7 and +17.9 ps (B0: +18.9 and +17.1 ps) | +20.1 and +20.0 ps (B0: +19.7 and +20.9 ps) |
+| Setup at SS, slice | at least 0 | +18.8 ps | +23.4 ps | +23.4 ps |
+| Hold at FF and SS, every level and flat | at least 0 | +7.3 ps at least | slice +9.8 ps, top +7.8 ps, flat +5.0 ps at SS (B0 +4.8 ps) | slice +9.8 ps, top +8.9 ps, flat +8.9 ps at FF (B0: top +8.9 ps, flat +8.9 ps) |
+| Hold buffers in the engine | at most 30,000 | 22,992 | 25,441 (top 10,189) | 21,390 (top 6,138) |
+| `cell_area_um2`, slice and top | at most 1% above | 5,822.5 and 13,152.3 | 5,896.7 (+1.27%) and 13,407.1 (+1.94%), missed | 5,896.7 (+1.27%) and 13,501.1 (+2.65%), missed |
+| RAM clock lead at SS, at the macro pins | 50 to 70 ps | 62.0 to 63.5 ps | 54.9 to 61.9 ps at all 18 pins | 54.9 to 61.9 ps |
+| Slot loop reserve with B0 | at least 120 ps | 124.4 ps | 145.6 ps | 145.6 ps |
+| Static IR, slice | within 0.85% | 0.838% | 0.486% on VSS (0.405% on VDD), both revisions | the same layout |
+| Static IR, sum by rail | at most 2.5% | 2.460% | VDD 1.129%, VSS 1.077% (top 0.724% and 0.591%), both revisions | VDD 1.129%, VSS 1.123% (top 0.724% and 0.636%), both revisions, by `scripts/check_ir_share.py` on the head's sign-off reports |
+| B0 spare gates | at most 30 an instance | 19 and 1 flop a slice, 8 at the top | 19 and 1 flop a slice, 8 at the top | 19 and 1 flop a slice, 10 at the top |
+| CI on a clean clone | under 30 minutes | 1,822 s | 1,710 s, all 25 steps passed (commit `29349a9`, with the release run beside it) | 1,242 s, all 26 steps passed (commit `ea689c7`, with the top's sign-off beside it) |
 
 Power figures rest on the RAMs' typical-only Liberty and the fixed 1.5 mW a
 RAM, so they are estimates.
 
-Open in release 1.3:
-- `make hold-table` on the release run's build had not ended when this
-  README was written, so `runs/hold_table_release_1_2.rst` is still the
-  latest hold table.
+Open at the head:
+- The locked engine testbench's `errors` run fails at both levels in both
+  revisions, because it requires a `SLOT_RELEASE` write made while a chunk
+  idles to end after that chunk's last beat, which the interface
+  specification no longer states. Its 123 results match the model, and no
+  other check of the run fails. Coverage, mutants and the netlists' `errors`
+  runs need it, so they are not judged, and the slices' open verdicts leave
+  the tops' `levels` check open (`signoff/pending`, record r23). The head is
+  therefore not signed off, and no release run was made.
+- No hold table was made of release 1.3's layouts or the head's, so
+  `runs/hold_table_release_1_2.rst` is still the latest. The head's top has
+  6,138 hold buffers, fewer than release 1.2's 7,554.
 - Cell area stays over 1% above release 1.2's at both levels after three
-  attempts (records r21 and r22): the slice's repair, tree and RAM gates,
-  and at the top about 2,600 more hold buffers than in release 1.2.
+  attempts (records r21 and r22). The head's top is 94 um2 larger than
+  release 1.3's, where the dispatch arbiters' 390 release flops alone take
+  114 um2 in synthesis.
+- The test of bounded APB writes leaves out releases across a reset, aborts
+  and short chunks, other phases between the clocks, and FP data (record
+  r23).
 - The top's input ports keep their hold buffers, the crossings between
   leaves are not oriented (review row H3), one branch of
   `slice_input_buffer.sv` stays uncovered, and the engine bench judges drops
@@ -113,8 +146,8 @@ sign-off. Only SIGNOFF PASS counts as signed off.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | The test command: installs what it needs and runs `make ci` (on a clean clone of commit `29349a9` with an empty HOME all 25 steps passed in 1,710 s, three steps side by side, with the release run beside it; record r22) |
-| `make ci` | Model and check-script tests, the lane bench, lock, design, bench, coverage and mutants at both levels and in both revisions, both levels routed and checked, early sign-off, scan shift and equivalence of the routed netlists, routed slack against the pending list, and B0's stage with its checks; each step waits for the steps it reads, three at a time |
+| `bash .ci/run` | The test command: installs what it needs and runs `make ci` (on a clean clone of commit `ea689c7` with an empty HOME all 26 steps passed in 1,242 s, three steps side by side, with the top's sign-off beside it; record r23) |
+| `make ci` | Model and check-script tests, the lane bench, the RAM gate and APB wait tests, lock, design, bench, coverage and mutants at both levels and in both revisions, both levels routed and checked, early sign-off, scan shift and equivalence of the routed netlists, routed slack against the pending list, and B0's stage with its checks; each step waits for the steps it reads, three at a time |
 | `make signoff` | Both revisions at both levels to GDS, the whole sign-off of the four configurations (slices first), then flat timing, clocks, IR share, floorplan and Vt, scan shift, equivalence, and B0's XOR and spare count. `SIGNOFF_FLAGS=--record` records the figures, and `SIGNOFF_RELEASE=1` applies the release bars to each configuration without a pending row |
 | `make route-slice`, `make route-engine` | One level to GDS, with its LEF and timing views for the slice |
 | `make flat-timing` | Flat timing of the top with the six slices as netlists and the top's hand-off constraints, both modes at SS and FF, every slice input's earliest arrival against the slice's minimum input delays, and every slice output against its maximum output delay and load |
@@ -124,6 +157,7 @@ sign-off. Only SIGNOFF PASS counts as signed off.
 | `make handoff` | The hand-off views of both revisions at both levels in `build/handoff` (GDS, LEF, Liberty by corner, netlist, SPEF, self-contained SDC by mode and corner, manifest); see `doc/integration.rst` |
 | `make handoff-sdc-check` | Each revision, level, mode and corner timed from the hand-off folder with the level's own constraints and with the hand-off SDC, failing on a difference over 1 ps (about 45 minutes) |
 | `make ram-gate-test` | The RAM wrappers' clock gates: no edge on a clock pin without its access, read data held, and the same test failing with either gate left open |
+| `make apb-wait-test` | APB accesses in both revisions while slices are held by an idle chunk or a full egress port, each within 6 `pclk` cycles, and the releases written then taking effect at the ports (record r23) |
 | `make scan-slice`, `make equiv-slice` (and `-engine`) | Scan shift through every chain, and equivalence of the routed netlist with the RTL |
 | `make model` | The Murphi models of the slot protocol (not in CI, about four minutes) |
 | `make hold-table` | Hold buffers of both levels and revisions by the path each sits on, with the clock skew of each group at FF, from a build folder that a whole sign-off has run on (`HOLD_BUILD`, record r19) |

@@ -109,9 +109,10 @@ Open at the head:
   runs need it, so they are not judged, and the slices' open verdicts leave
   the tops' `levels` check open (`signoff/pending`, record r23). The head is
   therefore not signed off, and no release run was made.
-- No hold table was made of release 1.3's layouts or the head's, so
-  `runs/hold_table_release_1_2.rst` is still the latest. The head's top has
-  6,138 hold buffers, fewer than release 1.2's 7,554.
+- No hold table was made of release 1.3's layouts. The head's,
+  `runs/hold_table_759893d.rst` (`make hold-table` on runs 86 and 89 to 91),
+  maps 6,137 hold buffers at the top against release 1.2's 7,554, 3,240 of
+  them on paths from the input ports.
 - Cell area stays over 1% above release 1.2's at both levels after three
   attempts (records r21 and r22). The head's top is 94 um2 larger than
   release 1.3's, where the dispatch arbiters' 390 release flops alone take

@@ -243,6 +243,27 @@ Not run
 No release run (``make signoff SIGNOFF_RELEASE=1``) was made, since the
 configurations are open.
 
+Hand-off constraints
+--------------------
+
+``make handoff-sdc-check`` on the same build passed all 16 pairs of
+sessions (both revisions, both levels, both modes, SS and FF), with every
+one of the 96 compared slacks equal to the 0.001 ps printed. The functional
+worst slacks, in ps:
+
+========  =============  ======  =======  =======
+Revision  Level          Corner  Setup    Hold
+========  =============  ======  =======  =======
+A0        reduce_slice   SS      23.360   12.418
+A0        reduce_slice   FF      163.639  9.777
+A0        reduce_engine  SS      20.118   19.082
+A0        reduce_engine  FF      191.500  8.920
+B0        reduce_slice   SS      23.360   12.231
+B0        reduce_slice   FF      164.331  9.777
+B0        reduce_engine  SS      20.941   19.944
+B0        reduce_engine  FF      191.586  8.919
+========  =============  ======  =======  =======
+
 Hold table
 ----------
 

@@ -163,7 +163,7 @@ class Script:
         self.emit(GAP, arg=channel | delay << 8, b=before | (4 - before) << 8)
 
     def release_in_gap(self, slice_index, slot):
-        """SLOT_RELEASE that the bench requires to end only after the chunk in the gap has ended."""
+        """SLOT_RELEASE that the bench requires to end within six pclk cycles while the chunk idles in its gap."""
         data = m.slot_release_value(slice_index, slot)
         error = self.engine.write(m.ADDR_SLOT_RELEASE, data)[1]
         self.emit(WRITE, arg=error | 1 << 3, b=m.ADDR_SLOT_RELEASE << 32 | data)

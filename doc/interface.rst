@@ -244,9 +244,9 @@ Software releases a slot with ``SLOT_RELEASE``. The slot becomes free from any
 state. The engine holds the release for its slice and sends it on the slice's
 link at the next boundary between chunks, ahead of any chunk that starts
 there later, so a chunk is never split by it. A release written while a chunk
-of the same slice idles between its beats takes effect after that chunk's
-beat 3. Every chunk whose beat 0 is transferred at ingress after the write
-has completed sees the slot free.
+of the same slice idles between its beats takes effect either before that
+chunk or after its beat 3, never inside it. Every chunk whose beat 0 is
+transferred at ingress after the write has completed sees the slot free.
 
 Combine operations
 ------------------

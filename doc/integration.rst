@@ -23,19 +23,16 @@ pairs every 5.4 um. Connect the chip grid to them from M8 at every crossing.
 The static drop of the block is at most 2.5% per rail, with the block fed
 along the whole length of its M7 straps, so the drop in the chip grid above
 M7 must be allowed for separately. The drops of the slice and the top add by
-rail. Sign-off gives these drops for the layouts of release 1.3, in percent of
-the 0.7 V supply:
+rail. Sign-off gives these drops for the layouts of release 1.4, in percent of
+the 0.7 V supply, the same in both revisions:
 
-==========  ======  ======  =================================================
-Level       VDD     VSS     Source
-==========  ======  ======  =================================================
-Each slice  0.405%  0.486%  The slice's sign-off, the same in the release
-                            run at 2fcffeb and in run 86 of the same layout
-Top         0.724%  0.591%  The top's sign-off in the release run (VDD), and
-                            the sum less the slice's figure (VSS)
-Both        1.129%  1.077%  The release run's IR share check, in both
-                            revisions
-==========  ======  ======  =================================================
+==========  ======  ======
+Level       VDD     VSS
+==========  ======  ======
+Each slice  0.405%  0.486%
+Top         0.724%  0.636%
+Both        1.129%  1.123%
+==========  ======  ======
 
 Note that the top's sign-off draws each slice's current at one
 column in the slice's centre, and that the top's 5.1 mV on VDD builds in the
@@ -197,26 +194,25 @@ or when the two sessions differ by more than 1 ps. It compares the worst setup
 and hold slack, and the worst slack of the paths from the inputs and to the
 outputs, where the reference pins act.
 
-The check passed on release 1.3's candidate build, runs 78, 84, 80 and 85 at
-commit c094ea0, whose layouts the release run at 2fcffeb rebuilt unchanged
-(record of release 1.3, section Hand-off constraints on the candidate, and
-the table of runs). In all
-16 pairs of sessions the hand-off file gave the level's own figures to the
+The check passed on the layouts of release 1.4, runs 86 and 89 to 91 at
+commit 759893d, which the release run rebuilt unchanged (record of the
+bounded APB writes, section Hand-off constraints, and the table of runs). In
+all 16 pairs of sessions the hand-off file gave the level's own figures to the
 0.001 ps printed, in both modes and on the port paths too. The worst slacks of
 the functional sessions, in ps:
 
-========  =============  ======  ======  ======  ========
-Revision  Level          Corner  Slack   Own     Hand-off
-========  =============  ======  ======  ======  ========
-A0        reduce_slice   SS      setup   23.360  23.360
-A0        reduce_slice   FF      hold    9.777   9.777
-A0        reduce_engine  SS      setup   17.887  17.887
-A0        reduce_engine  FF      hold    7.821   7.821
-B0        reduce_slice   SS      setup   23.360  23.360
-B0        reduce_slice   FF      hold    9.777   9.777
-B0        reduce_engine  SS      setup   17.206  17.206
-B0        reduce_engine  FF      hold    7.821   7.821
-========  =============  ======  ======  ======  ========
+========  =============  ======  =======  ======  ========
+Revision  Level          Corner  Slack    Own     Hand-off
+========  =============  ======  =======  ======  ========
+A0        reduce_slice   SS      setup    23.360  23.360
+A0        reduce_slice   FF      hold     9.777   9.777
+A0        reduce_engine  SS      setup    20.118  20.118
+A0        reduce_engine  FF      hold     8.920   8.920
+B0        reduce_slice   SS      setup    23.360  23.360
+B0        reduce_slice   FF      hold     9.777   9.777
+B0        reduce_engine  SS      setup    20.941  20.941
+B0        reduce_engine  FF      hold     8.919   8.919
+========  =============  ======  =======  ======  ========
 
 Note that in a session of the open timer alone, without the layout database,
 the procedure cannot tell a macro from a register. It counts the RAMs' clock

@@ -218,3 +218,8 @@ first top with the releases held in the dispatch arbiters, and run 88 the
 same layout with the routed ECO taking hold buffers off the paths under its
 setup margin, both not kept. Run 89 is run 88 with one slice input padded
 in the same ECO. Runs 90 and 91 are B0 on runs 86 and 89.
+
+Release 1.4's release run (record of release 1.4) rebuilt runs 86 and 89 to
+91 from an empty build folder at commit b76b13a, with the same ``final.def``
+and ``final.v`` files at every level and revision, compared by checksum. No
+layout was run for release 1.4 beyond that rebuild.

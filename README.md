@@ -18,70 +18,46 @@ with its buffer RAM columns against the north edge and the link band below.
 
 ## Status
 
-The head of main is not signed off. It repairs a hang of the APB bus: a
-`SLOT_RELEASE` write held `apb_pready` low for as long as its slice could not
-take a link word (record r23). Its layouts, runs 86 and 89 to 91 of
-`runs/runs.rst` (commit `759893d`), were built from an empty build folder
-and signed off again at both levels and in both revisions. Each
-configuration ended SIGNOFF OPEN: the locked engine testbench's `errors` run
-requires a release written during an idle chunk to wait for that chunk,
-which the repair removes, and the coverage, mutants and netlist runs that
-need that run could not be judged (`signoff/pending`, four rows). Every other
-check of the four configurations passed, and so did every project check of
-`make signoff` (record r23). No release run was made of this commit.
+Release 1.4 is commit `b76b13a`, signed off at every level and in both
+revisions: `make -j4 signoff SIGNOFF_RELEASE=1` in a fresh clone with an
+empty build folder ended `signoff: 0 parts failed`, with SIGNOFF PASS for
+`reduce_slice`, `reduce_engine`, `reduce_slice_b0` and `reduce_engine_b0`
+and every project check passed (record r24). Its layouts are runs 86 and 89
+to 91 of `runs/runs.rst` (commit `759893d`), which the release run rebuilt
+with the same DEF and netlist at every level and revision. Nothing is
+pending in `signoff/pending`. The commits after `b76b13a` on main change
+only the README, the integration notes and the run records. Cell area
+misses its target at both levels, as listed below.
 
-Release 1.3 is commit `2fcffeb`, the last signed-off release, at every level
-and in both revisions: `make -j4 signoff SIGNOFF_RELEASE=1` in a fresh clone
-with an empty build folder ended `signoff: 0 parts failed` in 3 h 22 min
-(record r22). It stays buildable from its commit, and keeps the APB hang.
+Releases 1.3 (`2fcffeb`, record r22) and 1.2 (`7e98ab5`, record r20) were
+signed off the same way and stay buildable from their commits. In release
+1.3, a `SLOT_RELEASE` write can hold the APB bus while its slice cannot take
+a link word (record r23).
 
-Release 1.2 is commit `7e98ab5`, signed off at every level and in both
-revisions (record r20), and stays buildable from its commit.
+Changes in release 1.4 (records r23 and r24):
 
-Changes after release 1.3 (record r23):
-
-- Each dispatch arbiter holds the releases that wait for its slice's link,
-  one bit a slot, and sends them at the next boundary between chunks, ahead
-  of any new chunk. A `GROUP_CTRL` or `SLOT_RELEASE` write now ends within
-  six `pclk` cycles whatever the traffic, and `make apb-wait-test`, which
-  failed on the commit before, checks that in both revisions.
+- A `GROUP_CTRL` or `SLOT_RELEASE` write ends within six `pclk` cycles
+  whatever the traffic. Each dispatch arbiter holds the releases that wait
+  for its slice's link, one bit a slot, and sends them at the next boundary
+  between chunks, ahead of any new chunk. `make apb-wait-test` checks the
+  bound and the releases' effect in both revisions, and the locked engine
+  testbench's `errors` run checks the bound for writes made while a chunk
+  idles.
 - The top's routed ECO takes hold buffers off the paths under its setup
   margin where hold can spare them, and pads the slice inputs that flat
   timing finds under the slices' minimum input delays.
 - The interface specification, the specification and the integration notes
   state what the engine does where they were wrong or left it open.
 
-Release 1.3's changes (records r21 and r22):
-
-- Each RAM's read and write clocks run through their own clock gates,
-  enabled by the accesses, with `scan_en` as the test enable. The wrappers
-  assert that every gated edge has its enable, and `make ram-gate-test`
-  shows that a clock pin sees no edge without its access and that the test
-  fails with either gate left open.
-- The layout finds the RAM gates by query, sizes each to drive its pin,
-  stands it beside the macro, and tunes the RAM tree on the match RAM's read
-  clock.
-- The slice's output budgets and loads come from the top as built, in both
-  modes and in sign-off's port entries, and `make flat-timing` checks every
-  output bit of each build. Long scan links of output registers leave
-  through a buffer of their own.
-- The hand-off constraints are written with every reference resolved, one
-  file a mode and corner, and `make handoff-sdc-check` compares their timing
-  with the level's own within 1 ps. Flat timing reads the top's hand-off
-  constraints.
-- The top's routed ECO repairs setup to 20 ps, 5 ps over its target.
-- B0's slice taps were found again in the new synthesis, A0 keeps 230 ps on
-  the slot loop for B0's change, and B0's slice is proved equal to its
-  patched RTL in two steps, through B0's own synthesis.
-- CI's function steps take five cores each.
+Release 1.3's changes are given in records r21 and r22.
 
 Targets of release 1.3 (runs 78, 84, 80 and 85, commit `c094ea0`) and of
-the head (runs 86 and 89 to 91, commit `759893d`). Sign-off figures are
-those that sign-off recorded, release 1.3's in record r22 and the head's in
-`runs/signoff.csv`, flat timing is `make flat-timing`, and the rest are the
-flow's routed reports:
+release 1.4 (runs 86 and 89 to 91, commit `759893d`). Sign-off figures are
+those that sign-off recorded, release 1.3's in record r22 and release 1.4's
+in `runs/signoff.csv` and record r24, flat timing is `make flat-timing`, and
+the rest are the flow's routed reports:
 
-| Target | Limit | Release 1.2 | Release 1.3 | Head |
+| Target | Limit | Release 1.2 | Release 1.3 | Release 1.4 |
 |---|---|---|---|---|
 | `power_mw`, slice | at most 60 | 83.65 | 37.16 (derived 36.6, record r21) | 37.16 |
 | `power_mw`, top (the engine) | at most 400 | 526.7 | 248.5 | 248.4 |
@@ -92,29 +68,21 @@ flow's routed reports:
 | `cell_area_um2`, slice and top | at most 1% above | 5,822.5 and 13,152.3 | 5,896.7 (+1.27%) and 13,407.1 (+1.94%), missed | 5,896.7 (+1.27%) and 13,501.1 (+2.65%), missed |
 | RAM clock lead at SS, at the macro pins | 50 to 70 ps | 62.0 to 63.5 ps | 54.9 to 61.9 ps at all 18 pins | 54.9 to 61.9 ps |
 | Slot loop reserve with B0 | at least 120 ps | 124.4 ps | 145.6 ps | 145.6 ps |
-| Static IR, slice | within 0.85% | 0.838% | 0.486% on VSS (0.405% on VDD), both revisions | the same layout |
-| Static IR, sum by rail | at most 2.5% | 2.460% | VDD 1.129%, VSS 1.077% (top 0.724% and 0.591%), both revisions | VDD 1.129%, VSS 1.123% (top 0.724% and 0.636%), both revisions, by `scripts/check_ir_share.py` on the head's sign-off reports |
+| Static IR, slice | within 0.85% | 0.838% | 0.486% on VSS (0.405% on VDD), both revisions | 0.486% on VSS (0.405% on VDD), both revisions |
+| Static IR, sum by rail | at most 2.5% | 2.460% | VDD 1.129%, VSS 1.077% (top 0.724% and 0.591%), both revisions | VDD 1.129%, VSS 1.123% (top 0.724% and 0.636%), both revisions |
 | B0 spare gates | at most 30 an instance | 19 and 1 flop a slice, 8 at the top | 19 and 1 flop a slice, 8 at the top | 19 and 1 flop a slice, 10 at the top |
-| CI on a clean clone | under 30 minutes | 1,822 s | 1,710 s, all 25 steps passed (commit `29349a9`, with the release run beside it) | 1,242 s, all 26 steps passed (commit `ea689c7`, with the top's sign-off beside it) |
+| CI on a clean clone | under 30 minutes | 1,822 s | 1,710 s, all 25 steps passed (commit `29349a9`, with the release run beside it) | 1,591 s, all 26 steps passed (commit `b76b13a`, with the slice's and top's sign-off beside it) |
 
 Power figures rest on the RAMs' typical-only Liberty and the fixed 1.5 mW a
 RAM, so they are estimates.
 
-Open at the head:
-- The locked engine testbench's `errors` run fails at both levels in both
-  revisions, because it requires a `SLOT_RELEASE` write made while a chunk
-  idles to end after that chunk's last beat, which the interface
-  specification no longer states. Its 123 results match the model, and no
-  other check of the run fails. Coverage, mutants and the netlists' `errors`
-  runs need it, so they are not judged, and the slices' open verdicts leave
-  the tops' `levels` check open (`signoff/pending`, record r23). The head is
-  therefore not signed off, and no release run was made.
-- No hold table was made of release 1.3's layouts. The head's,
+Open in release 1.4:
+- No hold table was made of release 1.3's layouts. Release 1.4's,
   `runs/hold_table_759893d.rst` (`make hold-table` on runs 86 and 89 to 91),
   maps 6,137 hold buffers at the top against release 1.2's 7,554, 3,240 of
   them on paths from the input ports.
 - Cell area stays over 1% above release 1.2's at both levels after three
-  attempts (records r21 and r22). The head's top is 94 um2 larger than
+  attempts (records r21 and r22). Release 1.4's top is 94 um2 larger than
   release 1.3's, where the dispatch arbiters' 390 release flops alone take
   114 um2 in synthesis.
 - The test of bounded APB writes leaves out releases across a reset, aborts
@@ -136,7 +104,8 @@ Open at the head:
   budgets bind the slice only.
 - The hand-off constraints' reference registers can differ from sign-off's,
   because a plain timer session counts the macros into the mean; on the
-  candidate every hand-off session gave its level's own slack to 0.001 ps.
+  layouts of release 1.4 every hand-off session gave its level's own slack
+  to 0.001 ps (record r23).
 
 ## Building and testing
 
@@ -147,7 +116,7 @@ sign-off. Only SIGNOFF PASS counts as signed off.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | The test command: installs what it needs and runs `make ci` (on a clean clone of commit `ea689c7` with an empty HOME all 26 steps passed in 1,242 s, three steps side by side, with the top's sign-off beside it; record r23) |
+| `bash .ci/run` | The test command: installs what it needs and runs `make ci` (on a clean clone of commit `b76b13a` with an empty HOME all 26 steps passed in 1,591 s, three steps side by side, with the B0 slice's and the top's sign-off beside it; record r24) |
 | `make ci` | Model and check-script tests, the lane bench, the RAM gate and APB wait tests, lock, design, bench, coverage and mutants at both levels and in both revisions, both levels routed and checked, early sign-off, scan shift and equivalence of the routed netlists, routed slack against the pending list, and B0's stage with its checks; each step waits for the steps it reads, three at a time |
 | `make signoff` | Both revisions at both levels to GDS, the whole sign-off of the four configurations (slices first), then flat timing, clocks, IR share, floorplan and Vt, scan shift, equivalence, and B0's XOR and spare count. `SIGNOFF_FLAGS=--record` records the figures, and `SIGNOFF_RELEASE=1` applies the release bars to each configuration without a pending row |
 | `make route-slice`, `make route-engine` | One level to GDS, with its LEF and timing views for the slice |
@@ -166,6 +135,12 @@ sign-off. Only SIGNOFF PASS counts as signed off.
 
 Every stage writes into `build/`, which may be a link to a cache folder, and
 is redone only when the content of its inputs changes.
+
+Two diagnostics of revision B0 stay in the tree outside the build and CI,
+and are run by hand as their records show: `eco/b0_slice_timing.tcl`, the
+timing trial of B0's repeated-child drop on A0's slice, at commit `29312f5`
+(record r06), and `scripts/b0_next_state.py`, which evaluates B0's changed
+next-state functions on the final netlist, at commit `4230d18` (record r22).
 
 ## Contents
 
